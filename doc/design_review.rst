@@ -1,0 +1,217 @@
+Dipolog-ACL design review
+=========================
+
+The plan was reviewed before any design work, with the plan and the requirements
+as the only inputs. Each finding below was shown by working a concrete case
+through the plan, and the plan was fixed before the specification was written.
+A second review then checked the fixed plan in the same way, and its four cases
+(R2-1 to R2-4) were checked against the design as the specification now fixes
+it. No test or run that covers a finding has been run yet, except the model run
+of DR-7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 26 22 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - high
+     - The clock gates opened on key valid alone. A write rides a slot without
+       a key, so the gated stage-1, broadcast and slice S1 to S3 registers still
+       hold the previous key. An entry write then stores that key's bits beside
+       the new upper bits and parity and fails parity on every read, and a mask
+       write loads the old key as the mask. A hit followed by ten idle cycles is
+       recomputed from the held read data and counted 11 times.
+     - An operation valid bit rides with every slot, and the gates open on key
+       valid or operation valid. The spine masks each captured candidate with
+       its own delayed key valid. ``res_*`` is not gated and loads zeros in
+       empty cycles.
+     - Testbench: mask and entry writes between keys, then lookups that must
+       hit the new entry. One hit followed by idle cycles, with its counter
+       read back as one packet.
+     - not yet run
+   * - DR-2
+     - high
+     - Management waited for a slot without a key while holding
+       ``ahb_hreadyout`` low. At one key per cycle a counter read never
+       completes and the bus hangs. A counter hit in every cycle wraps its
+       24-bit packet field every 11.9 ms without being read.
+     - Commands are posted, with busy and aborted in ``STATUS`` and ERROR for
+       a staging or command write while busy. Counter commands run at their
+       group's counter unit beside the key updates, merged with the update
+       when both name the same counter.
+     - Testbench: counter reads and clears during the full-rate workload
+       complete and match the model. ``STATUS`` polls complete during full-rate
+       traffic.
+     - not yet run
+   * - DR-3
+     - high
+     - A core reset during an open handshake. A read-and-clear has cleared its
+       counter and raised the acknowledge. The reset drops the acknowledge
+       after two ``clk`` cycles (1.42 ns), less than an ``hclk`` period, so the
+       fabric side misses it about 29% of the time. The request is still high,
+       and after the reset the core runs the command again and returns about 0
+       with OKAY.
+     - After its reset the core takes a request only once it has seen the
+       request low. The core reset reaches the fabric side as a flag held until
+       seen. The fabric side then clears busy and sets aborted, and the
+       specification says that an aborted command may have taken effect.
+     - Testbench: a core reset of the shortest allowed length in each phase of
+       the handshake, then ``STATUS`` and the counters checked.
+     - not yet run
+   * - DR-4
+     - high
+     - A fabric reset during an open handshake. The core has taken a
+       read-and-clear C1, the reset drops the request, and software writes C2.
+       C1's acknowledge then completes C2 with C1's data, or the core runs C1
+       with C2's staged data.
+     - A fabric reset returns only the bus interface to idle. The crossing is
+       reset by the core reset alone, so C1 completes and busy stays set until
+       it does. The core copies command and data in one step.
+     - Testbench: a fabric reset in each phase of the handshake, followed at
+       once by a new command, with the effects and data of both checked.
+     - not yet run
+   * - DR-5
+     - high
+     - The first transfer after a fabric reset. ``hresetn`` rises on an
+       ``hclk`` edge and a write is sampled at the next edge, while a two-stage
+       reset synchronizer still holds the subordinate in reset. The write is
+       dropped with OKAY.
+     - ``hresetn`` is used directly as the bus interface's synchronous reset,
+       timed with the AHB input delay. The specification gives the exact cycles
+       around a core reset in which keys are ignored.
+     - Testbench: an AHB write in the first cycle after ``hresetn`` rises, read
+       back. Keys in the ignored cycles give no result, and the key in the
+       first accepted cycle gives a correct one.
+     - not yet run
+   * - DR-6
+     - medium
+     - An asynchronous-clear synchronizer lets the assertion of ``rst_n`` reach
+       every synchronous reset untimed. A metastable slice reset register can
+       let an entry write reach one or two of its way's three memories, leaving
+       a torn entry that fails parity.
+     - ``rst_n`` is synchronized on both edges by plain flip-flops. Assertion
+       comes two cycles late and is timed like any other path.
+     - Testbench: a core reset in mid-traffic with an entry write in flight,
+       and the entry read back whole, old or new. Sign-off timing covers the
+       reset paths.
+     - not yet run
+   * - DR-7
+     - high
+     - A fixed hash cannot hold 1,024 rules per slice. Arbitrary masked keys
+       load 256 four-way buckets with an average of 4, so about 95 buckets
+       overflow and about 19.5% of the rules cannot be placed.
+     - Bucket h1 XOR D[h2], with a 256 x 8-bit displacement table per slice
+       written over AHB. The reference model has the loader.
+     - Model: ``python3 -m aclmodel.loader --seeds 1-10`` (in ``model/``)
+       places 99.07% of 1,024 random rules on average, 1,006 to 1,022 per seed,
+       against 80.92% with D all 0. Up to 18 rules of a random full tuple stay
+       unplaced and are reported. Testbench: one slice loaded by the loader
+       (``tests/cases/slice_full``), every placed rule hit.
+     - model run, testbench not yet run
+   * - DR-8
+     - high
+     - The far slices' clock arrives late. The path to a level-3 slice pin is
+       about 0.92 mm. RVT repeaters on M7 at SS take about 0.49 ns, and the
+       slice tree 0.25 to 0.28 ns, against 0.65 ns. The first budget also left
+       out the pin spread and the 5% derate.
+     - A trunk of SLVT clock inverters of the CKINVDCx16 class about 125 um
+       apart on double-width M7 (M6 in the bottom strip), placed by script, and
+       an SLVT slice root. The budget is 0.33 ns at the pin and 0.26 ns inside,
+       both at SS with derates.
+     - Run: the insertion report on the routed flat design at SS, every
+       register of both levels, against 0.65 ns.
+     - not yet run
+   * - DR-9
+     - medium
+     - The skew split left no room for on-chip variation. Level-1 and level-2
+       spine registers share the tree only up to the spine centre. 0.30 ns
+       below that point on each side with 5% derates adds 0.03 ns to 0.10 ns
+       nominal, which gives 0.13 ns against 0.12 ns.
+     - Skew is budgeted as the timer measures it at every corner: 0.04 ns in
+       the slice, 0.015 ns pin spread, 0.015 ns for the spine registers against
+       their level's slice mean and 0.035 ns for variation. Spine delay pads are
+       built from wire and buffers in the slice tree's proportion.
+     - Run: the flat skew report over every register of both levels at every
+       corner, against 0.12 ns.
+     - not yet run
+   * - DR-10
+     - medium
+     - Counter memories and level-3 registers both needed the top of a 60 um
+       spine. Sixteen 8.36 x 33.6 um memories in face-to-face pairs across
+       60 um cover the height of level 3's output half and leave 3.3 um pin
+       channels for 1,280 memory inputs that each need hold buffers.
+     - An 80 um spine, with the counters on its centre line as four rows of
+       two face-to-face pairs with 6 um channels. About 17 um remain on each
+       side for the level-3 registers, counter datapaths and hold buffers.
+     - Run: the routed top with no global-route overflow near the counters,
+       and hold met at the fast corner on every counter memory input.
+     - not yet run
+   * - R2-1
+     - medium
+     - The 285 ps input and 320 ps output budgets did not say which clock
+       arrival they count from. Inside the block the clock arrives 0.33 to
+       0.6 ns after the pin, so counting from the pin or from the registers
+       moves the parser's share by that much. Parser and block could each meet
+       their budget while the path between them fails.
+     - Settled in the specification: the budgets count from the mean clock
+       arrival at the block's registers, as the sign-off timer measures them.
+       The parser and the admission stage launch and capture from the clock
+       tap they share with the block, with insertion matching that mean within
+       the skew budget. The integration notes publish the mean arrival per
+       corner.
+     - Sign-off port budget report. The integration notes' table of mean
+       arrival, once measured.
+     - not yet run
+   * - R2-2
+     - high
+     - A command written while the core is in reset. Once the fabric side has
+       cleared busy after the reset flag, a ``CMD`` write sets busy and raises
+       the request. On leaving reset the core waits to see the request low
+       before taking one, the request stays high, and busy never falls. Every
+       later staging or command write gets ERROR, so the port is dead.
+     - Fixed. The fabric half of the crossing is held in reset while
+       core_in_reset is 1, and writes to staging and ``CMD`` get ERROR. A
+       command written just before the flag rises ends aborted. Checked: the
+       request can rise only after the core has left reset and seen the flag,
+       and by then the core has seen it low.
+     - Testbench: a ``CMD`` write while core_in_reset is 1 gets ERROR, and a
+       command written in the first cycle after it falls completes.
+     - not yet run
+   * - R2-3
+     - high
+     - A counter clear beside an update of another counter of the same group.
+       The clear used the group's write-data and write-stage registers, but
+       the bypass followed only the key updates. A key hitting the cleared
+       counter a cycle later read the memory before the clear was written and
+       wrote back the old value plus its increment, undoing the clear.
+     - Fixed. Lane O has its own write-data and write-stage registers, and
+       both lanes' registers feed the bypass (four sources and the memory).
+       Checked: every write still pending when a read is sampled sits in one
+       of the four sources.
+     - Testbench: a read-and-clear of counter A with hits on A and on another
+       counter of the group in the following cycles, with the counts compared
+       to the model.
+     - not yet run
+   * - R2-4
+     - high
+     - A counter read starving at full key rate. When every key's winner in
+       the group uses the same memory as the command but another counter, the
+       command never finds a free read slot and busy never falls.
+     - Fixed for one command. After four waiting cycles the command takes the
+       slot and the key's increment goes into the group's side register, which
+       drains later. Checked: the wait is bounded while the side register is
+       empty. A residue remains: a second command on the same memory while the
+       side register is still full waits until a key misses, uses another
+       memory or names one of the two counters, because the side register
+       drains only by a swap under that traffic. The interface specification
+       states this bound.
+     - Testbench: counter reads and clears during full-rate traffic whose
+       winners use one memory, completing and matching the model. Testbench:
+       two commands in a row under that traffic, to measure the residue.
+     - not yet run
