@@ -123,8 +123,9 @@ Keys and results
 ----------------
 
 A key is sampled at a rising edge of ``clk`` at which ``key_valid`` is 1. If it
-is sampled at edge e, its result is registered at edge e+17, so ``res_valid`` is
-1 with that result in the cycle that follows edge e+17. Results come out in key
+is sampled at edge e, its result is registered at edge e+16, so ``res_valid`` is
+1 with that result in the cycle that follows edge e+16. A key on the ports in
+cycle c therefore has its result on ``res_*`` in cycle c+17. Results come out in key
 order, one for each accepted key, whatever the key rate. Every key is accepted
 except in the cycles around a core reset given under Resets. ``key_data`` and
 ``key_meta`` are ignored while ``key_valid`` is 0.
@@ -598,16 +599,16 @@ flip-flop samples ``rst_n`` low, and edge m the first at which it samples
 
    * - Keys sampled at
      - Result
-   * - Edges up to n - 17
+   * - Edges up to n - 16
      - Results as usual (registered at edges up to n)
-   * - Edge n - 16
+   * - Edge n - 15
      - Result registered at edge n+1 and shown in the cycle after it
-   * - Edges n - 15 to n + 1
+   * - Edges n - 14 to n + 1
      - No result
    * - Edges from n + 2 up to m + 1
      - Ignored
    * - Edge m + 2 and later
-     - Accepted. The key at edge m+2 gives its result at edge m+19.
+     - Accepted. The key at edge m+2 gives its result at edge m+18.
 
 ``res_valid`` is 0 from edge n+2 until the first new result arrives.
 

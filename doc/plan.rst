@@ -72,8 +72,9 @@ through, so the latency stays 17 cycles.
 Pipeline
 --------
 
-A key sampled at clock edge e has its result registered at edge e+17. Stage n is
-the register loaded at edge e+n. Level j is 0 to 3.
+A key on the ports in cycle c is sampled at the edge e that ends the cycle, and
+its result is on ``res_*`` in cycle c+17. Stage n is the register loaded at edge
+e+n-1, so the output register (stage 17) loads at edge e+16. Level j is 0 to 3.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,89 @@
+// Key input stage
+
+module acl_spine_input
+  import acl_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 core_rst,
+  input  logic                 scan_en,
+  input  logic                 key_valid,
+  input  logic [KEY_WIDTH-1:0] key_data,
+  input  logic [47:0]          key_meta,
+  input  logic                 wr_pending,
+  input  logic [1:0]           wr_kind,
+  input  logic [2:0]           wr_slice,
+  input  logic [ROW_WIDTH-1:0] wr_row,
+  input  logic [WAY_WIDTH-1:0] wr_way,
+  input  logic [KEY_WIDTH-1:0] wr_data,
+  input  logic [EXT_WIDTH-1:0] wr_ext,
+  output logic                 wr_taken,
+  output logic                 stage_valid,
+  output logic                 stage_op,
+  output logic [KEY_WIDTH-1:0] stage_data,
+  output logic [47:0]          stage_meta,
+  output logic [1:0]           stage_kind,
+  output logic [2:0]           stage_slice,
+  output logic [ROW_WIDTH-1:0] stage_row,
+  output logic [WAY_WIDTH-1:0] stage_way,
+  output logic [EXT_WIDTH-1:0] stage_ext
+);
+
+  logic data_clk;
+  logic op_clk;
+  logic meta_clk;
+
+  // Take a pending write into a slot without a key
+  assign wr_taken = wr_pending & ~key_valid & ~core_rst;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      stage_valid <= 1'b0;
+      stage_op <= 1'b0;
+    end else begin
+      stage_valid <= key_valid;
+      stage_op <= wr_taken;
+    end
+  end
+
+  // Key or write data
+  // The gates open on the pending write itself, which keeps the late key_valid input one gate from each enable.
+  acl_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(key_valid | wr_pending),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    stage_data <= key_valid ? key_data : wr_data;
+  end
+
+  // Write fields
+  acl_clock_gate u_op_gate (
+    .clk(clk),
+    .enable(wr_pending),
+    .test_enable(scan_en),
+    .gated_clk(op_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
+    stage_kind <= wr_kind;
+    stage_slice <= wr_slice;
+    stage_row <= wr_row;
+    stage_way <= wr_way;
+    stage_ext <= wr_ext;
+  end
+
+  // Sequence tag and packet length
+  acl_clock_gate u_meta_gate (
+    .clk(clk),
+    .enable(key_valid),
+    .test_enable(scan_en),
+    .gated_clk(meta_clk)
+  );
+
+  always_ff @(posedge meta_clk) begin
+    stage_meta <= key_meta;
+  end
+
+endmodule
