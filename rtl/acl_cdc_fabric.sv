@@ -4,6 +4,7 @@ module acl_cdc_fabric #(
   parameter int NUM_SLICES = 8
 ) (
   input  logic                  hclk,
+  input  logic                  hresetn,
   input  logic                  start,
   input  logic                  ack,
   input  logic                  rst_flag,
@@ -63,8 +64,11 @@ module acl_cdc_fabric #(
 
   // Mark a command lost to a core reset. A command accepted in the cycle in
   // which the flag arrives counts as lost too, because it never starts.
+  // Both resets together, as at power-up, clear the mark.
   always_ff @(posedge hclk) begin
-    if (flag_h) begin
+    if (flag_h && !hresetn) begin
+      aborted <= 1'b0;
+    end else if (flag_h) begin
       aborted <= aborted | busy | start;
     end else if (start) begin
       aborted <= 1'b0;

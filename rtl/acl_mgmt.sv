@@ -86,6 +86,7 @@ module acl_mgmt #(
     .NUM_SLICES (NUM_SLICES)
   ) u_cdc_fabric (
     .hclk          (hclk),
+    .hresetn       (hresetn),
     .start         (start),
     .ack           (ack),
     .rst_flag      (rst_flag),
