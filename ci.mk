@@ -1,0 +1,37 @@
+# Continuous integration
+
+SIGNOFF ?= signoff
+CI_DIR = build/ci
+CI_CORES ?= 8
+CI_PYTHON ?= /usr/bin/python3
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-checks
+
+ci: ci-model ci-function ci-flow ci-early ci-checks
+	@echo "ci: every step passed"
+
+# Test the reference model
+ci-model:
+	$(CI_PYTHON) -m pytest -q model/tests
+
+# Check the lock, the design description and the testbench
+ci-function:
+	$(SIGNOFF) run signoff/acl_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_top -j $(CI_CORES)
+	$(SIGNOFF) run signoff/acl_slice.toml --only lock,design --out $(CI_DIR)/function_slice -j $(CI_CORES)
+
+# Build both levels at full size as far as the flow goes, and gate each stage
+ci-flow: slice-gds slice-abstract top-place
+	$(CI_PYTHON) scripts/check_stage.py --key slice_final --timing build/acl_slice/reports/6_final_timing.txt \
+	    --grt-log build/acl_slice/logs/5_1_grt.log --route-log build/acl_slice/logs/5_2_route.log
+	$(CI_PYTHON) scripts/check_stage.py --key top_place --timing build/acl_top/reports/3_place_timing.txt
+
+# Judge each level's constraints and taps on its placed layout
+ci-early: slice-place top-place
+	$(SIGNOFF) run signoff/acl_slice.toml --early build/acl_slice/results/3_place.def --out $(CI_DIR)/early_slice -j $(CI_CORES)
+	$(SIGNOFF) run signoff/acl_top.toml --early build/acl_top/results/3_place.def --out $(CI_DIR)/early_top -j $(CI_CORES)
+
+# Hold the placed levels to the floorplan and scan targets, and see each check fail on its bad case
+ci-checks: slice-check slice-check-case top-check top-check-case
+	! $(CI_PYTHON) scripts/check_stage.py --key bad_case --timing tests/cases/stage_bad/timing.txt \
+	    --route-log tests/cases/stage_bad/route.log

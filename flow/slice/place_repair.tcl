@@ -1,0 +1,4 @@
+# Setup repair after placement
+
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose

@@ -1,0 +1,59 @@
+# Top level flow settings
+
+TOP_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+TOP_SLICE_DIR ?= $(PROJECT_DIR)/build/acl_slice/abstract
+
+# Design
+export DESIGN_NAME = acl_top
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/acl_top.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_SLICE_DIR)/acl_slice.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Threshold flavours and corners
+# SLVT is for the clock tree alone. Each corner takes the slices' own view of it.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TOP_SLICE_DIR)/acl_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TOP_SLICE_DIR)/acl_slice_fast.lib
+
+# Leave scan_en free, so that repair also sees the shift paths
+export SCAN_ENABLE_FREE = 1
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/slice/scan_swap.tcl
+export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
+export TOP_SPINE_WIDTH = 80
+export TOP_CHANNEL = 11.52
+export TOP_BOTTOM_STRIP = 9.984
+export TOP_PIN_MARGIN = 1.0
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export TOP_MACRO_HALO = 1.08
+export TOP_COUNTER_CHANNEL = 6.0
+export TOP_COUNTER_PAIR_GAP = 0.56
+export MACRO_PLACE_HALO = $(TOP_MACRO_HALO) $(TOP_MACRO_HALO)
+
+# Taps and power grid
+export TAPCELL_TCL = $(TOP_DIR)/taps.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# Routing layers
+# Top wires may cross the slices on M7, which the slices leave free.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_RESIZE_TCL = $(TOP_DIR)/place_repair.tcl
+export TNS_END_PERCENT = 100
+export TOP_SETUP_MARGIN = 25
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/supply_rc.tcl
