@@ -56,6 +56,7 @@
   "top": "acl_tb",
   "files": [
    "tb/acl_tb_model.sv",
+   "tb/acl_tb_stimulus.sv",
    "tb/acl_tb.sv"
   ],
   "inc": [],
@@ -64,7 +65,15 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload +seed=1"
+   "+test=workload +seed=1",
+   "+test=resets +seed=2",
+   "+test=handshake +seed=3",
+   "+test=gating +seed=4",
+   "+test=parity +seed=5",
+   "+test=counters +seed=6",
+   "+test=ties +seed=7",
+   "+test=full_slice +seed=8",
+   "+test=errors +seed=9"
   ]
  },
  "spec": "doc/interface.rst",

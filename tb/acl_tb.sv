@@ -1,0 +1,2809 @@
+// ACL top-level testbench
+
+`timescale 1ns/1ps
+
+module acl_tb;
+
+  import acl_tb_model::*;
+  import acl_tb_stimulus::*;
+
+  // Register map
+  localparam logic [11:0] ADDR_MASK   = 12'h000;
+  localparam logic [11:0] ADDR_ENTRY  = 12'h040;
+  localparam logic [11:0] ADDR_CMD    = 12'h080;
+  localparam logic [11:0] ADDR_STATUS = 12'h084;
+  localparam logic [11:0] ADDR_CNT_LO = 12'h088;
+  localparam logic [11:0] ADDR_CNT_HI = 12'h08C;
+
+  localparam logic [2:0] OP_WRITE_MASK   = 3'd1;
+  localparam logic [2:0] OP_WRITE_ENTRY  = 3'd2;
+  localparam logic [2:0] OP_WRITE_DISP   = 3'd3;
+  localparam logic [2:0] OP_READ_COUNTER = 3'd4;
+  localparam logic [2:0] OP_READ_CLEAR   = 3'd5;
+  localparam logic [2:0] OP_CLEAR_PARITY = 3'd6;
+
+  localparam int STATE_UNKNOWN       = 0;
+  localparam int STATE_EXACT         = 1;
+  localparam int STATE_MAYBE_CLEARED = 2;
+
+  localparam int POLL_LIMIT = 400;
+
+  // A key on key_* in cycle c has its result on res_* in cycle c + LATENCY, so the output register
+  // loads LATENCY - 1 edges after the edge that samples the key.
+  localparam int LATENCY_EDGES = LATENCY - 1;
+
+  // Ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         hclk = 1'b0;
+  logic         hresetn = 1'b0;
+  logic         key_valid = 1'b0;
+  logic [319:0] key_data = '0;
+  logic [47:0]  key_meta = '0;
+  logic         res_valid;
+  logic [63:0]  res_action;
+  logic [3:0]   res_hit;
+  logic [31:0]  res_tag;
+  logic         res_error;
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = TRANS_IDLE;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic [9:0]   scan_in = '0;
+  logic [9:0]   scan_out;
+
+  // Single subordinate on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  acl_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .key_valid     (key_valid),
+    .key_data      (key_data),
+    .key_meta      (key_meta),
+    .res_valid     (res_valid),
+    .res_action    (res_action),
+    .res_hit       (res_hit),
+    .res_tag       (res_tag),
+    .res_error     (res_error),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Clocks
+  real period_ns = 0.709;
+
+  initial begin : core_clock
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    #(0.1);
+    forever begin
+      clk = 1'b1;
+      #(high_ps / 1000.0);
+      clk = 1'b0;
+      #((period_ps - high_ps) / 1000.0);
+    end
+  end
+
+  // Fabric clock, phase unrelated to clk
+  initial begin : fabric_clock
+    #(0.737);
+    forever begin
+      hclk = 1'b1;
+      #(1.0);
+      hclk = 1'b0;
+      #(1.0);
+    end
+  end
+
+  longint clk_cycle = 0;
+  longint hclk_cycle = 0;
+
+  always @(posedge clk) clk_cycle <= clk_cycle + 1;
+  always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
+
+  // Errors and end of run
+  int    error_count = 0;
+  string first_error = "";
+  string test_name = "workload";
+  real   watchdog_ns = 400000.0;
+
+  function automatic void mismatch(string message);
+    error_count++;
+    if (error_count == 1) begin
+      first_error = message;
+    end
+    if (error_count <= 40) begin
+      $display("MISMATCH at %0.1f ns, cycle %0d: %s", $realtime, clk_cycle, message);
+    end
+  endfunction
+
+  task automatic finish_bench();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d mismatches in test %s, first: %s", error_count, test_name, first_error);
+      $error("BENCH FAIL: %s", first_error);
+      $finish;
+    end
+  endtask
+
+  initial begin : watchdog
+    #(1.0);
+    forever begin
+      #(1000.0);
+      if ($realtime > watchdog_ns) begin
+        mismatch($sformatf("watchdog: test %s still running at %0.1f ns", test_name, $realtime));
+        finish_bench();
+      end
+      if (error_count > 40) begin
+        finish_bench();
+      end
+    end
+  end
+
+
+
+
+
+  // Key driver and result scoreboard
+
+
+  typedef struct packed {
+    longint      cycle;
+    logic [47:0] meta;
+    logic        dropped;
+    logic        two;
+    int          pend_id;
+    result_t     old_result;
+    result_t     new_result;
+  } expect_t;
+
+  typedef struct packed {
+    longint      cycle;
+    logic [1:0]  group;
+    logic [8:0]  index;
+    logic [15:0] length;
+  } increment_t;
+
+  slot_t      drive_queue [$];
+  expect_t    expect_queue [$];
+  increment_t recent_increments [$];
+
+  bit     scoreboard_on = 1'b0;
+  bit     filler_traffic = 1'b0;
+  int     filler_hit_percent = 0;
+  longint keys_driven = 0;
+  longint results_checked = 0;
+  longint last_idle_cycle = -1;
+  int     max_latency = 0;
+
+  // Throughput window
+  bit     measure_on = 1'b0;
+  longint measure_results = 0;
+  longint measure_first = -1;
+  longint measure_last = -1;
+
+  // Core reset bookkeeping
+  bit     core_reset_active = 1'b0;
+  longint reset_n_cycle = -1000;
+  longint reset_m_cycle = -1000;
+  longint core_reset_ignore_until = -1000;
+  bit     first_accepted_seen = 1'b0;
+
+  // Pending write alternatives
+  int     pend_id = 0;
+  int     pend_new_seen_id = -1;
+  int     pend_old_resolved_id = -1;
+  bit     pend_frozen = 1'b0;
+
+  // Counter model state
+  int          counter_state [NUM_GROUPS][COUNTERS];
+  logic [63:0] counter_alt [NUM_GROUPS][COUNTERS];
+  logic [63:0] counter_unc [NUM_GROUPS][COUNTERS];
+  logic [63:0] counter_hits [NUM_GROUPS][COUNTERS];
+  logic [63:0] counter_cleared [NUM_GROUPS][COUNTERS];
+  logic [63:0] counter_base [NUM_GROUPS][COUNTERS];
+  int          counter_key_hits [NUM_GROUPS][COUNTERS];
+
+  // Open counter command
+  bit          window_open = 1'b0;
+  logic [1:0]  window_group = '0;
+  logic [8:0]  window_index = '0;
+  logic [63:0] window_start = '0;
+  logic [15:0] window_lengths [$];
+
+  // Expected sticky parity flags
+  logic [7:0] sticky_expected = '0;
+  bit         sticky_known = 1'b1;
+
+  // Wins per slice, bucket and way
+  int entry_wins [NUM_SLICES][BUCKETS][WAYS];
+
+  // Merge patterns seen
+  bit pattern_seen [16];
+
+
+  function automatic logic [63:0] increment_word(logic [15:0] length);
+    return {24'd1, 24'd0, length};
+  endfunction
+
+  function automatic void apply_increment(int g, int c, logic [15:0] length, longint result_cycle);
+    increment_t record;
+    counter_hits[g][c] = counter_add(counter_hits[g][c], 24'd1, 40'(length));
+    counter_key_hits[g][c]++;
+    if (result_cycle == reset_n_cycle + 1) begin
+      counter_unc[g][c] = counter_add(counter_unc[g][c], 24'd1, 40'(length));
+      return;
+    end
+    counter[g][c] = counter_add(counter[g][c], 24'd1, 40'(length));
+    counter_alt[g][c] = counter_add(counter_alt[g][c], 24'd1, 40'(length));
+    if (window_open && window_group == g && window_index == c) begin
+      window_lengths.push_back(length);
+    end
+    record.cycle = result_cycle;
+    record.group = 2'(g);
+    record.index = 9'(c);
+    record.length = length;
+    recent_increments.push_back(record);
+    if (recent_increments.size() > 16) begin
+      void'(recent_increments.pop_front());
+    end
+  endfunction
+
+  function automatic string result_text(result_t value, logic [31:0] tag);
+    return $sformatf("hit %b action %h error %b tag %h", value.hit, value.action, value.error, tag);
+  endfunction
+
+  function automatic string output_text();
+    return $sformatf("hit %b action %h error %b tag %h", res_hit, res_action, res_error, res_tag);
+  endfunction
+
+  function automatic bit result_matches(result_t value, logic [31:0] tag);
+    return res_hit === value.hit && res_action === value.action && res_error === value.error
+           && res_tag === tag;
+  endfunction
+
+  function automatic void count_result(result_t value, logic [15:0] length, longint result_cycle);
+    int pattern;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (value.hit[g]) begin
+        apply_increment(g, int'(value.counter[g]), length, result_cycle);
+        entry_wins[value.slice[g]][value.bucket[g]][value.way[g]]++;
+      end
+    end
+    pattern = int'(value.hit);
+    pattern_seen[pattern] = 1'b1;
+    if (!(result_cycle >= reset_n_cycle - 1 && result_cycle <= reset_n_cycle + 1)) begin
+      sticky_expected = sticky_expected | value.slice_error;
+    end
+  endfunction
+
+  function automatic void check_expected(expect_t item);
+    logic [31:0] tag;
+    bit old_match;
+    bit new_match;
+    tag = item.meta[47:16];
+    old_match = result_matches(item.old_result, tag);
+    new_match = item.two && result_matches(item.new_result, tag);
+    if (!old_match && !new_match) begin
+      if (item.two) begin
+        mismatch($sformatf("key sampled at cycle %0d: got %s, expected %s (old state) or %s (new state)",
+                           item.cycle, output_text(),
+                           result_text(item.old_result, tag), result_text(item.new_result, tag)));
+      end else begin
+        mismatch($sformatf("key sampled at cycle %0d: got %s, expected %s", item.cycle,
+                           output_text(),
+                           result_text(item.old_result, tag)));
+      end
+      return;
+    end
+    if (item.two && !(old_match && new_match)) begin
+      if (new_match) begin
+        if (item.pend_id == pend_old_resolved_id) begin
+          mismatch($sformatf("key sampled at cycle %0d sees a write that an earlier key showed had not landed",
+                             item.cycle));
+        end
+        pend_new_seen_id = item.pend_id;
+        if (item.pend_id == pend_id && pending.active && pend_frozen) begin
+          commit_pending();
+          pend_frozen = 1'b0;
+          $display("  aborted write %0d resolved: it landed", item.pend_id);
+        end
+      end else begin
+        if (item.pend_id == pend_new_seen_id) begin
+          mismatch($sformatf("key sampled at cycle %0d misses a write that an earlier key already saw",
+                             item.cycle));
+        end
+        if (item.pend_id == pend_id && pending.active && pend_frozen) begin
+          pending = '0;
+          pend_frozen = 1'b0;
+          pend_old_resolved_id = item.pend_id;
+          $display("  aborted write %0d resolved: it did not land", item.pend_id);
+        end
+      end
+    end
+    if (item.two && old_match && new_match
+        && (item.old_result.hit & ~item.new_result.hit) == 0 && item.old_result.hit != 0
+        && (item.old_result.counter != item.new_result.counter)) begin
+      mismatch($sformatf("bench: key sampled at cycle %0d cannot tell old from new state", item.cycle));
+    end
+    count_result(new_match ? item.new_result : item.old_result, item.meta[15:0], clk_cycle);
+  endfunction
+
+  function automatic void check_result();
+    expect_t item;
+    bit due;
+    if (!scoreboard_on) begin
+      return;
+    end
+    if ($isunknown(res_valid)) begin
+      mismatch("res_valid is unknown");
+      return;
+    end
+    due = expect_queue.size() > 0 && expect_queue[0].cycle + LATENCY_EDGES == clk_cycle;
+    if (due) begin
+      item = expect_queue.pop_front();
+      if (item.dropped) begin
+        if (res_valid) begin
+          mismatch($sformatf("result for key sampled at cycle %0d, which the core reset should drop", item.cycle));
+        end
+      end else if (!res_valid) begin
+        mismatch($sformatf("no result %0d cycles after the key sampled at cycle %0d", LATENCY, item.cycle));
+      end else begin
+        check_expected(item);
+        results_checked++;
+        if (int'(clk_cycle - item.cycle) + 1 > max_latency) begin
+          max_latency = int'(clk_cycle - item.cycle) + 1;
+        end
+        if (item.cycle == reset_m_cycle + 2) begin
+          first_accepted_seen = 1'b1;
+        end
+        if (measure_on) begin
+          measure_results++;
+          if (measure_first < 0) begin
+            measure_first = clk_cycle;
+          end
+          measure_last = clk_cycle;
+        end
+      end
+    end else if (res_valid) begin
+      int latency;
+      latency = -1;
+      foreach (expect_queue[i]) begin
+        if (expect_queue[i].meta[47:16] == res_tag && !expect_queue[i].dropped) begin
+          latency = int'(clk_cycle - expect_queue[i].cycle) + 1;
+          break;
+        end
+      end
+      mismatch($sformatf("unexpected result with tag %h (latency %0d if it belongs to a queued key)",
+                         res_tag, latency));
+    end
+    while (expect_queue.size() > 0 && expect_queue[0].cycle + LATENCY_EDGES < clk_cycle) begin
+      item = expect_queue.pop_front();
+      mismatch($sformatf("key sampled at cycle %0d lost in the queue", item.cycle));
+    end
+    if (!res_valid && (res_action !== '0 || res_hit !== '0 || res_tag !== '0 || res_error !== 1'b0)) begin
+      mismatch("result outputs are not zero while res_valid is low");
+    end
+  endfunction
+
+
+
+
+
+  function automatic void drive_key();
+    slot_t slot;
+    expect_t item;
+    bit from_queue;
+    longint sample;
+    sample = clk_cycle + 1;
+    slot = '0;
+    from_queue = drive_queue.size() > 0;
+    if (from_queue) begin
+      slot = drive_queue.pop_front();
+    end else if (filler_traffic) begin
+      slot = make_slot(random_values(filler_hit_percent), rand_length());
+    end
+    if (slot.valid) begin
+      key_valid = 1'b1;
+      key_data = slot.key;
+      key_meta = slot.meta;
+      keys_driven++;
+      item = '0;
+      item.cycle = sample;
+      item.meta = slot.meta;
+      item.dropped = core_reset_active || sample <= core_reset_ignore_until;
+      item.old_result = lookup(slot.key, 1'b0);
+      item.two = pending.active;
+      item.pend_id = pend_id;
+      item.new_result = pending.active ? lookup(slot.key, 1'b1) : item.old_result;
+      if (!item.dropped && (item.old_result.unknown || item.new_result.unknown)) begin
+        mismatch($sformatf("bench: key sampled at cycle %0d reads state the bench never wrote", sample));
+      end
+      expect_queue.push_back(item);
+    end else begin
+      key_valid = 1'b0;
+      key_data = rand_key();
+      key_meta = 48'(rand64());
+      if (from_queue) begin
+        last_idle_cycle = sample;
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    check_result();
+    drive_key();
+  end
+
+  task automatic push_key(key_t values, logic [15:0] length);
+    drive_queue.push_back(make_slot(values, length));
+  endtask
+
+  task automatic push_idle(int count);
+    for (int i = 0; i < count; i++) begin
+      drive_queue.push_back('0);
+    end
+  endtask
+
+  // Wait for every queued result
+  task automatic drain();
+    int guard;
+    guard = 0;
+    while ((drive_queue.size() > 0 || expect_queue.size() > 0) && guard < 200000) begin
+      @(negedge clk);
+      guard++;
+    end
+    repeat (4) @(negedge clk);
+    if (expect_queue.size() > 0) begin
+      mismatch("results still outstanding after the drain");
+    end
+  endtask
+
+  // Resets
+
+  task automatic core_reset_assert();
+    longint n;
+    @(negedge clk);
+    rst_n = 1'b0;
+    n = clk_cycle + 1;
+    reset_n_cycle = n;
+    core_reset_active = 1'b1;
+    foreach (expect_queue[i]) begin
+      if (expect_queue[i].cycle >= n + 2 - LATENCY_EDGES) begin
+        expect_queue[i].dropped = 1'b1;
+      end
+    end
+    // The result registered at edge n + 1 may or may not be counted
+    foreach (recent_increments[i]) begin
+      increment_t record;
+      record = recent_increments[i];
+      if (record.cycle == n + 1) begin
+        counter[record.group][record.index] =
+          counter_sub(counter[record.group][record.index], increment_word(record.length));
+        counter_alt[record.group][record.index] =
+          counter_sub(counter_alt[record.group][record.index], increment_word(record.length));
+        counter_unc[record.group][record.index] =
+          counter_add(counter_unc[record.group][record.index], 24'd1, 40'(record.length));
+      end
+    end
+    recent_increments.delete();
+    sticky_expected = '0;
+    sticky_known = 1'b1;
+  endtask
+
+  task automatic core_reset_release();
+    @(negedge clk);
+    rst_n = 1'b1;
+    reset_m_cycle = clk_cycle + 1;
+    core_reset_ignore_until = reset_m_cycle + 1;
+    core_reset_active = 1'b0;
+    first_accepted_seen = 1'b0;
+  endtask
+
+  // Hold rst_n low for the given number of rising edges
+  task automatic core_reset_pulse(int edges);
+    core_reset_assert();
+    repeat (edges - 1) @(negedge clk);
+    core_reset_release();
+  endtask
+
+  // Return at the falling edge where hresetn rises, so that the caller can start a transfer at once
+  task automatic fabric_reset(int cycles);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = TRANS_IDLE;
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge hclk);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        mismatch("HREADYOUT low or HRESP high during the fabric reset");
+      end
+    end
+    hresetn = 1'b1;
+  endtask
+
+  // AHB-Lite manager
+
+
+  xfer_t       ahb_list [$];
+  logic        ahb_resp_list [$];
+  logic [31:0] ahb_rdata_list [$];
+
+  // Predicted register contents
+  logic [31:0] shadow [64];
+  bit          shadow_known [64];
+  bit          cmd_outstanding = 1'b0;
+  bit          port_may_refuse = 1'b0;
+  logic [31:0] cmd_current = '0;
+  bit          aborted_known = 1'b0;
+  bit          aborted_expected = 1'b0;
+  int          error_responses = 0;
+
+  function automatic bit is_rw(logic [11:0] addr);
+    if (addr[11:8] != 4'd0 || addr[1:0] != 2'd0) begin
+      return 1'b0;
+    end
+    return addr[7:2] <= 6'd9 || (addr[7:2] >= 6'd16 && addr[7:2] <= 6'd27) || addr[7:2] == 6'd32;
+  endfunction
+
+  function automatic bit is_mapped(logic [11:0] addr);
+    if (addr[11:8] != 4'd0 || addr[1:0] != 2'd0) begin
+      return 1'b0;
+    end
+    return is_rw(addr) || (addr[7:2] >= 6'd33 && addr[7:2] <= 6'd35);
+  endfunction
+
+
+
+  // Run ahb_list as pipelined transfers
+  task automatic bus_execute(bit start_now);
+    int n;
+    int next;
+    int addr_idx;
+    int data_idx;
+    int done;
+    int waits;
+    bit error_first;
+    bit ready_last;
+    n = ahb_list.size();
+    ahb_resp_list.delete();
+    ahb_rdata_list.delete();
+    for (int i = 0; i < n; i++) begin
+      ahb_resp_list.push_back(1'b0);
+      ahb_rdata_list.push_back('0);
+    end
+    next = 0;
+    addr_idx = -1;
+    data_idx = -1;
+    done = 0;
+    waits = 0;
+    error_first = 1'b0;
+    ready_last = 1'b1;
+    if (!start_now) begin
+      @(negedge hclk);
+    end
+    while (done < n) begin
+      if (ready_last) begin
+        data_idx = addr_idx;
+        addr_idx = -1;
+        if (next < n) begin
+          addr_idx = next;
+          next++;
+        end
+        error_first = 1'b0;
+      end
+
+      // Drive the address phase
+      if (addr_idx >= 0) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = ahb_list[addr_idx].trans;
+        ahb_haddr = ahb_list[addr_idx].addr;
+        ahb_hwrite = ahb_list[addr_idx].write;
+        ahb_hsize = ahb_list[addr_idx].size;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = TRANS_IDLE;
+        ahb_haddr = 12'(rand64());
+        ahb_hwrite = 1'(rand64());
+        ahb_hsize = 3'd2;
+      end
+
+      // Drive the data phase
+      if (data_idx >= 0 && ahb_list[data_idx].write) begin
+        ahb_hwdata = ahb_list[data_idx].data;
+      end else begin
+        ahb_hwdata = 32'(rand64());
+      end
+
+      // Sample the response
+      ready_last = ahb_hreadyout === 1'b1;
+      if (data_idx >= 0) begin
+        if (ahb_hreadyout === 1'b1) begin
+          if (ahb_hresp === 1'b1 && !error_first) begin
+            mismatch($sformatf("ERROR response to %h without its first cycle", ahb_list[data_idx].addr));
+          end
+          ahb_resp_list[data_idx] = ahb_hresp;
+          ahb_rdata_list[data_idx] = ahb_hrdata;
+          done++;
+        end else if (ahb_hresp === 1'b1) begin
+          if (error_first) begin
+            mismatch("ERROR response longer than two cycles");
+          end
+          error_first = 1'b1;
+        end else begin
+          mismatch($sformatf("wait state on a transfer to %h", ahb_list[data_idx].addr));
+          waits++;
+          if (waits > 16) begin
+            finish_bench();
+          end
+        end
+      end else if (ahb_hreadyout !== 1'b1) begin
+        mismatch("HREADYOUT low with no transfer in its data phase");
+        ready_last = 1'b1;
+      end
+      if (done < n) begin
+        @(negedge hclk);
+      end
+    end
+    ahb_hsel = 1'b0;
+    ahb_htrans = TRANS_IDLE;
+    for (int i = 0; i < n; i++) begin
+      note_transfer(ahb_list[i], ahb_resp_list[i], ahb_rdata_list[i]);
+    end
+  endtask
+
+  // Check a finished transfer against the register map
+  function automatic void note_transfer(xfer_t item, logic resp, logic [31:0] rdata);
+    bit word;
+    bit refused;
+    word = item.size == 3'd2;
+    refused = resp === 1'b1;
+    if (refused) begin
+      error_responses++;
+    end
+    if (item.trans == TRANS_IDLE) begin
+      if (refused) begin
+        mismatch($sformatf("ERROR response to an IDLE transfer at %h", item.addr));
+      end
+      return;
+    end
+    if (!item.write) begin
+      if (refused) begin
+        mismatch($sformatf("ERROR response to a read of %h", item.addr));
+      end
+      if (!is_mapped(item.addr)) begin
+        if (rdata !== '0) begin
+          mismatch($sformatf("read of unmapped address %h gave %h", item.addr, rdata));
+        end
+      end else if (is_rw(item.addr) && shadow_known[item.addr[7:2]]) begin
+        if (rdata !== shadow[item.addr[7:2]]) begin
+          mismatch($sformatf("read of %h gave %h, expected %h", item.addr, rdata, shadow[item.addr[7:2]]));
+        end
+      end else if (item.addr == ADDR_STATUS) begin
+        if (rdata[31:16] !== '0 || rdata[7:3] !== '0) begin
+          mismatch($sformatf("STATUS reserved bits set: %h", rdata));
+        end
+      end
+      return;
+    end
+    if (!word) begin
+      if (!refused) begin
+        mismatch($sformatf("write of size %0d to %h got OKAY", item.size, item.addr));
+      end
+      return;
+    end
+    if (!is_rw(item.addr)) begin
+      if (refused) begin
+        mismatch($sformatf("write to unmapped or read-only %h got ERROR", item.addr));
+      end
+      return;
+    end
+    if (refused) begin
+      if (!port_may_refuse && !cmd_outstanding) begin
+        mismatch($sformatf("write to %h got ERROR with no command in flight", item.addr));
+      end
+      return;
+    end
+    shadow[item.addr[7:2]] = item.data;
+    shadow_known[item.addr[7:2]] = 1'b1;
+  endfunction
+
+  // Bus server. The simulator copies a task into every caller, so the bus and command tasks
+  // run in one process each and callers only hand over a request.
+  int bus_request = 0;
+  int bus_done = 0;
+  bit bus_start_now = 1'b0;
+
+  initial begin : bus_server
+    forever begin
+      wait (bus_request != bus_done);
+      bus_execute(bus_start_now);
+      bus_done = bus_request;
+    end
+  end
+
+  task automatic ahb_execute(bit start_now);
+    bus_start_now = start_now;
+    bus_request++;
+    wait (bus_done == bus_request);
+  endtask
+
+  task automatic ahb_write(logic [11:0] addr, logic [31:0] data, output logic resp);
+    ahb_list.delete();
+    ahb_list.push_back(write_xfer(addr, data));
+    ahb_execute(1'b0);
+    resp = ahb_resp_list[0];
+  endtask
+
+  task automatic ahb_read(logic [11:0] addr, output logic [31:0] data);
+    ahb_list.delete();
+    ahb_list.push_back(read_xfer(addr));
+    ahb_execute(1'b0);
+    data = ahb_rdata_list[0];
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    ahb_read(ADDR_STATUS, status);
+  endtask
+
+  // Queue staging writes that change a register
+  function automatic void stage_word(logic [11:0] addr, logic [31:0] data);
+    if (!shadow_known[addr[7:2]] || shadow[addr[7:2]] !== data) begin
+      ahb_list.push_back(write_xfer(addr, data));
+    end
+  endfunction
+
+  function automatic void stage_mask(key_t value);
+    for (int i = 0; i < 10; i++) begin
+      stage_word(ADDR_MASK + 12'(4 * i), value[32*i +: 32]);
+    end
+  endfunction
+
+  function automatic void stage_entry(entry_t value);
+    for (int i = 0; i < 10; i++) begin
+      stage_word(ADDR_ENTRY + 12'(4 * i), value[32*i +: 32]);
+    end
+    stage_word(ADDR_ENTRY + 12'd40, value[351:320]);
+    stage_word(ADDR_ENTRY + 12'd44, {8'd0, value[375:352]});
+  endfunction
+
+
+  // Staging value after the queued writes
+  function automatic logic [31:0] staged_value(int index);
+    logic [31:0] value;
+    value = shadow[index];
+    foreach (ahb_list[i]) begin
+      if (ahb_list[i].write && ahb_list[i].addr[7:2] == 6'(index) && ahb_list[i].addr[11:8] == 4'd0) begin
+        value = ahb_list[i].data;
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic bit staged_known(int index);
+    bit known;
+    known = shadow_known[index];
+    foreach (ahb_list[i]) begin
+      if (ahb_list[i].write && ahb_list[i].addr[7:2] == 6'(index) && ahb_list[i].addr[11:8] == 4'd0) begin
+        known = 1'b1;
+      end
+    end
+    return known;
+  endfunction
+
+  // Prepare the model for a command
+  function automatic void command_prepare(logic [31:0] cmd);
+    logic [2:0] op;
+    logic [11:0][31:0] words;
+    key_t mask_value;
+    op = cmd[2:0];
+    if ((op == OP_WRITE_MASK || op == OP_WRITE_ENTRY || op == OP_WRITE_DISP) && pending.active) begin
+      mismatch("bench: a new write starts while an earlier aborted write is unresolved");
+    end
+    case (op)
+      OP_WRITE_MASK, OP_WRITE_ENTRY, OP_WRITE_DISP: begin
+        for (int i = 0; i < 10; i++) begin
+          mask_value[32*i +: 32] = staged_value(i);
+          if ((op == OP_WRITE_MASK || (op == OP_WRITE_DISP && i == 0)) && !staged_known(i)) begin
+            mismatch("bench: mask staging not written");
+          end
+        end
+        for (int i = 0; i < 12; i++) begin
+          words[i] = staged_value(16 + i);
+          if (op == OP_WRITE_ENTRY && !staged_known(16 + i)) begin
+            mismatch("bench: entry staging not written");
+          end
+        end
+        pend_id++;
+        pend_frozen = 1'b0;
+        pending = '0;
+        pending.active = 1'b1;
+        pending.op = op;
+        pending.slice = cmd[6:4];
+        pending.row = cmd[15:8];
+        pending.way = cmd[17:16];
+        pending.mask = mask_value;
+        pending.word = staged_value(0);
+        pending.entry = entry_from_staging(words, cmd[3]);
+      end
+      OP_READ_COUNTER, OP_READ_CLEAR: begin
+        window_open = 1'b1;
+        window_group = cmd[19:18];
+        window_index = cmd[28:20];
+        window_start = counter[cmd[19:18]][cmd[28:20]];
+        window_lengths.delete();
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void command_cancel(logic [31:0] cmd);
+    if (cmd[2:0] == OP_WRITE_MASK || cmd[2:0] == OP_WRITE_ENTRY || cmd[2:0] == OP_WRITE_DISP) begin
+      pending = '0;
+    end
+    window_open = 1'b0;
+  endfunction
+
+  function automatic bit starts_command(logic [31:0] cmd);
+    return cmd[2:0] != 3'd0 && cmd[2:0] != 3'd7;
+  endfunction
+
+  // Resolve a counter command against the keys counted meanwhile
+  function automatic void resolve_counter(logic [31:0] cmd, logic [63:0] value);
+    int g;
+    int c;
+    bit clear;
+    logic [63:0] candidate;
+    logic [63:0] rest;
+    int found;
+    bit baseline;
+    baseline = 1'b0;
+    g = int'(cmd[19:18]);
+    c = int'(cmd[28:20]);
+    clear = cmd[2:0] == OP_READ_CLEAR;
+    window_open = 1'b0;
+    if (counter_state[g][c] != STATE_EXACT || counter_unc[g][c] != '0) begin
+      if (window_lengths.size() != 0) begin
+        mismatch($sformatf("bench: counter %0d.%0d is not known exactly while keys count on it", g, c));
+      end
+      if (counter_state[g][c] == STATE_MAYBE_CLEARED) begin
+        if (value !== counter[g][c] && value !== counter_alt[g][c]) begin
+          mismatch($sformatf("counter %0d.%0d reads %h, expected %h (not cleared) or %h (cleared)",
+                             g, c, value, counter[g][c], counter_alt[g][c]));
+        end else if (value === counter_alt[g][c] && value !== counter[g][c]) begin
+          counter_cleared[g][c] = counter_add(counter_cleared[g][c], counter[g][c][63:40],
+                                              counter[g][c][39:0]);
+          counter_cleared[g][c] = counter_sub(counter_cleared[g][c], counter_alt[g][c]);
+        end
+      end else if (counter_state[g][c] == STATE_EXACT) begin
+        logic [63:0] top;
+        top = counter_add(counter[g][c], counter_unc[g][c][63:40], counter_unc[g][c][39:0]);
+        if (value[63:40] < counter[g][c][63:40] || value[63:40] > top[63:40]
+            || value[39:0] < counter[g][c][39:0] || value[39:0] > top[39:0]) begin
+          mismatch($sformatf("counter %0d.%0d reads %h, expected %h up to %h", g, c, value, counter[g][c], top));
+        end
+      end else begin
+        baseline = 1'b1;
+        counter_hits[g][c] = '0;
+        counter_cleared[g][c] = '0;
+        counter_key_hits[g][c] = 0;
+        counter_base[g][c] = clear ? '0 : value;
+      end
+      counter[g][c] = value;
+      counter_unc[g][c] = '0;
+      counter_state[g][c] = STATE_EXACT;
+      rest = '0;
+    end else begin
+      candidate = window_start;
+      found = -1;
+      for (int k = 0; k <= window_lengths.size(); k++) begin
+        if (candidate === value) begin
+          found = k;
+          break;
+        end
+        if (k < window_lengths.size()) begin
+          candidate = counter_add(candidate, 24'd1, 40'(window_lengths[k]));
+        end
+      end
+      if (found < 0) begin
+        mismatch($sformatf("counter %0d.%0d reads %h, expected %h plus some of %0d keys counted meanwhile (%h with all)",
+                           g, c, value, window_start, window_lengths.size(), counter[g][c]));
+        counter[g][c] = value;
+        rest = '0;
+      end else begin
+        rest = '0;
+        for (int k = found; k < window_lengths.size(); k++) begin
+          rest = counter_add(rest, 24'd1, 40'(window_lengths[k]));
+        end
+      end
+    end
+    if (clear) begin
+      if (!baseline) begin
+        counter_cleared[g][c] = counter_add(counter_cleared[g][c], value[63:40], value[39:0]);
+      end
+      counter[g][c] = rest;
+    end
+    counter_alt[g][c] = counter[g][c];
+  endfunction
+
+  // Poll STATUS until busy falls
+  task automatic wait_not_busy_body(output logic [31:0] status, output int polls);
+    polls = 0;
+    status = '1;
+    while (polls < POLL_LIMIT) begin
+      read_status(status);
+      polls++;
+      if (status[0] === 1'b0) begin
+        break;
+      end
+    end
+    if (status[0] !== 1'b0) begin
+      mismatch($sformatf("busy still set after %0d STATUS polls (command %h)", polls, cmd_current));
+      finish_bench();
+    end
+  endtask
+
+  // Close the command after busy fell
+  task automatic command_finish_body(logic [31:0] status, output logic [63:0] value, output bit aborted);
+    logic [31:0] low;
+    logic [31:0] high;
+    aborted = status[1];
+    value = '0;
+    cmd_outstanding = 1'b0;
+    aborted_known = 1'b1;
+    aborted_expected = aborted;
+    if (!aborted) begin
+      case (cmd_current[2:0])
+        OP_WRITE_MASK, OP_WRITE_ENTRY, OP_WRITE_DISP: begin
+          commit_pending();
+        end
+        OP_READ_COUNTER, OP_READ_CLEAR: begin
+          ahb_read(ADDR_CNT_LO, low);
+          ahb_read(ADDR_CNT_HI, high);
+          value = {high, low};
+          resolve_counter(cmd_current, value);
+        end
+        OP_CLEAR_PARITY: begin
+          sticky_expected = '0;
+          sticky_known = 1'b1;
+        end
+        default: ;
+      endcase
+    end else begin
+      case (cmd_current[2:0])
+        OP_WRITE_MASK, OP_WRITE_ENTRY, OP_WRITE_DISP: begin
+          pend_frozen = 1'b1;
+        end
+        OP_READ_CLEAR: begin
+          int g;
+          int c;
+          g = int'(cmd_current[19:18]);
+          c = int'(cmd_current[28:20]);
+          window_open = 1'b0;
+          if (counter_state[g][c] == STATE_EXACT && window_lengths.size() == 0) begin
+            counter_state[g][c] = STATE_MAYBE_CLEARED;
+            counter_alt[g][c] = '0;
+          end else begin
+            counter_state[g][c] = STATE_UNKNOWN;
+          end
+        end
+        OP_CLEAR_PARITY: begin
+          sticky_known = 1'b0;
+        end
+        default: begin
+          window_open = 1'b0;
+        end
+      endcase
+    end
+  endtask
+
+  // Write the queued staging words and CMD
+  task automatic command_start_body(logic [31:0] cmd, output logic resp);
+    int last;
+    command_prepare(cmd);
+    ahb_list.push_back(write_xfer(ADDR_CMD, cmd));
+    last = ahb_list.size() - 1;
+    ahb_execute(1'b0);
+    resp = ahb_resp_list[last];
+    if (resp === 1'b1) begin
+      command_cancel(cmd);
+    end else if (starts_command(cmd)) begin
+      cmd_outstanding = 1'b1;
+      cmd_current = cmd;
+      aborted_known = 1'b1;
+      aborted_expected = 1'b0;
+    end else begin
+      command_cancel(cmd);
+    end
+  endtask
+
+  // Run a command that must succeed
+  task automatic command_body(logic [31:0] cmd, output logic [63:0] value);
+    logic resp;
+    logic [31:0] status;
+    int polls;
+    bit aborted;
+    command_start_body(cmd, resp);
+    if (resp === 1'b1) begin
+      mismatch($sformatf("command %h got ERROR", cmd));
+      value = '0;
+      return;
+    end
+    if (!starts_command(cmd)) begin
+      value = '0;
+      return;
+    end
+    wait_not_busy_body(status, polls);
+    command_finish_body(status, value, aborted);
+    if (aborted) begin
+      mismatch($sformatf("command %h aborted with no core reset", cmd));
+    end
+  endtask
+
+  // Command server
+  localparam int CMD_WHOLE = 0;
+  localparam int CMD_START = 1;
+  localparam int CMD_WAIT = 2;
+  localparam int CMD_FINISH = 3;
+
+  int          cmd_request = 0;
+  int          cmd_done = 0;
+  int          cmd_mode = CMD_WHOLE;
+  logic [31:0] cmd_word = '0;
+  logic [31:0] cmd_status = '0;
+  logic [63:0] cmd_value = '0;
+  logic        cmd_resp = 1'b0;
+  bit          cmd_aborted = 1'b0;
+  int          cmd_polls = 0;
+
+  initial begin : command_server
+    forever begin
+      wait (cmd_request != cmd_done);
+      case (cmd_mode)
+        CMD_START:  command_start_body(cmd_word, cmd_resp);
+        CMD_WAIT:   wait_not_busy_body(cmd_status, cmd_polls);
+        CMD_FINISH: command_finish_body(cmd_status, cmd_value, cmd_aborted);
+        default:    command_body(cmd_word, cmd_value);
+      endcase
+      cmd_done = cmd_request;
+    end
+  end
+
+  task automatic command_call(int mode);
+    cmd_mode = mode;
+    cmd_request++;
+    wait (cmd_done == cmd_request);
+  endtask
+
+  task automatic command(logic [31:0] cmd, output logic [63:0] value);
+    cmd_word = cmd;
+    command_call(CMD_WHOLE);
+    value = cmd_value;
+  endtask
+
+  task automatic command_start(logic [31:0] cmd, output logic resp);
+    cmd_word = cmd;
+    command_call(CMD_START);
+    resp = cmd_resp;
+  endtask
+
+  task automatic wait_not_busy(output logic [31:0] status, output int polls);
+    command_call(CMD_WAIT);
+    status = cmd_status;
+    polls = cmd_polls;
+  endtask
+
+  task automatic command_finish(logic [31:0] status, output logic [63:0] value, output bit aborted);
+    cmd_status = status;
+    command_call(CMD_FINISH);
+    value = cmd_value;
+    aborted = cmd_aborted;
+  endtask
+
+  task automatic write_mask(int s, key_t value);
+    logic [63:0] unused;
+    ahb_list.delete();
+    stage_mask(value);
+    command(make_cmd(OP_WRITE_MASK, s, 0, 0, 0, 0, 1'b0), unused);
+  endtask
+
+  task automatic write_entry(int s, int b, int w, entry_t value, bit parity_invert);
+    logic [63:0] unused;
+    ahb_list.delete();
+    stage_entry(value);
+    command(make_cmd(OP_WRITE_ENTRY, s, b, w, 0, 0, parity_invert), unused);
+  endtask
+
+  task automatic write_disp_word(int s, int index, logic [31:0] word);
+    logic [63:0] unused;
+    ahb_list.delete();
+    stage_word(ADDR_MASK, word);
+    command(make_cmd(OP_WRITE_DISP, s, index, 0, 0, 0, 1'b0), unused);
+  endtask
+
+  task automatic read_counter(int g, int c, bit clear, output logic [63:0] value);
+    ahb_list.delete();
+    command(make_cmd(clear ? OP_READ_CLEAR : OP_READ_COUNTER, 0, 0, 0, g, c, 1'b0), value);
+  endtask
+
+  task automatic clear_parity();
+    logic [63:0] unused;
+    ahb_list.delete();
+    command(make_cmd(OP_CLEAR_PARITY, 0, 0, 0, 0, 0, 1'b0), unused);
+  endtask
+
+  // Compare STATUS once the crossing has settled
+  task automatic check_status_quiet(string where);
+    logic [31:0] status;
+    repeat (12) @(negedge hclk);
+    read_status(status);
+    if (status[0] !== 1'b0 || status[2] !== 1'b0) begin
+      mismatch($sformatf("%s: STATUS %h shows busy or core in reset", where, status));
+    end
+    if (aborted_known && status[1] !== aborted_expected) begin
+      mismatch($sformatf("%s: STATUS %h, aborted expected %b", where, status, aborted_expected));
+    end
+    if (sticky_known && status[15:8] !== sticky_expected) begin
+      mismatch($sformatf("%s: STATUS %h, sticky parity flags expected %b", where, status, sticky_expected));
+    end
+  endtask
+
+  // Wait for core_in_reset to come and go
+  task automatic wait_core_reset_seen(string where);
+    logic [31:0] status;
+    bit seen;
+    int polls;
+    seen = 1'b0;
+    polls = 0;
+    while (polls < POLL_LIMIT) begin
+      read_status(status);
+      polls++;
+      if (status[2] === 1'b1) begin
+        seen = 1'b1;
+      end else if (seen || (polls > 24 && rst_n)) begin
+        break;
+      end
+    end
+    if (status[2] !== 1'b0) begin
+      mismatch($sformatf("%s: core_in_reset still set after %0d polls", where, polls));
+    end
+    if (!seen) begin
+      $display("  %s: core_in_reset not caught by polling", where);
+    end
+  endtask
+
+  // Tables and rules
+
+
+
+
+
+
+
+
+
+
+
+
+
+  // Write the displacement word of entry h2, keeping written entries
+  task automatic ensure_disp(int s, int h2);
+    logic [31:0] word;
+    int base;
+    base = h2 & ~3;
+    if (disp_known[s][base] && disp_known[s][base + 1] && disp_known[s][base + 2] && disp_known[s][base + 3]) begin
+      return;
+    end
+    for (int i = 0; i < 4; i++) begin
+      word[8*i +: 8] = disp_known[s][base + i] ? disp[s][base + i] : plan_disp[s][base + i];
+    end
+    write_disp_word(s, base >> 2, word);
+  endtask
+
+  // Fill unwritten ways with empty entries
+  task automatic ensure_bucket(int s, int b);
+    for (int w = 0; w < WAYS; w++) begin
+      if (!entry_known[s][b][w]) begin
+        write_entry(s, b, w, '0, 1'b0);
+      end
+    end
+  endtask
+
+  // Write every table a value reads
+  task automatic ensure_value(int s, key_t value);
+    key_t masked;
+    int h2;
+    masked = value & mask[s];
+    h2 = int'(hash(masked, 1));
+    ensure_disp(s, h2);
+    ensure_bucket(s, int'(hash(masked, 0) ^ disp[s][h2]));
+  endtask
+
+  // Load the planned tables and clear the rules' counters
+  task automatic load_plan();
+    logic [63:0] value;
+    $display("  loading tables: %0d rules", rules.size());
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      write_mask(s, slice_mask[s]);
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int i = 0; i < slice_rule_count[s]; i++) begin
+        ensure_disp(s, int'(hash(slice_rule_value[s][i], 1)));
+      end
+      for (int i = 0; i < slice_miss_count[s]; i++) begin
+        ensure_disp(s, int'(hash(slice_miss_value[s][i], 1)));
+      end
+      if (slice_mask[s] == '0) begin
+        ensure_disp(s, 0);
+      end
+    end
+    foreach (rules[i]) begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (w >= plan_used[rules[i].slice][rules[i].bucket] && !entry_known[rules[i].slice][rules[i].bucket][w]) begin
+          write_entry(rules[i].slice, rules[i].bucket, w, '0, 1'b0);
+        end
+      end
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int i = 0; i < slice_miss_count[s]; i++) begin
+        ensure_value(s, slice_miss_value[s][i]);
+      end
+      if (slice_mask[s] == '0) begin
+        ensure_value(s, '0);
+      end
+    end
+    foreach (rules[i]) begin
+      write_entry(rules[i].slice, rules[i].bucket, rules[i].way, rule_entry(rules[i]), 1'b0);
+    end
+    foreach (rules[i]) begin
+      if (counter_state[rules[i].group][rules[i].index] != STATE_EXACT) begin
+        read_counter(rules[i].group, rules[i].index, 1'b1, value);
+      end
+    end
+    $display("  tables loaded at %0.1f ns (cycle %0d)", $realtime, clk_cycle);
+  endtask
+
+
+  // Read back every rule counter
+  task automatic check_rule_counters(string where);
+    logic [63:0] value;
+    int checked;
+    bit done [NUM_GROUPS][COUNTERS];
+    checked = 0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        done[g][c] = 1'b0;
+      end
+    end
+    foreach (rules[i]) begin
+      if (!done[rules[i].group][rules[i].index] && counter_state[rules[i].group][rules[i].index] == STATE_EXACT) begin
+        done[rules[i].group][rules[i].index] = 1'b1;
+        read_counter(rules[i].group, rules[i].index, 1'b0, value);
+        checked++;
+      end
+    end
+    $display("  %s: %0d counters read back", where, checked);
+  endtask
+
+  // Power-up
+
+  task automatic power_up();
+    for (int i = 0; i < 64; i++) begin
+      shadow[i] = '0;
+      shadow_known[i] = 1'b0;
+    end
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        counter_state[g][c] = STATE_UNKNOWN;
+        counter_alt[g][c] = '0;
+        counter_unc[g][c] = '0;
+        counter_hits[g][c] = '0;
+        counter_cleared[g][c] = '0;
+        counter_base[g][c] = '0;
+        counter_key_hits[g][c] = 0;
+      end
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int b = 0; b < BUCKETS; b++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          entry_wins[s][b][w] = 0;
+        end
+      end
+    end
+    for (int p = 0; p < 16; p++) begin
+      pattern_seen[p] = 1'b0;
+    end
+    reset_state();
+    plan_reset();
+
+    // Hold both resets low for 12 fabric cycles
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    core_reset_active = 1'b1;
+    repeat (6) @(negedge clk);
+    scoreboard_on = 1'b1;
+    repeat (12) @(negedge hclk);
+    hresetn = 1'b1;
+    core_reset_release();
+    aborted_known = 1'b1;
+    aborted_expected = 1'b0;
+    wait_core_reset_seen("power-up");
+    check_status_quiet("after power-up");
+    $display("  power-up done at %0.1f ns", $realtime);
+  endtask
+
+  // Tests
+
+  // Sustained workload
+  task automatic test_workload();
+    int key_count;
+    int ops;
+    logic [63:0] value;
+    logic [31:0] status;
+    int hot [4];
+    watchdog_ns = 300000.0;
+    key_count = 3000;
+    plan_masks(8'hFF);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      plan_random_rules(s, 20, 8);
+    end
+    for (int i = 0; i < 4; i++) begin
+      hot[i] = rand_below(rules.size());
+    end
+    load_plan();
+
+    $display("  sending %0d keys at one per cycle", key_count);
+    for (int k = 0; k < key_count; k++) begin
+      key_t values;
+      values = random_values(50);
+      if (k % 3 == 0) begin
+        values = (values & ~slice_mask[rules[hot[k % 4]].slice]) | rules[hot[k % 4]].key;
+      end
+      push_key(values, rand_length());
+    end
+    measure_on = 1'b1;
+    while (keys_driven == 0 || drive_queue.size() > key_count - 50) begin
+      @(negedge clk);
+    end
+
+    // Run counter commands during the traffic
+    ops = 0;
+    while (drive_queue.size() > 300) begin
+      int pick;
+      longint start;
+      pick = hot[ops % 4];
+      read_status(status);
+      if (status[0] !== 1'b0) begin
+        mismatch($sformatf("STATUS %h shows busy between commands", status));
+      end
+      start = clk_cycle;
+      read_counter(rules[pick].group, rules[pick].index, ops % 2 == 1, value);
+      $display("  %s counter %0d.%0d = %0d packets %0d bytes, %0d cycles, %0d keys queued",
+               ops % 2 == 1 ? "read-and-clear" : "read", rules[pick].group, rules[pick].index,
+               value[63:40], value[39:0], clk_cycle - start, drive_queue.size());
+      ops++;
+      repeat (20) @(negedge hclk);
+    end
+    if (ops < 4) begin
+      mismatch($sformatf("only %0d counter commands completed during the traffic", ops));
+    end
+    drain();
+    measure_on = 1'b0;
+
+    check_rule_counters("after the workload");
+    for (int i = 0; i < 4; i++) begin
+      rule_t rule;
+      logic [63:0] total;
+      rule = rules[hot[i]];
+      total = counter_add(counter_cleared[rule.group][rule.index], counter[rule.group][rule.index][63:40],
+                          counter[rule.group][rule.index][39:0]);
+      $display("  counter %0d.%0d: %0d hits; cleared %0d + final %0d = %0d packets",
+               rule.group, rule.index, counter_key_hits[rule.group][rule.index],
+               counter_cleared[rule.group][rule.index][63:40], counter[rule.group][rule.index][63:40],
+               total[63:40]);
+      if (total !== counter_add(counter_base[rule.group][rule.index], counter_hits[rule.group][rule.index][63:40],
+                                counter_hits[rule.group][rule.index][39:0])) begin
+        mismatch($sformatf("counter %0d.%0d: cleared plus final %h differs from the hits %h",
+                           rule.group, rule.index, total, counter_hits[rule.group][rule.index]));
+      end
+    end
+
+    $display("FIGURE lookups_per_cycle %0.3f",
+             real'(measure_results) / real'(measure_last - measure_first + 1));
+    $display("FIGURE latency_cycles %0d", max_latency);
+    $display("  %0d results in %0d cycles", measure_results, measure_last - measure_first + 1);
+    check_status_quiet("after the workload");
+  endtask
+
+  // Each reset alone in mid-traffic
+  task automatic test_resets();
+    bit searching;
+    logic [31:0] status;
+    logic [63:0] value;
+    logic resp;
+    int tries;
+    int target;
+    rule_t old_rule;
+    rule_t new_rule;
+    watchdog_ns = 300000.0;
+    plan_masks(8'b0110_1001);
+    plan_random_rules(0, 12, 6);
+    plan_random_rules(3, 12, 6);
+    plan_random_rules(5, 12, 6);
+    plan_random_rules(6, 12, 6);
+    load_plan();
+
+    // Reset the core in mid-traffic
+    $display("  core reset in mid-traffic");
+    filler_hit_percent = 40;
+    filler_traffic = 1'b1;
+    repeat (200) @(negedge clk);
+    core_reset_assert();
+    $display("  rst_n sampled low from edge %0d", reset_n_cycle);
+    repeat (11) @(negedge clk);
+    core_reset_release();
+    $display("  rst_n sampled high from edge %0d, first accepted key at edge %0d", reset_m_cycle, reset_m_cycle + 2);
+
+    // Retry a command until the port takes it
+    tries = 0;
+    resp = 1'b1;
+    target = unused_counter(1);
+    port_may_refuse = 1'b1;
+    while (resp === 1'b1 && tries < 200) begin
+      ahb_list.delete();
+      command_start(make_cmd(OP_READ_COUNTER, 0, 0, 0, 1, target, 1'b0), resp);
+      tries++;
+    end
+    port_may_refuse = 1'b0;
+    $display("  first command after the core reset taken after %0d refused attempts", tries - 1);
+    begin
+      int polls;
+      bit aborted;
+      wait_not_busy(status, polls);
+      command_finish(status, value, aborted);
+      if (aborted) begin
+        $display("  that command was aborted by the same reset, running it again");
+        read_counter(1, target, 1'b0, value);
+      end
+    end
+    repeat (100) @(negedge clk);
+    if (!first_accepted_seen) begin
+      mismatch("no correct result for the first key accepted after the core reset");
+    end
+    filler_traffic = 1'b0;
+    drain();
+    check_rule_counters("after the core reset");
+
+    // Reset the fabric side, then write at once
+    $display("  fabric reset in mid-traffic");
+    filler_traffic = 1'b1;
+    repeat (100) @(negedge clk);
+    fabric_reset(3);
+    ahb_list.delete();
+    ahb_list.push_back(write_xfer(ADDR_MASK + 12'd20, 32'h5A5A_C3C3));
+    ahb_list.push_back(read_xfer(ADDR_MASK + 12'd20));
+    ahb_execute(1'b1);
+    if (ahb_resp_list[0] !== 1'b0 || ahb_rdata_list[1] !== 32'h5A5A_C3C3) begin
+      mismatch($sformatf("write in the first cycle after the fabric reset: response %b, read back %h",
+                         ahb_resp_list[0], ahb_rdata_list[1]));
+    end
+    read_counter(rules[1].group, rules[1].index, 1'b0, value);
+    repeat (100) @(negedge clk);
+    filler_traffic = 1'b0;
+    drain();
+
+    // Cut an entry write by a core reset at each stage
+    $display("  entry writes in flight during a core reset");
+    target = 0;
+    while (rules[target].slice != 3) begin
+      target++;
+    end
+    old_rule = rules[target];
+    new_rule = old_rule;
+    searching = 1'b1;
+    while (searching) begin
+      new_rule.key = rand_key() & slice_mask[3];
+      searching = planned_bucket(3, new_rule.key) != old_rule.bucket;
+    end
+    new_rule.action = 32'(rand64());
+    ensure_value(3, new_rule.key);
+    for (int d = 0; d < 14; d++) begin
+      rule_t next;
+      int polls;
+      bit aborted;
+      longint slot;
+      next = entry[3][old_rule.bucket][old_rule.way] === rule_entry(new_rule) ? old_rule : new_rule;
+      filler_hit_percent = 0;
+      filler_traffic = 1'b1;
+      ahb_list.delete();
+      stage_entry(rule_entry(next));
+      command_start(make_cmd(OP_WRITE_ENTRY, 3, next.bucket, next.way, 0, 0, 1'b0), resp);
+      repeat (30) @(negedge clk);
+
+      // Open one key slot, then reset d cycles later
+      @(posedge clk);
+      push_idle(1);
+      while (drive_queue.size() > 0) begin
+        @(posedge clk);
+      end
+      slot = last_idle_cycle;
+      repeat (d) @(negedge clk);
+      core_reset_assert();
+      repeat (2) @(negedge clk);
+      core_reset_release();
+      $display("  write slot at edge %0d, rst_n sampled low from edge %0d", slot, reset_n_cycle);
+      wait_core_reset_seen("entry write reset");
+      wait_not_busy(status, polls);
+      command_finish(status, value, aborted);
+      if (!aborted) begin
+        $display("  write completed before the reset");
+      end
+      filler_traffic = 1'b0;
+      drain();
+
+      // Look up the old and the new key
+      push_key(values_with(3, old_rule.key), 16'd100);
+      push_key(values_with(3, new_rule.key), 16'd100);
+      push_key(values_with(3, old_rule.key), 16'd100);
+      drain();
+      if (pending.active) begin
+        mismatch("entry write cut by the reset: lookups could not tell whether it landed");
+        pending = '0;
+      end
+    end
+    check_rule_counters("after the reset tests");
+    check_status_quiet("after the reset tests");
+  endtask
+
+  // Resets during the command handshake
+  task automatic test_handshake();
+    logic [31:0] status;
+    logic [63:0] value;
+    logic resp;
+    int r;
+    int polls;
+    bit aborted;
+    int outcome [3];
+    watchdog_ns = 300000.0;
+    plan_masks(8'b0000_0100);
+    plan_random_rules(2, 8, 4);
+    load_plan();
+    r = 0;
+    outcome[0] = 0;
+    outcome[1] = 0;
+    outcome[2] = 0;
+
+    // Sweep a short core reset over a read-and-clear
+    $display("  shortest core reset during a read-and-clear");
+    for (int d = 0; d < 28; d++) begin
+      for (int k = 0; k < 3; k++) begin
+        push_key(values_with(2, rules[r].key), rand_length());
+      end
+      drain();
+      ahb_list.delete();
+      command_start(make_cmd(OP_READ_CLEAR, 0, 0, 0, rules[r].group, rules[r].index, 1'b0), resp);
+      repeat (d) @(negedge clk);
+      core_reset_pulse(2);
+      wait_core_reset_seen("read-and-clear reset");
+      wait_not_busy(status, polls);
+      command_finish(status, value, aborted);
+      if (aborted) begin
+        read_counter(rules[r].group, rules[r].index, 1'b0, value);
+        if (value == '0) begin
+          outcome[1]++;
+        end else begin
+          outcome[0]++;
+        end
+      end else begin
+        outcome[2]++;
+      end
+
+      // Count again to catch a replayed request
+      push_key(values_with(2, rules[r].key), rand_length());
+      push_key(values_with(2, rules[r].key), rand_length());
+      drain();
+      repeat (20) @(negedge hclk);
+      read_counter(rules[r].group, rules[r].index, 1'b0, value);
+      check_status_quiet("after a handshake reset");
+    end
+    $display("  read-and-clear: %0d aborted before clearing, %0d aborted after clearing, %0d completed",
+             outcome[0], outcome[1], outcome[2]);
+    if (outcome[0] == 0 || outcome[2] == 0) begin
+      mismatch("the sweep did not reach both an early abort and a completed command");
+    end
+
+    // Reset while an entry write waits for a slot
+    $display("  shortest core reset while an entry write waits for a slot");
+    for (int d = 0; d < 24; d += 3) begin
+      rule_t next;
+      next = rules[1];
+      next.action = 32'(rand64());
+      filler_hit_percent = 0;
+      filler_traffic = 1'b1;
+      repeat (5) @(negedge clk);
+      ahb_list.delete();
+      stage_entry(rule_entry(next));
+      command_start(make_cmd(OP_WRITE_ENTRY, 2, next.bucket, next.way, 0, 0, 1'b0), resp);
+      repeat (d) @(negedge clk);
+      core_reset_pulse(2);
+      wait_core_reset_seen("entry write reset");
+      wait_not_busy(status, polls);
+      command_finish(status, value, aborted);
+      if (!aborted) begin
+        mismatch("entry write completed although no key slot was free");
+      end
+      filler_traffic = 1'b0;
+      drain();
+      push_key(values_with(2, rules[1].key), 16'd64);
+      drain();
+      if (pending.active) begin
+        mismatch("bench: aborted entry write not resolved");
+        pending = '0;
+      end
+      ahb_list.delete();
+      stage_entry(rule_entry(rules[1]));
+      write_entry(2, rules[1].bucket, rules[1].way, rule_entry(rules[1]), 1'b0);
+    end
+
+    // Sweep a fabric reset over a read-and-clear
+    $display("  fabric reset during a read-and-clear, next command at once");
+    outcome[0] = 0;
+    outcome[1] = 0;
+    for (int d = 0; d < 14; d++) begin
+      logic [63:0] previous;
+      push_key(values_with(2, rules[r].key), rand_length());
+      push_key(values_with(2, rules[r].key), rand_length());
+      drain();
+      previous = counter[rules[r].group][rules[r].index];
+      ahb_list.delete();
+      command_start(make_cmd(OP_READ_CLEAR, 0, 0, 0, rules[r].group, rules[r].index, 1'b0), resp);
+      repeat (d) @(negedge hclk);
+      fabric_reset(1);
+      ahb_list.delete();
+      ahb_list.push_back(write_xfer(ADDR_CMD, make_cmd(OP_READ_COUNTER, 0, 0, 0, rules[r].group, rules[r].index, 1'b0)));
+      port_may_refuse = 1'b1;
+      ahb_execute(1'b1);
+      port_may_refuse = 1'b0;
+      if (ahb_resp_list[0] === 1'b1) begin
+        // First command still running
+        wait_not_busy(status, polls);
+        command_finish(status, value, aborted);
+        if (aborted || value !== previous) begin
+          mismatch($sformatf("read-and-clear across a fabric reset returned %h (aborted %b), expected %h",
+                             value, aborted, previous));
+        end
+        read_counter(rules[r].group, rules[r].index, 1'b0, value);
+        outcome[0]++;
+      end else begin
+        // First command done, second one taken
+        resolve_counter(cmd_current, previous);
+        cmd_outstanding = 1'b0;
+        command_prepare(make_cmd(OP_READ_COUNTER, 0, 0, 0, rules[r].group, rules[r].index, 1'b0));
+        cmd_outstanding = 1'b1;
+        cmd_current = make_cmd(OP_READ_COUNTER, 0, 0, 0, rules[r].group, rules[r].index, 1'b0);
+        wait_not_busy(status, polls);
+        command_finish(status, value, aborted);
+        outcome[1]++;
+      end
+      if (value !== '0) begin
+        mismatch($sformatf("counter after read-and-clear reads %h", value));
+      end
+    end
+    $display("  fabric reset: %0d with the command still running, %0d after it", outcome[0], outcome[1]);
+
+    // Sweep a fabric reset over an entry write
+    for (int d = 0; d < 12; d += 2) begin
+      rule_t next;
+      logic [31:0] junk;
+      next = rules[2];
+      next.action = 32'(rand64());
+      ahb_list.delete();
+      stage_entry(rule_entry(next));
+      command_start(make_cmd(OP_WRITE_ENTRY, 2, next.bucket, next.way, 0, 0, 1'b0), resp);
+      repeat (d) @(negedge hclk);
+      fabric_reset(1);
+      junk = 32'(rand64());
+      ahb_list.delete();
+      ahb_list.push_back(write_xfer(ADDR_ENTRY, junk));
+      port_may_refuse = 1'b1;
+      ahb_execute(1'b1);
+      port_may_refuse = 1'b0;
+      wait_not_busy(status, polls);
+      command_finish(status, value, aborted);
+      if (aborted) begin
+        mismatch("entry write aborted by a fabric reset");
+      end
+      rules[2] = next;
+      push_key(values_with(2, next.key), 16'd64);
+      drain();
+    end
+
+    // Write during a long core reset
+    $display("  command during a long core reset");
+    core_reset_assert();
+    begin
+      int polls_seen;
+      longint asserted;
+      asserted = hclk_cycle;
+      polls_seen = 0;
+      status = '0;
+      while (status[2] !== 1'b1 && polls_seen < 100) begin
+        read_status(status);
+        polls_seen++;
+      end
+      if (status[2] !== 1'b1) begin
+        mismatch("core_in_reset never set during a long core reset");
+      end
+
+      // Rise within three fabric edges of clk edge n + 2, plus two cycles of the polling read
+      if (hclk_cycle - asserted > 8) begin
+        mismatch($sformatf("core_in_reset seen %0d fabric cycles after rst_n fell", hclk_cycle - asserted));
+      end
+      $display("  core_in_reset seen %0d fabric cycles after rst_n fell", hclk_cycle - asserted);
+    end
+    ahb_list.delete();
+    ahb_list.push_back(write_xfer(ADDR_CMD, make_cmd(OP_READ_CLEAR, 0, 0, 0, rules[r].group, rules[r].index, 1'b0)));
+    ahb_list.push_back(write_xfer(ADDR_MASK, 32'hDEAD_BEEF));
+    ahb_list.push_back(write_xfer(ADDR_ENTRY + 12'd44, 32'h1234_5678));
+    ahb_list.push_back(read_xfer(ADDR_CMD));
+    ahb_list.push_back(read_xfer(ADDR_MASK));
+    ahb_list.push_back(read_xfer(ADDR_STATUS));
+    port_may_refuse = 1'b1;
+    ahb_execute(1'b0);
+    port_may_refuse = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      if (ahb_resp_list[i] !== 1'b1) begin
+        mismatch($sformatf("write %0d during a long core reset got OKAY", i));
+      end
+    end
+    if (ahb_rdata_list[5][0] !== 1'b0) begin
+      mismatch("busy set during a long core reset");
+    end
+    repeat (200) @(negedge clk);
+    core_reset_release();
+    wait_core_reset_seen("long core reset");
+    read_counter(rules[r].group, rules[r].index, 1'b0, value);
+    check_rule_counters("after the handshake tests");
+    check_status_quiet("after the handshake tests");
+  endtask
+
+  // Writes between keys and idle gaps
+  task automatic test_gating();
+    bit searching;
+    logic [63:0] value;
+    watchdog_ns = 300000.0;
+    plan_masks(8'b0001_0010);
+    plan_random_rules(1, 10, 6);
+    plan_random_rules(4, 10, 10);
+    load_plan();
+
+    // Alternate keys and empty slots, so that every write lands right behind a key
+    $display("  entry writes between keys");
+    for (int i = 0; i < 6; i++) begin
+      rule_t rule;
+      int s;
+      int b;
+      int w;
+      s = i % 2 == 0 ? 4 : 1;
+      rule.slice = 3'(s);
+      rule.key = slice_miss_value[s][i];
+      b = bucket_of(s, rule.key, 1'b0);
+      w = -1;
+      for (int k = 0; k < WAYS; k++) begin
+        if (w < 0 && entry[s][b][k][375] == 1'b0) begin
+          w = k;
+        end
+      end
+      if (w < 0) begin
+        w = 3;
+      end
+      rule.bucket = 8'(b);
+      rule.way = 2'(w);
+      rule.action = 32'(rand64());
+      rule.priority_value = 12'(rand64());
+      rule.group = 2'(rand64());
+      rule.index = 9'(take_counter(rule.group));
+      for (int k = 0; k < 400; k++) begin
+        push_key(random_values(50), rand_length());
+        push_idle(1);
+      end
+      read_counter(rule.group, rule.index, 1'b1, value);
+      ahb_list.delete();
+      stage_entry(rule_entry(rule));
+      command(make_cmd(OP_WRITE_ENTRY, s, b, w, 0, 0, 1'b0), value);
+      drain();
+      rules.push_back(rule);
+      read_counter(rule.group, rule.index, 1'b1, value);
+      push_key(values_with(s, rule.key), 16'd77);
+      drain();
+      read_counter(rule.group, rule.index, 1'b0, value);
+      if (value !== {24'd1, 40'd77}) begin
+        mismatch($sformatf("entry written between keys: counter %h after one hit", value));
+      end
+    end
+
+    // Narrow the mask of slice 4 between keys
+    $display("  mask write between keys");
+    begin
+      key_t new_mask;
+      rule_t rule;
+      new_mask = slice_mask[4];
+      for (int i = 0; i < 320; i++) begin
+        if (new_mask[i] && rand_below(3) == 0) begin
+          new_mask[i] = 1'b0;
+        end
+      end
+
+      // Write the tables read under the new mask
+      for (int i = 0; i < slice_rule_count[4]; i++) begin
+        key_t masked;
+        int h2;
+        masked = slice_rule_value[4][i] & new_mask;
+        h2 = int'(hash(masked, 1));
+        ensure_disp(4, h2);
+        ensure_bucket(4, int'(hash(masked, 0) ^ disp[4][h2]));
+      end
+      for (int i = 0; i < slice_miss_count[4]; i++) begin
+        key_t masked;
+        int h2;
+        masked = slice_miss_value[4][i] & new_mask;
+        h2 = int'(hash(masked, 1));
+        ensure_disp(4, h2);
+        ensure_bucket(4, int'(hash(masked, 0) ^ disp[4][h2]));
+      end
+
+      // Add a rule for the new mask
+      rule.slice = 3'd4;
+      rule.key = slice_miss_value[4][0] & new_mask;
+      rule.bucket = 8'(int'(hash(rule.key, 0) ^ disp[4][hash(rule.key, 1)]));
+      rule.way = 2'd3;
+      for (int k = 3; k >= 0; k--) begin
+        if (entry[4][rule.bucket][k][375] == 1'b0) begin
+          rule.way = 2'(k);
+        end
+      end
+      rule.action = 32'(rand64());
+      rule.priority_value = 12'hFFF;
+      rule.group = 2'd2;
+      rule.index = 9'(take_counter(2));
+      read_counter(rule.group, rule.index, 1'b1, value);
+      write_entry(4, rule.bucket, rule.way, rule_entry(rule), 1'b0);
+      rules.push_back(rule);
+
+      for (int k = 0; k < 300; k++) begin
+        push_key(random_values(50), rand_length());
+        push_idle(1);
+      end
+      repeat (40) @(negedge clk);
+      ahb_list.delete();
+      stage_mask(new_mask);
+      command(make_cmd(OP_WRITE_MASK, 4, 0, 0, 0, 0, 1'b0), value);
+      drain();
+      slice_mask[4] = new_mask;
+      mask_union = '0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        mask_union |= slice_mask[s];
+      end
+      read_counter(rule.group, rule.index, 1'b1, value);
+      push_key(values_with(4, slice_miss_value[4][0]), 16'd100);
+      drain();
+      read_counter(rule.group, rule.index, 1'b0, value);
+      if (value !== {24'd1, 40'd100}) begin
+        mismatch($sformatf("rule under the new mask: counter %h after one hit", value));
+      end
+      // Narrow the key values
+      for (int i = 0; i < slice_rule_count[4]; i++) begin
+        slice_rule_value[4][i] &= new_mask;
+      end
+      for (int i = 0; i < slice_miss_count[4]; i++) begin
+        slice_miss_value[4][i] &= new_mask;
+      end
+    end
+
+    // Move one value to another bucket between keys
+    $display("  displacement write between keys");
+    begin
+      rule_t rule;
+      key_t value_key;
+      int h1;
+      int h2;
+      int index;
+      logic [31:0] word;
+      logic [7:0] new_disp;
+      int new_bucket;
+      int way;
+      value_key = slice_rule_value[1][0];
+      h1 = int'(hash(value_key & mask[1], 0));
+      h2 = int'(hash(value_key & mask[1], 1));
+      index = h2 >> 2;
+      searching = 1'b1;
+      while (searching) begin
+        new_disp = 8'(rand64());
+        new_bucket = h1 ^ int'(new_disp);
+        way = -1;
+        for (int k = 0; k < WAYS; k++) begin
+          if (way < 0 && entry_known[1][new_bucket][k] && entry[1][new_bucket][k][375] == 1'b0) begin
+            way = k;
+          end
+        end
+        if (!entry_known[1][new_bucket][0]) begin
+          way = 0;
+        end
+        searching = new_disp == disp[1][h2] || way < 0;
+      end
+      word = {disp[1][4*index + 3], disp[1][4*index + 2], disp[1][4*index + 1], disp[1][4*index]};
+      word[8*(h2 % 4) +: 8] = new_disp;
+
+      // Write the buckets the new word selects
+      for (int i = 0; i < slice_rule_count[1]; i++) begin
+        int vh2;
+        vh2 = int'(hash(slice_rule_value[1][i] & mask[1], 1));
+        if ((vh2 >> 2) == index) begin
+          ensure_bucket(1, int'(hash(slice_rule_value[1][i] & mask[1], 0)) ^ int'(word[8*(vh2 % 4) +: 8]));
+        end
+      end
+      for (int i = 0; i < slice_miss_count[1]; i++) begin
+        int vh2;
+        vh2 = int'(hash(slice_miss_value[1][i] & mask[1], 1));
+        if ((vh2 >> 2) == index) begin
+          ensure_bucket(1, int'(hash(slice_miss_value[1][i] & mask[1], 0)) ^ int'(word[8*(vh2 % 4) +: 8]));
+        end
+      end
+      rule.slice = 3'd1;
+      rule.key = value_key & mask[1];
+      rule.bucket = 8'(new_bucket);
+      rule.way = 2'(way);
+      rule.action = 32'(rand64());
+      rule.priority_value = 12'hFFF;
+      rule.group = 2'd3;
+      rule.index = 9'(take_counter(3));
+      read_counter(rule.group, rule.index, 1'b1, value);
+      write_entry(1, new_bucket, way, rule_entry(rule), 1'b0);
+      rules.push_back(rule);
+
+      for (int k = 0; k < 300; k++) begin
+        push_key(random_values(50), rand_length());
+        push_idle(1);
+      end
+      repeat (40) @(negedge clk);
+      write_disp_word(1, index, word);
+      drain();
+      read_counter(rule.group, rule.index, 1'b1, value);
+      push_key(values_with(1, value_key), 16'd300);
+      drain();
+      read_counter(rule.group, rule.index, 1'b0, value);
+      if (value !== {24'd1, 40'd300}) begin
+        mismatch($sformatf("rule reached through the new displacement: counter %h after one hit", value));
+      end
+    end
+
+    // Count one hit followed by idle cycles
+    $display("  one hit followed by idle cycles");
+    for (int gap = 1; gap <= 40; gap += 13) begin
+      rule_t rule;
+      rule = rules[1 + gap % 4];
+      read_counter(rule.group, rule.index, 1'b1, value);
+      push_idle(3);
+      push_key(values_with(rule.slice, rule.key), 16'd1500);
+      push_idle(gap);
+      drain();
+      repeat (gap) @(negedge clk);
+      read_counter(rule.group, rule.index, 1'b0, value);
+      if (value !== {24'd1, 40'd1500}) begin
+        mismatch($sformatf("one hit and %0d idle cycles counted %0d packets", gap, value[63:40]));
+      end
+      $display("  hit then %0d idle cycles: %0d packet, %0d bytes", gap, value[63:40], value[39:0]);
+    end
+    check_rule_counters("after the gating tests");
+    check_status_quiet("after the gating tests");
+  endtask
+
+  // Parity errors
+  task automatic test_parity();
+    int first;
+    int second;
+    int bad_bucket;
+    int bad_way;
+    rule_t rule;
+    watchdog_ns = 300000.0;
+    plan_masks(8'b0010_0010);
+    first = plan_rule(1, 1, 12'd900, take_counter(1));
+    second = plan_rule_beside(first, 1, 12'd400, take_counter(1));
+    plan_random_rules(1, 8, 6);
+    plan_random_rules(5, 8, 6);
+    load_plan();
+    repeat (200) begin
+      push_key(random_values(50), rand_length());
+    end
+    drain();
+    check_status_quiet("before any parity error");
+
+    // Corrupt the higher-priority way
+    $display("  entry with inverted parity in slice 1");
+    rule = rules[first];
+    write_entry(1, rule.bucket, rule.way, rule_entry(rule), 1'b1);
+    push_key(values_with(1, rule.key), 16'd64);
+    drain();
+    if (entry_wins[1][rule.bucket][rules[second].way] == 0) begin
+      mismatch("bench: the way beside the bad one never won");
+    end
+    repeat (300) begin
+      push_key(random_values(50), rand_length());
+    end
+    drain();
+    check_status_quiet("after a parity error in slice 1");
+    if (sticky_expected != 8'b0000_0010) begin
+      mismatch($sformatf("bench: sticky flags %b, expected only slice 1", sticky_expected));
+    end
+
+    // Clear the flags and set them again
+    clear_parity();
+    check_status_quiet("after CLEAR_PARITY");
+    push_key(values_with(1, rule.key), 16'd64);
+    drain();
+    check_status_quiet("after a second parity error");
+
+    // Corrupt an empty way of slice 5
+    $display("  empty entry with inverted parity in slice 5");
+    bad_bucket = bucket_of(5, slice_miss_value[5][0], 1'b0);
+    bad_way = 0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (entry[5][bad_bucket][w][375] == 1'b0) begin
+        bad_way = w;
+      end
+    end
+    write_entry(5, bad_bucket, bad_way, make_entry(rand_key() & slice_mask[5], 32'(rand64()), 12'd5, 2'd0, 9'd0, 1'b0), 1'b1);
+    repeat (300) begin
+      push_key(random_values(50), rand_length());
+    end
+    push_key(values_with(5, slice_miss_value[5][0]), 16'd64);
+    drain();
+    check_status_quiet("after a parity error in slice 5");
+
+    // Clear the flags by a core reset
+    core_reset_pulse(3);
+    wait_core_reset_seen("parity reset");
+    check_status_quiet("after a core reset");
+
+    // Repair both entries
+    write_entry(1, rule.bucket, rule.way, rule_entry(rule), 1'b0);
+    write_entry(5, bad_bucket, bad_way, '0, 1'b0);
+    clear_parity();
+    repeat (300) begin
+      push_key(random_values(50), rand_length());
+    end
+    push_key(values_with(1, rule.key), 16'd64);
+    drain();
+    check_status_quiet("after the parity repair");
+    if (sticky_expected != '0) begin
+      mismatch("bench: errors after the repair");
+    end
+    check_rule_counters("after the parity tests");
+  endtask
+
+  // Counter fields and commands
+  task automatic test_counters();
+    logic [63:0] value;
+    logic [31:0] status;
+    logic resp;
+    int a;
+    int b;
+    int c;
+    int d;
+    int e;
+    int polls;
+    bit aborted;
+    longint start;
+    logic [63:0] power_up_value;
+    watchdog_ns = 300000.0;
+    plan_masks(8'b0100_0001);
+
+    // A and B share a group 2 macro, C uses another, D is A's index in group 1
+    a = plan_rule(0, 2, 12'd10, 5);
+    b = plan_rule(0, 2, 12'd20, 6);
+    c = plan_rule(6, 2, 12'd30, 128 + 5);
+    d = plan_rule(6, 1, 12'd40, 5);
+    e = plan_rule(0, 2, 12'd50, 511);
+    plan_random_rules(0, 6, 6);
+    plan_random_rules(6, 6, 6);
+
+    // Keep the power-up value of E, which wraps both fields from an all-ones start
+    read_counter(rules[e].group, rules[e].index, 1'b0, value);
+    power_up_value = value;
+    load_plan();
+
+    $display("  counter E from its power-up value %h, packets of 65535 and 0 bytes", power_up_value);
+    for (int k = 0; k < 8; k++) begin
+      push_key(values_with(0, rules[e].key), k % 2 == 0 ? 16'hFFFF : 16'd0);
+    end
+    drain();
+    read_counter(rules[e].group, rules[e].index, 1'b0, value);
+    if (value !== counter_add(power_up_value, 24'd8, 40'd4 * 40'hFFFF)) begin
+      mismatch($sformatf("eight packets of 65535 and 0 bytes from %h read %h", power_up_value, value));
+    end
+    if (value[63:40] < power_up_value[63:40] || value[39:0] < power_up_value[39:0]) begin
+      $display("  counter fields wrapped: %h to %h", power_up_value, value);
+    end else begin
+      $display("  counter fields did not wrap from this power-up value");
+    end
+
+    // Clear A beside updates of B and C
+    $display("  read-and-clear beside updates of the same group");
+    for (int round = 0; round < 6; round++) begin
+      for (int k = 0; k < 400; k++) begin
+        key_t values;
+        int pick;
+        pick = rand_below(8);
+        values = '0;
+        if (pick < 4) begin
+          values = rules[b].key;
+        end else if (pick < 6) begin
+          values = rules[a].key;
+        end else begin
+          values = rules[b].key;
+        end
+        if (rand_below(2) == 0) begin
+          values |= rules[c].key;
+        end else begin
+          values |= rules[d].key;
+        end
+        push_key(values, rand_length());
+      end
+      repeat (20 + 7 * round) @(negedge clk);
+      read_counter(rules[a].group, rules[a].index, 1'b1, value);
+      read_counter(rules[c].group, rules[c].index, round % 2 == 1, value);
+      drain();
+      read_counter(rules[a].group, rules[a].index, 1'b0, value);
+    end
+
+    // Read A while B hits every cycle
+    $display("  operations on A while B hits every cycle");
+    for (int k = 0; k < 1500; k++) begin
+      push_key(rules[b].key | (k % 5 == 0 ? rules[c].key : slice_miss_value[6][0]), rand_length());
+    end
+    repeat (30) @(negedge clk);
+    for (int op = 0; op < 8; op++) begin
+      int target;
+      bit clear;
+      target = op % 4 == 3 ? b : a;
+      clear = op % 2 == 1;
+      ahb_list.delete();
+      start = clk_cycle;
+      command_start(make_cmd(clear ? OP_READ_CLEAR : OP_READ_COUNTER, 0, 0, 0, rules[target].group,
+                             rules[target].index, 1'b0), resp);
+      wait_not_busy(status, polls);
+      $display("  %s of %s took %0d cycles (%0d polls)", clear ? "read-and-clear" : "read",
+               target == b ? "B" : "A", clk_cycle - start, polls);
+      if (clk_cycle - start > 100) begin
+        mismatch($sformatf("operation under full-rate hits took %0d cycles", clk_cycle - start));
+      end
+      if (drive_queue.size() == 0) begin
+        mismatch("bench: full-rate hits ended before the operation");
+      end
+      command_finish(status, value, aborted);
+    end
+    drain();
+    read_counter(rules[a].group, rules[a].index, 1'b0, value);
+    read_counter(rules[b].group, rules[b].index, 1'b0, value);
+
+    // Print the first counters
+    foreach (rules[i]) begin
+      logic [63:0] total;
+      rule_t rule;
+      rule = rules[i];
+      total = counter_add(counter_cleared[rule.group][rule.index], counter[rule.group][rule.index][63:40],
+                          counter[rule.group][rule.index][39:0]);
+      if (i < 5) begin
+        $display("  counter %0d.%0d: %0d hits; cleared %0d + final %0d = %0d packets", rule.group, rule.index,
+                 counter_key_hits[rule.group][rule.index], counter_cleared[rule.group][rule.index][63:40],
+                 counter[rule.group][rule.index][63:40], total[63:40]);
+      end
+    end
+    check_rule_counters("after the counter tests");
+    check_status_quiet("after the counter tests");
+  endtask
+
+  // Ties and merge patterns
+  task automatic test_ties();
+    int base [NUM_SLICES][NUM_GROUPS];
+    int order [NUM_SLICES];
+    int missing;
+    watchdog_ns = 300000.0;
+    plan_masks(8'hFF);
+
+    // Plan one rule per group and slice
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        logic [11:0] priority_value;
+        case (g)
+          0: priority_value = 12'd100;
+          1: priority_value = 12'd100 + 12'(rand_below(2));
+          2: priority_value = 12'd0;
+          default: priority_value = s % 2 == 0 ? 12'hFFF : 12'hFFE;
+        endcase
+        base[s][g] = plan_rule(s, g, priority_value, take_counter(g));
+      end
+    end
+
+    // Add rules beside them in the same bucket
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      int first;
+      first = base[s][s % NUM_GROUPS];
+      void'(plan_rule_beside(first, rules[first].group, rules[first].priority_value, take_counter(rules[first].group)));
+      if (s % 2 == 0) begin
+        void'(plan_rule_beside(first, rules[first].group, rules[first].priority_value + 12'd1,
+                               take_counter(rules[first].group)));
+      end else begin
+        void'(plan_rule_beside(first, (rules[first].group + 2'd1) % 4, 12'd0, take_counter((rules[first].group + 2'd1) % 4)));
+      end
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      plan_miss(s);
+      plan_miss(s);
+    end
+    foreach (rules[i]) begin
+      if (i % 5 == 0) begin
+        rules[i].action = '0;
+      end
+    end
+    load_plan();
+
+    // Send every group pattern, then random mixes
+    $display("  merge patterns and ties");
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      order[s] = s;
+    end
+    for (int p = 0; p < 16; p++) begin
+      for (int repeat_count = 0; repeat_count < 4; repeat_count++) begin
+        key_t values;
+        values = '0;
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          values |= slice_miss_value[s][rand_below(2)];
+        end
+        for (int i = NUM_SLICES - 1; i > 0; i--) begin
+          int j;
+          int t;
+          j = rand_below(i + 1);
+          t = order[i];
+          order[i] = order[j];
+          order[j] = t;
+        end
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          if (p[g]) begin
+            for (int k = 0; k < 2; k++) begin
+              int s;
+              s = order[2 * g + k];
+              if (k == 0 || rand_below(2) == 0) begin
+                values = (values & ~slice_mask[s]) | rules[base[s][g]].key;
+              end
+            end
+          end
+        end
+        push_key(values, rand_length());
+      end
+    end
+    for (int k = 0; k < 1500; k++) begin
+      key_t values;
+      values = '0;
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        int pick;
+        pick = rand_below(7);
+        if (pick < 4) begin
+          values |= rules[base[s][pick]].key;
+        end else begin
+          values |= slice_miss_value[s][pick % 2];
+        end
+      end
+      push_key(values, rand_length());
+    end
+    drain();
+    missing = 0;
+    for (int p = 0; p < 16; p++) begin
+      if (!pattern_seen[p]) begin
+        missing++;
+      end
+    end
+    if (missing != 0) begin
+      mismatch($sformatf("bench: %0d merge patterns never seen", missing));
+    end
+    $display("  all 16 merge patterns seen");
+    begin
+      int beside_won;
+      beside_won = 0;
+      foreach (rules[i]) begin
+        if (rules[i].way != 0 && entry_wins[rules[i].slice][rules[i].bucket][rules[i].way] > 0) begin
+          beside_won++;
+        end
+      end
+      $display("  %0d rules in a higher way won at least once", beside_won);
+    end
+    check_rule_counters("after the tie tests");
+    check_status_quiet("after the tie tests");
+  endtask
+
+  // One slice loaded full
+  logic [43:0]  vector_writes [0:16383];
+  logic [319:0] vector_keys [0:2047];
+  logic [47:0]  vector_meta [0:2047];
+  logic [101:0] vector_expected [0:2047];
+  logic [63:0]  vector_counters [0:2047];
+
+  task automatic replay_writes(string name);
+    int count;
+    for (int i = 0; i < 16384; i++) begin
+      vector_writes[i] = '1;
+    end
+    $readmemh({"tests/cases/slice_full/", name}, vector_writes);
+    count = 0;
+    ahb_list.delete();
+    while (count < 16384 && vector_writes[count] !== '1) begin
+      logic [11:0] addr;
+      logic [31:0] data;
+      logic [63:0] unused;
+      addr = vector_writes[count][43:32];
+      data = vector_writes[count][31:0];
+      if (addr == ADDR_CMD) begin
+        command(data, unused);
+        ahb_list.delete();
+      end else begin
+        stage_word(addr, data);
+      end
+      count++;
+    end
+    $display("  %s: %0d writes replayed", name, count);
+    if (count == 0) begin
+      mismatch($sformatf("no writes in tests/cases/slice_full/%s", name));
+    end
+  endtask
+
+  task automatic test_full_slice();
+    int key_count;
+    int placed;
+    int sampled;
+    int unhit;
+    logic [63:0] value;
+    bit used [NUM_GROUPS][COUNTERS];
+    watchdog_ns = 600000.0;
+    replay_writes("others.hex");
+    replay_writes("mask.hex");
+    replay_writes("displacement.hex");
+    replay_writes("entries.hex");
+
+    // Clear the counters of every eighth rule of slice 0
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        used[g][c] = 1'b0;
+      end
+    end
+    placed = 0;
+    sampled = 0;
+    for (int b = 0; b < BUCKETS; b++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (entry[0][b][w][375]) begin
+          if (placed % 8 == 0 && !used[entry[0][b][w][365:364]][entry[0][b][w][374:366]]) begin
+            used[entry[0][b][w][365:364]][entry[0][b][w][374:366]] = 1'b1;
+            sampled++;
+          end
+          placed++;
+        end
+      end
+    end
+    $display("  slice 0 holds %0d rules, %0d counters checked", placed, sampled);
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        if (used[g][c]) begin
+          read_counter(g, c, 1'b1, value);
+        end
+      end
+    end
+
+    // Send the keys at full rate
+    for (int i = 0; i < 2048; i++) begin
+      vector_keys[i] = '1;
+    end
+    $readmemh("tests/cases/slice_full/keys.hex", vector_keys);
+    $readmemh("tests/cases/slice_full/meta.hex", vector_meta);
+    $readmemh("tests/cases/slice_full/expected.hex", vector_expected);
+    $readmemh("tests/cases/slice_full/counters.hex", vector_counters);
+    key_count = 0;
+    while (key_count < 2048 && vector_keys[key_count] !== '1) begin
+      result_t model_result;
+      slot_t slot;
+      model_result = lookup(vector_keys[key_count], 1'b0);
+      if ({vector_meta[key_count][47:16], 1'b1, model_result.error, model_result.hit, model_result.action}
+          !== vector_expected[key_count]) begin
+        mismatch($sformatf("bench model and vector file differ on key %0d", key_count));
+      end
+      slot.valid = 1'b1;
+      slot.key = vector_keys[key_count];
+      slot.meta = vector_meta[key_count];
+      drive_queue.push_back(slot);
+      key_count++;
+    end
+    $display("  %0d keys sent", key_count);
+    drain();
+
+    // Compare counters with the file
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        if (used[g][c]) begin
+          read_counter(g, c, 1'b0, value);
+          if (value !== vector_counters[COUNTERS * g + c]) begin
+            mismatch($sformatf("counter %0d.%0d reads %h, vector file %h", g, c, value, vector_counters[COUNTERS * g + c]));
+          end
+        end
+      end
+    end
+    unhit = 0;
+    for (int b = 0; b < BUCKETS; b++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (entry[0][b][w][375] && entry_wins[0][b][w] == 0) begin
+          unhit++;
+        end
+      end
+    end
+    $display("  %0d of %0d rules of the full slice hit at least once", placed - unhit, placed);
+    if (unhit != 0) begin
+      mismatch($sformatf("%0d rules of the full slice never hit", unhit));
+    end
+    check_status_quiet("after the full slice");
+  endtask
+
+  // Responses and address decoding
+  task automatic test_errors();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [63:0] value;
+    logic [63:0] previous_b;
+    logic resp;
+    int polls;
+    bit aborted;
+    logic [11:0] unmapped [10];
+    watchdog_ns = 300000.0;
+    plan_masks(8'b0000_0100);
+    plan_random_rules(2, 8, 4);
+    load_plan();
+
+    // Read back every read-write register
+    $display("  register read-back");
+    ahb_list.delete();
+    for (int i = 0; i < 10; i++) begin
+      ahb_list.push_back(write_xfer(ADDR_MASK + 12'(4 * i), 32'(rand64())));
+    end
+    for (int i = 0; i < 12; i++) begin
+      ahb_list.push_back(write_xfer(ADDR_ENTRY + 12'(4 * i), 32'(rand64())));
+    end
+    for (int i = 0; i < 10; i++) begin
+      ahb_list.push_back(read_xfer(ADDR_MASK + 12'(4 * i)));
+    end
+    for (int i = 0; i < 12; i++) begin
+      ahb_list.push_back(read_xfer(ADDR_ENTRY + 12'(4 * i)));
+    end
+    ahb_execute(1'b0);
+
+    // Write and read a sequential burst
+    ahb_list.delete();
+    for (int i = 0; i < 4; i++) begin
+      xfer_t item;
+      item = write_xfer(ADDR_MASK + 12'(4 * i), 32'(rand64()));
+      item.trans = i == 0 ? TRANS_NONSEQ : TRANS_SEQ;
+      ahb_list.push_back(item);
+    end
+    for (int i = 0; i < 4; i++) begin
+      xfer_t item;
+      item = read_xfer(ADDR_MASK + 12'(4 * i));
+      item.trans = i == 0 ? TRANS_NONSEQ : TRANS_SEQ;
+      ahb_list.push_back(item);
+    end
+    ahb_execute(1'b0);
+
+    // Drive IDLE, BUSY and unselected transfers
+    $display("  idle and unselected transfers");
+    begin
+      logic [31:0] kept;
+      kept = shadow[0];
+      @(negedge hclk);
+      ahb_hsel = 1'b1;
+      ahb_htrans = TRANS_IDLE;
+      ahb_hwrite = 1'b1;
+      ahb_haddr = ADDR_MASK;
+      ahb_hsize = 3'd2;
+      @(negedge hclk);
+      ahb_hwdata = ~kept;
+      ahb_hsel = 1'b0;
+      ahb_htrans = TRANS_NONSEQ;
+      @(negedge hclk);
+      ahb_hwdata = ~kept;
+      ahb_hsel = 1'b1;
+      ahb_htrans = TRANS_BUSY;
+      @(negedge hclk);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        mismatch("BUSY transfer did not get OKAY");
+      end
+      ahb_hwdata = ~kept;
+      ahb_htrans = TRANS_IDLE;
+      ahb_hsel = 1'b0;
+      @(negedge hclk);
+      ahb_read(ADDR_MASK, data);
+    end
+
+    // Write bytes, halfwords and doublewords
+    $display("  byte, halfword and doubleword writes");
+    ahb_list.delete();
+    for (int size = 0; size < 4; size++) begin
+      if (size != 2) begin
+        xfer_t item;
+        item = write_xfer(ADDR_MASK + 12'd4, 32'(rand64()));
+        item.size = 3'(size);
+        ahb_list.push_back(item);
+        item = write_xfer(ADDR_ENTRY + 12'd20, 32'(rand64()));
+        item.size = 3'(size);
+        ahb_list.push_back(item);
+        item = write_xfer(ADDR_CMD, make_cmd(OP_READ_CLEAR, 0, 0, 0, rules[0].group, rules[0].index, 1'b0));
+        item.size = 3'(size);
+        ahb_list.push_back(item);
+      end
+    end
+    begin
+      xfer_t item;
+      item = read_xfer(ADDR_MASK + 12'd4);
+      item.size = 3'd0;
+      ahb_list.push_back(item);
+    end
+    ahb_list.push_back(read_xfer(ADDR_MASK + 12'd4));
+    ahb_list.push_back(read_xfer(ADDR_ENTRY + 12'd20));
+    ahb_list.push_back(read_xfer(ADDR_STATUS));
+    ahb_execute(1'b0);
+    if (ahb_rdata_list[ahb_list.size() - 1][0] !== 1'b0) begin
+      mismatch("a refused CMD write set busy");
+    end
+
+    // Access unmapped and read-only addresses
+    $display("  unmapped and read-only addresses");
+    unmapped[0] = 12'h028;
+    unmapped[1] = 12'h03C;
+    unmapped[2] = 12'h070;
+    unmapped[3] = 12'h07C;
+    unmapped[4] = 12'h090;
+    unmapped[5] = 12'h0FC;
+    unmapped[6] = 12'h100;
+    unmapped[7] = 12'h880;
+    unmapped[8] = 12'hFFC;
+    unmapped[9] = 12'h0A0;
+    ahb_list.delete();
+    for (int i = 0; i < 10; i++) begin
+      ahb_list.push_back(write_xfer(unmapped[i], 32'(rand64())));
+      ahb_list.push_back(read_xfer(unmapped[i]));
+    end
+    ahb_list.push_back(read_xfer(ADDR_CNT_LO));
+    ahb_list.push_back(read_xfer(ADDR_CNT_HI));
+    ahb_list.push_back(write_xfer(ADDR_STATUS, 32'hFFFF_FFFF));
+    ahb_list.push_back(write_xfer(ADDR_CNT_LO, 32'h1234_5678));
+    ahb_list.push_back(write_xfer(ADDR_CNT_HI, 32'h8765_4321));
+    ahb_list.push_back(read_xfer(ADDR_CNT_LO));
+    ahb_list.push_back(read_xfer(ADDR_CNT_HI));
+    ahb_list.push_back(read_xfer(ADDR_STATUS));
+    for (int i = 0; i < 10; i++) begin
+      ahb_list.push_back(read_xfer(ADDR_MASK + 12'(4 * i)));
+    end
+    for (int i = 0; i < 12; i++) begin
+      ahb_list.push_back(read_xfer(ADDR_ENTRY + 12'(4 * i)));
+    end
+    ahb_execute(1'b0);
+    if (ahb_rdata_list[20] !== ahb_rdata_list[25] || ahb_rdata_list[21] !== ahb_rdata_list[26]) begin
+      mismatch("a write to CNT_LO or CNT_HI changed it");
+    end
+    if (ahb_rdata_list[27][0] !== 1'b0) begin
+      mismatch("a write to STATUS set busy");
+    end
+
+    // Keep CNT across write commands
+    begin
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [31:0] low_after;
+      logic [31:0] high_after;
+      ahb_read(ADDR_CNT_LO, low);
+      ahb_read(ADDR_CNT_HI, high);
+      write_entry(rules[2].slice, rules[2].bucket, rules[2].way, rule_entry(rules[2]), 1'b0);
+      write_disp_word(2, 0, {disp[2][3], disp[2][2], disp[2][1], disp[2][0]});
+      ahb_read(ADDR_CNT_LO, low_after);
+      ahb_read(ADDR_CNT_HI, high_after);
+      if (low_after !== low || high_after !== high) begin
+        mismatch("a write command changed CNT_LO or CNT_HI");
+      end
+    end
+
+    // Write operation codes 0 and 7
+    $display("  operation codes 0 and 7");
+    for (int op = 0; op < 8; op += 7) begin
+      ahb_list.delete();
+      ahb_list.push_back(write_xfer(ADDR_CMD, make_cmd(3'(op), 2, 5, 1, 0, 0, 1'b0)));
+      ahb_list.push_back(read_xfer(ADDR_STATUS));
+      ahb_list.push_back(read_xfer(ADDR_CMD));
+      ahb_execute(1'b0);
+      if (ahb_resp_list[0] !== 1'b0 || ahb_rdata_list[1][0] !== 1'b0) begin
+        mismatch($sformatf("operation code %0d: response %b, STATUS %h", op, ahb_resp_list[0], ahb_rdata_list[1]));
+      end
+    end
+
+    // Write two commands back to back
+    $display("  back-to-back commands");
+    for (int k = 0; k < 3; k++) begin
+      push_key(values_with(2, rules[1].key), rand_length());
+    end
+    drain();
+    previous_b = counter[rules[1].group][rules[1].index];
+    ahb_list.delete();
+    command_prepare(make_cmd(OP_READ_COUNTER, 0, 0, 0, rules[0].group, rules[0].index, 1'b0));
+    ahb_list.push_back(write_xfer(ADDR_CMD, make_cmd(OP_READ_COUNTER, 0, 0, 0, rules[0].group, rules[0].index, 1'b0)));
+    ahb_list.push_back(write_xfer(ADDR_CMD, make_cmd(OP_READ_CLEAR, 0, 0, 0, rules[1].group, rules[1].index, 1'b0)));
+    ahb_list.push_back(read_xfer(ADDR_STATUS));
+    ahb_list.push_back(read_xfer(ADDR_CMD));
+    cmd_outstanding = 1'b1;
+    cmd_current = make_cmd(OP_READ_COUNTER, 0, 0, 0, rules[0].group, rules[0].index, 1'b0);
+    ahb_execute(1'b0);
+    if (ahb_resp_list[0] !== 1'b0 || ahb_resp_list[1] !== 1'b1) begin
+      mismatch($sformatf("back-to-back commands: responses %b %b, expected OKAY then ERROR",
+                         ahb_resp_list[0], ahb_resp_list[1]));
+    end
+    if (ahb_rdata_list[2][0] !== 1'b1) begin
+      mismatch("STATUS right after a command does not show busy");
+    end
+    wait_not_busy(status, polls);
+    command_finish(status, value, aborted);
+    read_counter(rules[1].group, rules[1].index, 1'b0, value);
+    if (value !== previous_b) begin
+      mismatch("the refused read-and-clear cleared its counter");
+    end
+
+    // Write while an entry write waits for a slot
+    $display("  writes while busy");
+    begin
+      rule_t next;
+      next = rules[3];
+      next.action = 32'(rand64());
+      for (int k = 0; k < 600; k++) begin
+        push_key(random_values(50), rand_length());
+      end
+      repeat (20) @(negedge clk);
+      ahb_list.delete();
+      stage_entry(rule_entry(next));
+      command_start(make_cmd(OP_WRITE_ENTRY, 2, next.bucket, next.way, 0, 0, 1'b0), resp);
+      ahb_list.delete();
+      ahb_list.push_back(read_xfer(ADDR_STATUS));
+      for (int i = 0; i < 10; i++) begin
+        ahb_list.push_back(write_xfer(ADDR_MASK + 12'(4 * i), 32'(rand64())));
+      end
+      for (int i = 0; i < 12; i++) begin
+        ahb_list.push_back(write_xfer(ADDR_ENTRY + 12'(4 * i), 32'(rand64())));
+      end
+      ahb_list.push_back(write_xfer(ADDR_CMD, make_cmd(OP_WRITE_MASK, 2, 0, 0, 0, 0, 1'b0)));
+      for (int i = 0; i < 12; i++) begin
+        ahb_list.push_back(read_xfer(ADDR_ENTRY + 12'(4 * i)));
+      end
+      ahb_list.push_back(read_xfer(ADDR_CMD));
+      ahb_list.push_back(read_xfer(ADDR_STATUS));
+      ahb_execute(1'b0);
+      if (ahb_rdata_list[0][0] !== 1'b1 || ahb_rdata_list[ahb_list.size() - 1][0] !== 1'b1) begin
+        mismatch("busy not shown while the entry write waits for a slot");
+      end
+      for (int i = 1; i <= 23; i++) begin
+        if (ahb_resp_list[i] !== 1'b1) begin
+          mismatch($sformatf("write to %h while busy got OKAY", ahb_list[i].addr));
+        end
+      end
+      if (drive_queue.size() == 0) begin
+        mismatch("bench: the keys ran out before the writes while busy");
+      end
+      wait_not_busy(status, polls);
+      command_finish(status, value, aborted);
+      rules[3] = next;
+      drain();
+      push_key(values_with(2, next.key), 16'd64);
+      drain();
+    end
+
+    // Hold memory writes off with scan_mode
+    $display("  scan_mode holds entry and counter writes");
+    begin
+      rule_t next;
+      rule_t hit;
+      logic [63:0] kept;
+      logic [63:0] kept_next;
+      hit = rules[4];
+      next = rules[5];
+      next.action = 32'(rand64());
+      drain();
+      kept = counter[hit.group][hit.index];
+      kept_next = counter[next.group][next.index];
+      scan_mode = 1'b1;
+      ahb_list.delete();
+      stage_entry(rule_entry(next));
+      command_start(make_cmd(OP_WRITE_ENTRY, 2, next.bucket, next.way, 0, 0, 1'b0), resp);
+      wait_not_busy(status, polls);
+      cmd_outstanding = 1'b0;
+      if (status[1] !== 1'b0) begin
+        mismatch($sformatf("entry write in scan_mode: STATUS %h", status));
+      end
+      pending = '0;
+      for (int k = 0; k < 4; k++) begin
+        push_key(values_with(2, hit.key), rand_length());
+      end
+      push_key(values_with(2, rules[5].key), 16'd64);
+      drain();
+      scan_mode = 1'b0;
+      counter[next.group][next.index] = kept_next;
+      counter_alt[next.group][next.index] = kept_next;
+      counter[hit.group][hit.index] = kept;
+      counter_alt[hit.group][hit.index] = kept;
+      repeat (4) @(negedge clk);
+      read_counter(hit.group, hit.index, 1'b0, value);
+      read_counter(next.group, next.index, 1'b0, value);
+      push_key(values_with(2, rules[5].key), 16'd64);
+      drain();
+    end
+
+    check_rule_counters("after the error tests");
+    check_status_quiet("after the error tests");
+    $display("  %0d ERROR responses seen", error_responses);
+  endtask
+
+  // Run
+
+  initial begin : main
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = 64'(seed) * 64'h2545F4914F6CDD1D + 64'd7;
+    $display("test %s, seed %0d, core clock period %0.3f ns", test_name, seed, period_ns);
+    power_up();
+    $display("test %s started at %0.1f ns", test_name, $realtime);
+    case (test_name)
+      "workload":   test_workload();
+      "resets":     test_resets();
+      "handshake":  test_handshake();
+      "gating":     test_gating();
+      "parity":     test_parity();
+      "counters":   test_counters();
+      "ties":       test_ties();
+      "full_slice": test_full_slice();
+      "errors":     test_errors();
+      default:      mismatch($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    $display("test %s done at %0.1f ns: %0d keys, %0d results checked, %0d mismatches",
+             test_name, $realtime, keys_driven, results_checked, error_count);
+    finish_bench();
+  end
+
+endmodule
