@@ -451,37 +451,41 @@ Cell counts
      - 267,000
      -
 
-First synthesis
-~~~~~~~~~~~~~~~
+First synthesis and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-To be measured. The figures are filled in from the first synthesis at
-``NUM_SLICES`` = 8.
+The first synthesis at ``NUM_SLICES`` = 8 (``make slice-synth top-synth``, SS
+Liberty, RVT and LVT) and the first placement (``make slice-place top-place``)
+gave these figures. Placed cells leave out taps, which add 5,644 in each slice
+and about 13,700 in the spine.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Figure
-     - ``acl_slice``
-     - ``acl_top``
-     - All
-   * - Cells
-     -
-     -
-     -
+     - ``acl_slice`` (one)
+     - ``acl_top`` (spine)
+     - All, eight slices
+   * - Cells after synthesis
+     - 19,069
+     - 29,113
+     - 181,665
    * - Flip-flops
+     - 6,434
+     - 8,862
+     - 60,334
+   * - Cells as placed
+     - 21,894
+     - 38,110
+     - 213,262
+   * - Worst setup slack at SS after placement (ps)
+     - +43.4
+     - +7.6
      -
-     -
-     -
-   * - Cell area (um2)
-     -
-     -
-     -
-   * - SLVT share
-     -
-     -
-     -
-   * - Worst setup slack at SS (ps)
-     -
-     -
-     -
+
+The slice holds fewer cells than planned (29,000), because the hash trees and
+the displacement read map to fewer gates than estimated. Even at the largest
+accepted size, eight slices, the design stays below the planned 267,000 placed
+cells, so ``NUM_SLICES`` stays at 8, with all 112 macros. With taps the placed
+total is about 272,000 instances.

@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is one run of the flow or of a sign-off check that decided
+something. Slack is at SS for setup and FF for hold, in ps, from the flow's own
+stage report unless the row says sign-off. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 10 8 10 10 8 12 30
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - slice-r1
+     - acl_slice
+     - GDS
+     - +53.6 (sign-off +18)
+     - 0
+     - +11.5 (sign-off +14)
+     - 0
+     - 0
+     - 4,273
+     - :doc:`slice-r1`
+   * - top-r1
+     - acl_top
+     - placement
+     - -300
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - :doc:`top-place`
+   * - top-r2
+     - acl_top
+     - placement
+     - -18
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - :doc:`top-place`
+   * - top-r3
+     - acl_top
+     - placement
+     - +7.6
+     - 0
+     - +17.1
+     - not run
+     - not run
+     - 5,989
+     - :doc:`top-place`
+   * - bench-r1
+     - acl_top
+     - RTL testbench
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-r1`
+   * - mutants-r1
+     - acl_top
+     - RTL mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-r1`
