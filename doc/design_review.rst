@@ -6,8 +6,8 @@ as the only inputs. Each finding below was shown by working a concrete case
 through the plan, and the plan was fixed before the specification was written.
 A second review then checked the fixed plan in the same way, and its four cases
 (R2-1 to R2-4) were checked against the design as the specification now fixes
-it. No test or run that covers a finding has been run yet, except the model run
-of DR-7.
+it. The testbench runs of bench-r1 cover DR-1 to DR-7 and R2-2 to R2-4. The runs
+that cover DR-8 to DR-10 and R2-1 need the routed top and have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ of DR-7.
      - Testbench: mask and entry writes between keys, then lookups that must
        hit the new entry. One hit followed by idle cycles, with its counter
        read back as one packet.
-     - not yet run
+     - passed in the testbench run gating (bench-r1)
    * - DR-2
      - high
      - Management waited for a slot without a key while holding
@@ -48,7 +48,7 @@ of DR-7.
      - Testbench: counter reads and clears during the full-rate workload
        complete and match the model. ``STATUS`` polls complete during full-rate
        traffic.
-     - not yet run
+     - passed in the testbench run workload (bench-r1)
    * - DR-3
      - high
      - A core reset during an open handshake. A read-and-clear has cleared its
@@ -63,7 +63,7 @@ of DR-7.
        specification says that an aborted command may have taken effect.
      - Testbench: a core reset of the shortest allowed length in each phase of
        the handshake, then ``STATUS`` and the counters checked.
-     - not yet run
+     - passed in the testbench run handshake (bench-r1)
    * - DR-4
      - high
      - A fabric reset during an open handshake. The core has taken a
@@ -75,7 +75,7 @@ of DR-7.
        it does. The core copies command and data in one step.
      - Testbench: a fabric reset in each phase of the handshake, followed at
        once by a new command, with the effects and data of both checked.
-     - not yet run
+     - passed in the testbench run handshake (bench-r1)
    * - DR-5
      - high
      - The first transfer after a fabric reset. ``hresetn`` rises on an
@@ -88,7 +88,7 @@ of DR-7.
      - Testbench: an AHB write in the first cycle after ``hresetn`` rises, read
        back. Keys in the ignored cycles give no result, and the key in the
        first accepted cycle gives a correct one.
-     - not yet run
+     - passed in the testbench run resets (bench-r1)
    * - DR-6
      - medium
      - An asynchronous-clear synchronizer lets the assertion of ``rst_n`` reach
@@ -100,7 +100,7 @@ of DR-7.
      - Testbench: a core reset in mid-traffic with an entry write in flight,
        and the entry read back whole, old or new. Sign-off timing covers the
        reset paths.
-     - not yet run
+     - passed in the testbench run resets (bench-r1)
    * - DR-7
      - high
      - A fixed hash cannot hold 1,024 rules per slice. Arbitrary masked keys
@@ -113,7 +113,7 @@ of DR-7.
        against 80.92% with D all 0. Up to 18 rules of a random full tuple stay
        unplaced and are reported. Testbench: one slice loaded by the loader
        (``tests/cases/slice_full``), every placed rule hit.
-     - model run, testbench not yet run
+     - model run; testbench run full_slice passed, every one of the 1,014 placed rules hit (bench-r1)
    * - DR-8
      - high
      - The far slices' clock arrives late. The path to a level-3 slice pin is
@@ -182,7 +182,7 @@ of DR-7.
        and by then the core has seen it low.
      - Testbench: a ``CMD`` write while core_in_reset is 1 gets ERROR, and a
        command written in the first cycle after it falls completes.
-     - not yet run
+     - passed in the testbench run handshake (bench-r1)
    * - R2-3
      - high
      - A counter clear beside an update of another counter of the same group.
@@ -197,7 +197,7 @@ of DR-7.
      - Testbench: a read-and-clear of counter A with hits on A and on another
        counter of the group in the following cycles, with the counts compared
        to the model.
-     - not yet run
+     - passed in the testbench run counters (bench-r1)
    * - R2-4
      - high
      - A counter read starving at full key rate. When every key's winner in
@@ -214,4 +214,4 @@ of DR-7.
      - Testbench: counter reads and clears during full-rate traffic whose
        winners use one memory, completing and matching the model. Testbench:
        two commands in a row under that traffic, to measure the residue.
-     - not yet run
+     - bounded case passed in the testbench run counters (commands took 33 to 40 cycles); the residue with two commands is not measured and stays open
