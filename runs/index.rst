@@ -79,3 +79,23 @@ stage report unless the row says sign-off. Area is standard-cell area.
      -
      -
      - :doc:`bench-r1`
+   * - bench-r2
+     - acl_top
+     - RTL testbench
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-r1`
+   * - mutants-r2
+     - acl_top
+     - RTL mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`bench-r1`

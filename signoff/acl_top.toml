@@ -22,7 +22,7 @@ sdc = ["constraints/acl_top.sdc"]
 name = "acl_slice"
 lef = "build/acl_slice/abstract/acl_slice.lef"
 gds = "build/acl_slice/results/6_final.gds"
-lib = { slow = "build/acl_slice/abstract/acl_slice_slow.lib", fast = "build/acl_slice/abstract/acl_slice_fast.lib" }
+lib = { slow = "build/acl_slice/abstract/acl_slice_slow.lib", typical = "build/acl_slice/abstract/acl_slice_typical.lib", fast = "build/acl_slice/abstract/acl_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -2777,6 +2777,521 @@ module acl_tb;
     $display("  %0d ERROR responses seen", error_responses);
   endtask
 
+  // Every displacement entry of every slice
+  logic [7:0] sweep_bad [NUM_SLICES];
+
+  // Key that reads the bad bucket of slice target through entry index, and a clean bucket elsewhere
+  function automatic key_t sweep_key(int target, int index);
+    key_t values;
+    values = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (s == target) begin
+        values |= region_key(s, sweep_bad[s] ^ disp[s][index], 8'(index));
+      end else begin
+        int other;
+        other = rand_below(BUCKETS);
+        values |= region_key(s, sweep_bad[s] ^ 8'd1 ^ disp[s][other], 8'(other));
+      end
+    end
+    return values;
+  endfunction
+
+  // Key that reads one bucket of slice target, and a clean bucket elsewhere
+  function automatic key_t bucket_key(int target, logic [7:0] bucket);
+    key_t values;
+    int index;
+    index = rand_below(BUCKETS);
+    values = sweep_key(target, index);
+    values[40*target +: 40] = '0;
+    return values | region_key(target, bucket ^ disp[target][index], 8'(index));
+  endfunction
+
+  // Start a write, let it take one slot amid traffic, and reset the core a few cycles later
+  task automatic cut_write(logic [31:0] cmd, int offset);
+    logic [31:0] status;
+    logic [63:0] value;
+    logic resp;
+    int polls;
+    bit aborted;
+    filler_hit_percent = 0;
+    filler_traffic = 1'b1;
+    command_start(cmd, resp);
+    repeat (30) @(negedge clk);
+    @(posedge clk);
+    push_idle(1);
+    if (offset > 0) begin
+      while (drive_queue.size() > 0) begin
+        @(posedge clk);
+      end
+      repeat (offset - 1) @(negedge clk);
+    end
+    core_reset_assert();
+    repeat (2) @(negedge clk);
+    core_reset_release();
+    wait_core_reset_seen("write cut by a core reset");
+    wait_not_busy(status, polls);
+    command_finish(status, value, aborted);
+    filler_traffic = 1'b0;
+    drain();
+    $display("  slot at edge %0d, rst_n low from edge %0d: %s", last_idle_cycle, reset_n_cycle,
+             aborted ? "aborted" : "completed");
+  endtask
+
+  // Cut displacement and entry writes of every slice by core resets
+  task automatic sweep_cuts();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      int word_index;
+      int index;
+      logic [7:0] target;
+      word_index = rand_below(BUCKETS / 4);
+      index = 4 * word_index + rand_below(4);
+      target = sweep_bad[s] ^ 8'h80;
+
+      // Send traffic through other words to clean buckets
+      for (int k = 0; k < NUM_SLICES; k++) begin
+        slice_miss_count[k] = 4;
+        for (int i = 0; i < 4; i++) begin
+          int other;
+          other = (4 * word_index + 4 + rand_below(BUCKETS - 4)) % BUCKETS;
+          slice_miss_value[k][i] = region_key(k, sweep_bad[k] ^ 8'd1 ^ disp[k][other], 8'(other));
+        end
+      end
+
+      for (int offset = s / 2 - 1; offset <= s / 2 + 3; offset++) begin
+        logic [31:0] word;
+        if (offset >= 0) begin
+          word = {disp[s][4*word_index + 3], disp[s][4*word_index + 2], disp[s][4*word_index + 1],
+                  disp[s][4*word_index]};
+          word[8*(index % 4)] = ~word[8*(index % 4)];
+          ahb_list.delete();
+          stage_word(ADDR_MASK, word);
+          cut_write(make_cmd(OP_WRITE_DISP, s, word_index, 0, 0, 0, 1'b0), offset);
+          push_key(sweep_key(s, index), 16'd64);
+          drain();
+
+          ahb_list.delete();
+          stage_entry('0);
+          cut_write(make_cmd(OP_WRITE_ENTRY, s, target, 1, 0, 0, entry[s][target][1][376] == 1'b0), offset);
+          push_key(bucket_key(s, target), 16'd64);
+          push_key(bucket_key(s, 8'd0), 16'd64);
+          drain();
+          if (pending.active) begin
+            mismatch("bench: a write cut by a core reset could not be told landed or not");
+            pending = '0;
+          end
+        end
+      end
+
+      // Check the whole table of the slice
+      for (int v = 0; v < BUCKETS; v++) begin
+        push_key(sweep_key(s, v), rand_length());
+      end
+      drain();
+    end
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      slice_miss_count[k] = 0;
+    end
+  endtask
+
+  task automatic test_sweep();
+    int bad_way;
+    watchdog_ns = 400000.0;
+    if (!plan_regions()) begin
+      mismatch("bench: a slice's hashes do not reach every h1, h2 from its 40 key bits");
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      write_mask(s, slice_mask[s]);
+    end
+
+    // Write one bad way in a bucket per slice and clean buckets one bit away
+    $display("  bad bucket and its neighbours in every slice");
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      sweep_bad[s] = 8'(rand64());
+      while ($countones(sweep_bad[s]) < 2) begin
+        sweep_bad[s] = 8'(rand64());
+      end
+      bad_way = rand_below(WAYS);
+      for (int w = 0; w < WAYS; w++) begin
+        write_entry(s, sweep_bad[s], w, '0, w == bad_way);
+      end
+      for (int i = 0; i < 8; i++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          write_entry(s, sweep_bad[s] ^ 8'(1 << i), w, '0, 1'b0);
+        end
+      end
+
+      // Give way 0 of bucket 0 a bad entry, to show a write cut by a reset that lands there as zeros
+      write_entry(s, 0, 0, make_entry(rand_key(), 32'(rand64()), 12'(rand64()), 2'(rand64()), 9'(rand64()), 1'b1),
+                  1'b1);
+      for (int w = 1; w < WAYS; w++) begin
+        write_entry(s, 0, w, '0, 1'b0);
+      end
+    end
+
+    // Write random tables, then their complements, so that every bit is seen at 0 and 1
+    for (int pass = 0; pass < 2; pass++) begin
+      $display("  pass %0d: writing %0d displacement words", pass, NUM_SLICES * BUCKETS / 4);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int n = 0; n < BUCKETS / 4; n++) begin
+          logic [31:0] word;
+          word = pass == 0 ? 32'(rand64())
+                           : ~{disp[s][4*n + 3], disp[s][4*n + 2], disp[s][4*n + 1], disp[s][4*n]};
+          write_disp_word(s, n, word);
+        end
+      end
+      $display("  pass %0d: one key per slice and displacement entry", pass);
+      for (int t = 0; t < NUM_SLICES * BUCKETS; t++) begin
+        key_t values;
+        result_t expected;
+        values = sweep_key(t % NUM_SLICES, t / NUM_SLICES);
+        expected = lookup(values, 1'b0);
+        if (expected.slice_error != 8'(1 << (t % NUM_SLICES))) begin
+          mismatch($sformatf("bench: sweep key %0d does not reach the bad bucket of slice %0d", t, t % NUM_SLICES));
+        end
+        push_key(values, rand_length());
+      end
+      drain();
+      check_status_quiet($sformatf("after sweep pass %0d", pass));
+    end
+
+    // Raise the sticky flag of one slice at a time
+    $display("  sticky parity flag of each slice alone");
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      clear_parity();
+      push_key(sweep_key(s, rand_below(BUCKETS)), rand_length());
+      drain();
+      if (sticky_expected != 8'(1 << s)) begin
+        mismatch($sformatf("bench: sticky flags %b after a key aimed at slice %0d", sticky_expected, s));
+      end
+      check_status_quiet($sformatf("after a parity error in slice %0d", s));
+    end
+    $display("  displacement and entry writes cut by core resets");
+    sweep_cuts();
+    clear_parity();
+    check_status_quiet("after the sweep");
+  endtask
+
+  // Way priority within a bucket
+  task automatic test_ways();
+    logic [7:0] empty_bucket [NUM_SLICES];
+    logic [7:0] config_bucket [NUM_SLICES][24];
+    bit won [NUM_SLICES][NUM_GROUPS][WAYS];
+    int missing;
+    watchdog_ns = 400000.0;
+    if (!plan_regions()) begin
+      mismatch("bench: a slice's hashes do not reach every h1, h2 from its 40 key bits");
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      write_mask(s, slice_mask[s]);
+      write_disp_word(s, 0, 32'(rand64()));
+      empty_bucket[s] = 8'(rand64());
+      for (int w = 0; w < WAYS; w++) begin
+        write_entry(s, empty_bucket[s], w, '0, 1'b0);
+      end
+    end
+
+    // Pair the ways in each of the three pairings, each pair in its own group, with the lower or the higher way ahead
+    $display("  writing 24 buckets of paired ways in every slice");
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      int offset;
+      offset = 1 + rand_below(200);
+      for (int i = 0; i < 24; i++) begin
+        int pairing;
+        bit high_ahead;
+        int g;
+        int partner [WAYS];
+        key_t value;
+        config_bucket[s][i] = empty_bucket[s] + 8'(offset + i);
+        pairing = i % 3;
+        high_ahead = (i / 3) % 2 == 1;
+        g = i / 6;
+        for (int w = 0; w < WAYS; w++) begin
+          partner[w] = w ^ (pairing + 1);
+        end
+        value = region_key(s, config_bucket[s][i] ^ disp[s][0], 8'd0);
+        for (int w = 0; w < WAYS; w++) begin
+          int gg;
+          logic [11:0] priority_value;
+          bit lower;
+          lower = w < partner[w];
+          gg = (w == 0 || partner[w] == 0) ? g : (g + 1) % NUM_GROUPS;
+          priority_value = 12'(100 * (i + 1) + 10 * s);
+          if (high_ahead) begin
+            priority_value = lower ? priority_value : priority_value + 12'(1 + rand_below(3));
+          end else if (gg % 2 == 1) begin
+            priority_value = lower ? priority_value + 12'(1 + rand_below(3)) : priority_value;
+          end
+          write_entry(s, config_bucket[s][i], w,
+                      make_entry(value, 32'(rand64()) | 32'd1, priority_value, 2'(gg), 9'(rand64()), 1'b1), 1'b0);
+        end
+      end
+    end
+
+    // Look up each bucket alone, the other slices reading their empty bucket
+    $display("  looking up every bucket");
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int i = 0; i < 24; i++) begin
+          key_t values;
+          values = '0;
+          for (int k = 0; k < NUM_SLICES; k++) begin
+            values |= region_key(k, (k == s ? config_bucket[s][i] : empty_bucket[k]) ^ disp[k][0], 8'd0);
+          end
+          push_key(values, rand_length());
+        end
+      end
+    end
+    drain();
+
+    // Check that every way won every group in every slice
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int i = 0; i < 24; i++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          if (entry_wins[s][config_bucket[s][i]][w] > 0) begin
+            won[s][entry[s][config_bucket[s][i]][w][365:364]][w] = 1'b1;
+          end
+        end
+      end
+    end
+    missing = 0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          if (!won[s][g][w]) begin
+            missing++;
+          end
+        end
+      end
+    end
+    if (missing != 0) begin
+      mismatch($sformatf("bench: %0d slice, group and way combinations never won", missing));
+    end else begin
+      $display("  every way won every group in every slice");
+    end
+    check_status_quiet("after the way tests");
+  endtask
+
+  // Counter commands racing key hits in every group
+  int race_rule [NUM_GROUPS][4];
+
+  // Winner choice of one group for one key: 0 to 3 a race rule, 4 a miss
+  function automatic int race_choice(int pattern, int step, int first, int second);
+    case (pattern)
+      0: return first;
+      1: return step % 2 == 0 ? first : 4;
+      2: return step % 3 == 0 ? first : second;
+      3: return step % 4 == 0 ? first : 3;
+      4: return second;
+      5: return step % 2 == 0 ? second : (second + 1) % 3;
+      6: return 4;
+      7: return 3;
+      8: return (step / 4) % 2 == 0 ? first : second;
+      9: return (first + step / 4) % 3;
+      10: return (step / 5) % 2 == 0 ? first : second;
+      11: return step % 8 == 0 ? 4 : ((step / 4) % 2 == 0 ? second : first);
+      default: return rand_below(5);
+    endcase
+  endfunction
+
+  task automatic race_traffic(int key_count, bit long_packets);
+    int pattern [NUM_GROUPS];
+    int left [NUM_GROUPS];
+    int first [NUM_GROUPS];
+    int second [NUM_GROUPS];
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      left[g] = 0;
+    end
+    for (int k = 0; k < key_count; k++) begin
+      key_t values;
+      logic [15:0] length;
+      values = '0;
+      for (int s = 1; s < NUM_SLICES; s += 2) begin
+        values |= slice_miss_value[s][rand_below(slice_miss_count[s])];
+      end
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        int pick;
+        if (left[g] == 0) begin
+          pattern[g] = rand_below(13);
+          left[g] = pattern[g] >= 8 && pattern[g] <= 11 ? 20 + rand_below(60) : 1 + rand_below(12);
+          first[g] = rand_below(3);
+          second[g] = (first[g] + 1 + rand_below(2)) % 3;
+        end
+        pick = race_choice(pattern[g], left[g], first[g], second[g]);
+        left[g]--;
+        if (pick < 4) begin
+          values |= rules[race_rule[g][pick]].key;
+        end else begin
+          values |= slice_miss_value[2 * g][rand_below(slice_miss_count[2 * g])];
+        end
+      end
+      length = long_packets ? (rand_below(4) == 0 ? rand_length() : 16'hFFFF - 16'(rand_below(32))) : 16'd0;
+      push_key(values, length);
+    end
+  endtask
+
+  // Let group g miss for the key at a queue position
+  function automatic void race_miss(int position, int g);
+    drive_queue[position].key = (drive_queue[position].key & ~slice_mask[2 * g]) | slice_miss_value[2 * g][0];
+  endfunction
+
+  // Poll busy, and let the group miss now and then, because a command may wait without bound under sustained hits
+  task automatic race_wait(int g, output logic [31:0] status);
+    int polls;
+    polls = 0;
+    status = '1;
+    while (status[0] !== 1'b0 && polls < POLL_LIMIT) begin
+      read_status(status);
+      polls++;
+      if (polls % 16 == 0) begin
+        for (int i = 0; i < 4 && i < drive_queue.size(); i++) begin
+          race_miss(i, g);
+        end
+      end
+    end
+    if (status[0] !== 1'b0) begin
+      mismatch($sformatf("busy still set after %0d STATUS polls (command %h)", polls, cmd_current));
+      finish_bench();
+    end
+  endtask
+
+  // Set an increment aside with one command, then run a second command on the same group
+  task automatic race_trials(int block, int key_count);
+    logic [63:0] value;
+    logic [31:0] status;
+    logic resp;
+    bit aborted;
+    int trials;
+
+    // Alternate blocks of two counters of one memory in every group
+    for (int k = 0; k < key_count; k++) begin
+      key_t values;
+      values = '0;
+      for (int s = 1; s < NUM_SLICES; s += 2) begin
+        values |= slice_miss_value[s][rand_below(slice_miss_count[s])];
+      end
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        values |= rules[race_rule[g][(k / block) % 2]].key;
+      end
+      push_key(values, 16'd0);
+    end
+    while (drive_queue.size() == key_count) begin
+      @(negedge clk);
+    end
+
+    // Force a read of the third counter in, then read another counter of the group
+    trials = 0;
+    while (drive_queue.size() > 100) begin
+      int g;
+      int kind;
+      int target;
+      g = trials % NUM_GROUPS;
+      kind = (trials / NUM_GROUPS) % 4;
+      ahb_list.delete();
+      command_start(make_cmd(OP_READ_COUNTER, 0, 0, 0, g, rules[race_rule[g][2]].index, 1'b0), resp);
+      race_wait(g, status);
+
+      // Let the group miss for four keys, which reach the counters about when the second command does.
+      // The set-aside increment then drains one or two cycles ahead of it in some of the trials.
+      if (kind != 0) begin
+        int position;
+        position = 3 + rand_below(7);
+        for (int i = position; i < position + 4; i++) begin
+          race_miss(i, g);
+        end
+      end
+      command_finish(status, value, aborted);
+      target = kind == 0 ? 3 : rand_below(2);
+      ahb_list.delete();
+      command_start(make_cmd(OP_READ_COUNTER, 0, 0, 0, g, rules[race_rule[g][target]].index, 1'b0), resp);
+      race_wait(g, status);
+      command_finish(status, value, aborted);
+      trials++;
+    end
+    drain();
+    $display("  blocks of %0d keys: %0d command pairs", block, trials);
+  endtask
+
+  task automatic test_races();
+    logic [63:0] value;
+    int commands;
+    watchdog_ns = 400000.0;
+    plan_masks(8'hFF);
+
+    // Plan three counters of one memory and one of another memory per group, all in slice 2g
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      int base;
+      int other;
+      base = 128 * rand_below(4);
+      other = (base + 128 * (1 + rand_below(3))) % COUNTERS;
+      for (int r = 0; r < 3; r++) begin
+        race_rule[g][r] = plan_rule(2 * g, g, 12'(rand64()), base + (37 * r + 5 * g) % 128);
+      end
+      race_rule[g][3] = plan_rule(2 * g, g, 12'(rand64()), other + rand_below(128));
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      plan_random_rules(s, 0, 4);
+    end
+
+    // Read the power-up values as the base. Empty packets keep their high byte bits, which a clear would lose.
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      for (int r = 0; r < 4; r++) begin
+        read_counter(g, rules[race_rule[g][r]].index, 1'b0, value);
+      end
+    end
+    load_plan();
+    $display("  counter %0d.%0d starts at %h", 2, rules[race_rule[2][0]].index,
+             counter[2][rules[race_rule[2][0]].index]);
+
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1) begin
+        race_trials(5, 32000);
+        race_trials(4, 8000);
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          for (int r = 0; r < 4; r++) begin
+            read_counter(g, rules[race_rule[g][r]].index, 1'b1, value);
+          end
+        end
+      end
+      $display("  phase %0d: %s packets, %s", phase, phase == 0 ? "empty" : "long",
+               phase == 0 ? "reads" : "reads and read-and-clears");
+      race_traffic(phase == 0 ? 12000 : 8000, phase == 1);
+      while (drive_queue.size() == 0) begin
+        @(negedge clk);
+      end
+      commands = 0;
+      while (drive_queue.size() > 60) begin
+        int g;
+        int r;
+        g = rand_below(NUM_GROUPS);
+        r = rand_below(4);
+        read_counter(g, rules[race_rule[g][r]].index, phase == 1 && rand_below(2) == 0, value);
+        commands++;
+        if (rand_below(3) == 0) begin
+          repeat (rand_below(6)) @(negedge clk);
+        end
+      end
+      drain();
+      $display("  phase %0d: %0d counter commands during the traffic", phase, commands);
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        for (int r = 0; r < 4; r++) begin
+          rule_t rule;
+          logic [63:0] total;
+          rule = rules[race_rule[g][r]];
+          read_counter(g, rule.index, 1'b0, value);
+          total = counter_add(counter_cleared[g][rule.index], value[63:40], value[39:0]);
+          if (total !== counter_add(counter_base[g][rule.index], counter_hits[g][rule.index][63:40],
+                                    counter_hits[g][rule.index][39:0])) begin
+            mismatch($sformatf("counter %0d.%0d: cleared plus final %h differs from base plus hits %h",
+                               g, rule.index, total,
+                               counter_add(counter_base[g][rule.index], counter_hits[g][rule.index][63:40],
+                                           counter_hits[g][rule.index][39:0])));
+          end
+        end
+      end
+    end
+    check_status_quiet("after the counter races");
+  endtask
+
   // Run
 
   initial begin : main
@@ -2798,6 +3313,9 @@ module acl_tb;
       "ties":       test_ties();
       "full_slice": test_full_slice();
       "errors":     test_errors();
+      "sweep":      test_sweep();
+      "ways":       test_ways();
+      "races":      test_races();
       default:      mismatch($sformatf("unknown test %s", test_name));
     endcase
     drain();

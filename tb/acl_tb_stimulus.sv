@@ -359,4 +359,86 @@ package acl_tb_stimulus;
     return values;
   endfunction
 
+  // Key chunks reaching any h1, h2 in one slice
+  logic [39:0] region_basis [NUM_SLICES][16];
+
+  // Give slice s key bits 40s to 40s+39 and solve its hashes over them
+  function automatic bit plan_regions();
+    bit solved;
+    solved = 1'b1;
+    mask_union = '1;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      logic [15:0] image [16];
+      logic [39:0] combo [16];
+      bit have [16];
+      slice_mask[s] = '0;
+      slice_mask[s][40*s +: 40] = '1;
+      for (int o = 0; o < 16; o++) begin
+        image[o] = '0;
+        combo[o] = '0;
+        have[o] = 1'b0;
+      end
+
+      // Reduce each key bit's hash image to a new pivot
+      for (int j = 0; j < 40; j++) begin
+        logic [15:0] v;
+        logic [39:0] c;
+        int top;
+        for (int o = 0; o < 16; o++) begin
+          v[o] = hash_row[o / 8][o % 8][40*s + j];
+        end
+        c = 40'd1 << j;
+        for (int p = 15; p >= 0; p--) begin
+          if (v[p] && have[p]) begin
+            v ^= image[p];
+            c ^= combo[p];
+          end
+        end
+        if (v != '0) begin
+          top = 0;
+          for (int p = 0; p < 16; p++) begin
+            if (v[p]) begin
+              top = p;
+            end
+          end
+          image[top] = v;
+          combo[top] = c;
+          have[top] = 1'b1;
+        end
+      end
+
+      // Clear the bits below each pivot
+      for (int p = 0; p < 16; p++) begin
+        for (int q = 0; q < p; q++) begin
+          if (image[p][q]) begin
+            image[p] ^= image[q];
+            combo[p] ^= combo[q];
+          end
+        end
+        if (!have[p] || image[p] != 16'(1 << p)) begin
+          solved = 1'b0;
+        end
+        region_basis[s][p] = combo[p];
+      end
+    end
+    return solved;
+  endfunction
+
+  // Key bits of slice s whose masked key hashes to h1, h2
+  function automatic key_t region_key(int s, logic [7:0] h1, logic [7:0] h2);
+    logic [15:0] target;
+    logic [39:0] chunk;
+    key_t value;
+    target = {h2, h1};
+    chunk = '0;
+    for (int o = 0; o < 16; o++) begin
+      if (target[o]) begin
+        chunk ^= region_basis[s][o];
+      end
+    end
+    value = '0;
+    value[40*s +: 40] = chunk;
+    return value;
+  endfunction
+
 endpackage
