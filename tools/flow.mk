@@ -20,7 +20,7 @@ asap7_libs = $(foreach vt,$(2),$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,AO_$(vt
     SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
 asap7_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
-corner_kit = $(if $(filter fast,$(1)),FF,SS)
+corner_kit = $(if $(filter fast,$(1)),FF,$(if $(filter typical,$(1)),TT,SS))
 vts = $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $($(1)_CONFIG))
 
 # SLVT is kept for the clock tree and its gates
@@ -43,11 +43,12 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 odb_to_def = ODB_FILE=$(abspath $(1)) DEF_FILE=$(abspath $(2)) $(LAYPNR) -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
 
 # Time a saved stage at both corners into build/LEVEL/reports/STAGE_timing.txt and print its summary
-# $(1) level, $(2) stage stem, $(3) parasitics: placement, global_routing or extraction
+# $(1) level, $(2) stage stem, $(3) parasitics: placement, global_routing or extraction, from STEM.spef
 stage_report = REPORT_ODB=build/$(1)/results/$(2).odb REPORT_SDC=build/$(1)/results/$(2).sdc REPORT_PARASITICS=$(3) \
+    REPORT_SPEF=build/$(1)/results/$(2).spef \
     REPORT_PROPAGATED=$(if $(filter 3_place,$(2)),0,1) \
-    REPORT_SLOW_LIB_FILES="$(call asap7_libs,SS,$(call vts,$(1))) $($(1)_MACRO_LIBS)" \
-    REPORT_FAST_LIB_FILES="$(call asap7_libs,FF,$(call vts,$(1))) $($(1)_MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+    REPORT_SLOW_LIB_FILES="$(call asap7_libs,SS,$(call vts,$(1))) $(or $($(1)_SLOW_MACRO_LIBS),$($(1)_MACRO_LIBS))" \
+    REPORT_FAST_LIB_FILES="$(call asap7_libs,FF,$(call vts,$(1))) $(or $($(1)_FAST_MACRO_LIBS),$($(1)_MACRO_LIBS))" PLATFORM_DIR=$(PLATFORM_DIR) \
     $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit $($(1)_REPORT_SCRIPT) > build/$(1)/reports/$(2)_timing.txt 2>&1 && \
     grep -E "^(cells|setup|hold|clock|limits|routing)" build/$(1)/reports/$(2)_timing.txt
 
@@ -184,4 +185,4 @@ build/%/stamps/abstract_$(1).done: build/%/stamps/abstract_$(1).sum build/%/stam
 	ls -l build/$$*/abstract && \
 	$$(call stage_end,$$*,abstract_$(1)) && touch $$@
 endef
-$(foreach corner,slow fast,$(eval $(call abstract_stage,$(corner))))
+$(foreach corner,slow typical fast,$(eval $(call abstract_stage,$(corner))))
