@@ -53,7 +53,8 @@ slice-gds: build/acl_slice/stamps/gds.done
 
 slice-picture: build/acl_slice/stamps/picture_place.done build/acl_slice/stamps/picture_route.done
 
-slice-abstract: build/acl_slice/stamps/abstract_slow.done build/acl_slice/stamps/abstract_fast.done
+slice-abstract: build/acl_slice/stamps/abstract_slow.done build/acl_slice/stamps/abstract_typical.done \
+    build/acl_slice/stamps/abstract_fast.done
 
 slice-check: build/acl_slice/stamps/place.done
 	$(PYTHON) scripts/check_slice_floorplan.py --stitched --def build/acl_slice/results/3_place.def \
@@ -73,14 +74,26 @@ acl_top_VERILOG = rtl/acl_pkg.sv rtl/acl_clock_gate.sv rtl/acl_sync.sv rtl/acl_r
 acl_top_SDC = constraints/acl_top.sdc
 acl_top_CONFIG = flow/top/config.mk
 acl_top_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(TOP_SLICE_DIR)/acl_slice_slow.lib
+acl_top_SLOW_MACRO_LIBS = $(acl_top_MACRO_LIBS)
+acl_top_FAST_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(TOP_SLICE_DIR)/acl_slice_fast.lib
 acl_top_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_SLICE_DIR)/acl_slice.lef
 acl_top_FLOORPLAN_INPUTS = $(acl_top_CONFIG) $(addprefix flow/top/,plan.tcl outline.tcl pins.tcl macros.tcl taps.tcl pdn.tcl) \
-    flow/slice/scan_swap.tcl $(TOP_SLICE_DIR)/acl_slice.lef
-acl_top_PLACE_INPUTS = $(acl_top_CONFIG) flow/top/place_repair.tcl
-acl_top_REPORT_SCRIPT = flow/slice/report.tcl
+    flow/slice/scan_swap.tcl $(addprefix $(TOP_SLICE_DIR)/,acl_slice.lef acl_slice_slow.lib acl_slice_fast.lib)
+acl_top_PLACE_INPUTS = $(acl_top_CONFIG) flow/top/scan_stitch.tcl flow/top/place_repair.tcl
+acl_top_CTS_INPUTS = $(addprefix flow/top/,cts.mk clock_trunk.tcl after_cts.tcl)
+acl_top_GRT_INPUTS = flow/top/route.mk flow/top/route_layers.tcl
+acl_top_ROUTE_INPUTS = flow/top/route.mk flow/top/route_repair.tcl
+acl_top_FINAL_INPUTS = flow/top/route.mk flow/top/supply_rc.tcl
+acl_top_REPORT_SCRIPT = flow/top/report.tcl
 acl_top_PICTURE_SCRIPT = flow/top/picture.tcl
 
-.PHONY: top-synth top-floorplan top-place top-picture top-check top-check-case
+# The top's report sets its spine registers against the slices' own register mean
+export REPORT_SLICE_TIMING = build/acl_slice/reports/6_final_timing.txt
+
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-picture top-check \
+    top-check-case
+
+top: top-gds top-picture top-check
 
 top-synth: build/acl_top/stamps/synth.done
 
@@ -88,7 +101,17 @@ top-floorplan: build/acl_top/stamps/floorplan.done
 
 top-place: build/acl_top/stamps/place.done
 
-top-picture: build/acl_top/stamps/picture_place.done
+top-cts: build/acl_top/stamps/cts.done
+
+top-grt: build/acl_top/stamps/grt.done
+
+top-route: build/acl_top/stamps/route.done
+
+top-final: build/acl_top/stamps/final.done
+
+top-gds: build/acl_top/stamps/gds.done
+
+top-picture: build/acl_top/stamps/picture_place.done build/acl_top/stamps/picture_route.done
 
 top-check: build/acl_top/stamps/place.done
 	$(PYTHON) scripts/check_top_floorplan.py --def build/acl_top/results/3_place.def --config $(acl_top_CONFIG) \

@@ -20,11 +20,12 @@ ci-function:
 	$(SIGNOFF) run signoff/acl_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/function_top -j $(CI_CORES)
 	$(SIGNOFF) run signoff/acl_slice.toml --only lock,design --out $(CI_DIR)/function_slice -j $(CI_CORES)
 
-# Build both levels at full size as far as the flow goes, and gate each stage
-ci-flow: slice-gds slice-abstract top-place
+# Build both levels at full size through detailed routing, and gate each level's final stage
+ci-flow: slice-gds slice-abstract top-gds
 	$(CI_PYTHON) scripts/check_stage.py --key slice_final --timing build/acl_slice/reports/6_final_timing.txt \
 	    --grt-log build/acl_slice/logs/5_1_grt.log --route-log build/acl_slice/logs/5_2_route.log
-	$(CI_PYTHON) scripts/check_stage.py --key top_place --timing build/acl_top/reports/3_place_timing.txt
+	$(CI_PYTHON) scripts/check_stage.py --key top_final --timing build/acl_top/reports/6_final_timing.txt \
+	    --grt-log build/acl_top/logs/5_1_grt.log --route-log build/acl_top/logs/5_2_route.log
 
 # Judge each level's constraints and taps on its placed layout
 ci-early: slice-place top-place

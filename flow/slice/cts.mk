@@ -3,7 +3,7 @@
 # Tree
 # SLVT buffers and few, large leaf clusters keep the insertion at SS within its budget.
 export PRE_CTS_TCL = $(SLICE_DIR)/before_cts.tcl
-export CTS_ARGS = -max_skew 20 -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
+export CTS_ARGS = -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
     -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export SLICE_MACRO_CLOCK_BUFFER = BUFx24_ASAP7_75t_SL
 

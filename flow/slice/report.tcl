@@ -25,7 +25,7 @@ switch $::env(REPORT_PARASITICS) {
         estimate_parasitics -global_routing
     }
     extraction {
-        extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        read_spef $::env(REPORT_SPEF)
     }
     default {
         error "report: unknown parasitics '$::env(REPORT_PARASITICS)'"
@@ -41,15 +41,12 @@ set cell_area 0.0
 set macro_area 0.0
 set cells 0
 set slvt 0
-set physical 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
-        set physical [expr {$physical + $area}]
-    } else {
+    } elseif {![regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
         incr cells
         if {[string match *_ASAP7_75t_SL [$master getName]]} {
@@ -74,7 +71,7 @@ foreach corner {slow fast} {
     slack_line hold $corner
 }
 
-# Clock arrival at the registers and the macros, early and late, derates included, less the source latency
+# Print the clock arrival at registers and macros, early and late with derates, less the source latency
 proc clock_lines {registers macros} {
     set source_latency [get_property [get_ports clk] arrival_max_rise]
     foreach corner {slow fast} {
@@ -96,6 +93,7 @@ proc clock_lines {registers macros} {
     }
 }
 if {$::env(REPORT_PROPAGATED)} {
+    # Sort the clock pins into registers and macros
     set macro_masters {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -113,17 +111,19 @@ if {$::env(REPORT_PROPAGATED)} {
             set slew [expr {max($slew, [get_property $pin slew_max])}]
         }
     }
+
+    # Print arrival, slew and the timer's skew
     clock_lines $registers $macros
     puts [format "clock slew at registers up to %.1f ps, the worst of both corners" $slew]
     report_clock_skew -corner slow
     report_clock_skew -corner fast -hold
 }
 
-# Limits
+# Count limit violations
 puts [format "limits: %d slew, %d capacitance, %d fanout violations" [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
-# Worst endpoints and paths
+# Report the worst endpoints and paths
 foreach corner {slow fast} {
     report_checks -path_delay max -corner $corner -group_path_count 20 -format end
     report_checks -path_delay min -corner $corner -group_path_count 20 -format end

@@ -11,6 +11,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/acl_top.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_SLICE_DIR)/acl_slice.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/acl_slice/results/6_final.gds
 
 # Threshold flavours and corners
 # SLVT is for the clock tree alone. Each corner takes the slices' own view of it.
@@ -55,5 +56,11 @@ export POST_RESIZE_TCL = $(TOP_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export TOP_SETUP_MARGIN = 25
 
-# Final report
-export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/supply_rc.tcl
+# Scan chains, stitched after global placement
+# A slice holds two chains of 3,217 flip-flops.
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+export TOP_SLICE_SCAN_FLOPS = 6434
+
+# Clock tree, routing and finishing
+include $(TOP_DIR)/cts.mk
+include $(TOP_DIR)/route.mk

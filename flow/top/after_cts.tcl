@@ -1,0 +1,56 @@
+# After the clock trees
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Find the tap of the level beside the counter macros
+set x_sum 0.0
+set y_sum 0.0
+foreach name $::counter_clock_pins {
+    lassign [split $name /] inst_name pin_name
+    set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set count [llength $::counter_clock_pins]
+set centre_x [expr {$x_sum / $count}]
+set centre_y [expr {$y_sum / $count}]
+set nearest ""
+dict for {level height} $::trunk_tap_y {
+    if {$nearest eq "" || abs($height - $centre_y) < abs([dict get $::trunk_tap_y $nearest] - $centre_y)} {
+        set nearest $level
+    }
+}
+set tap_net [dict get $::trunk_taps $nearest]
+
+# Hang the counter macros on that tap, ahead of the registers
+# Their clock then comes two buffers after the tap, which gives the macro inputs their hold time and the read data
+# more of the cycle. One buffer drives the pins of each column of macros.
+set columns {}
+foreach name $::counter_clock_pins {
+    lassign [split $name /] inst_name pin_name
+    set pin [[$block findInst $inst_name] findITerm $pin_name]
+    $pin connect $tap_net
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    dict lappend columns [format %.0f [expr {$x / 4.0}]] [get_pins $name]
+}
+insert_buffer -buffer_cell $::env(TOP_MACRO_CLOCK_BUFFER) -load_pins [concat {*}[dict values $columns]] \
+    -location [list $centre_x $centre_y] -buffer_name clkbuf_counters -net_name clk_counters
+dict for {column pins} $columns {
+    set x [expr {$column * 4.0}]
+    insert_buffer -buffer_cell $::env(TOP_MACRO_CLOCK_BUFFER) -load_pins $pins -location [list $x $centre_y] \
+        -buffer_name clkbuf_counter_column -net_name clk_counter_column
+}
+puts "Clock tree: $count counter clock pins hung on [$tap_net getName] through [expr {[dict size $columns] + 1}] buffers"
+
+# Time the ports against the built trees
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners, then legalize
+repair_timing_helper
+detailed_placement
+global_connect
+check_placement -verbose

@@ -1,0 +1,17 @@
+# Top clock tree settings
+
+# Trunk and taps, placed by script
+# The tree builder then builds only the trees below the taps and the fabric clock's own.
+export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
+export TOP_TRUNK_CELL = CKINVDCx16_ASAP7_75t_SL
+export TOP_TRUNK_SPACING = 125
+export TOP_TRUNK_LAYERS = M6-M7
+export TOP_TREE_ARGS = -max_skew 20 -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
+    -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+export TOP_MACRO_CLOCK_BUFFER = BUFx24_ASAP7_75t_SL
+
+# Repair against the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/after_cts.tcl
+export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/acl_top.sdc
+export HOLD_SLACK_MARGIN = 5

@@ -1,0 +1,14 @@
+# Top routing and finishing settings
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_layers.tcl
+
+# Repair on extracted wires, then fill
+# The rows are filled after the repair, so that its buffers find room. Fill without decaps keeps clear of the wires.
+export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/route_repair.tcl
+export TOP_ROUTE_HOLD_MARGIN = 5
+export TOP_FILL_CELLS = $(foreach flavour,R L SL,$(addsuffix _ASAP7_75t_$(flavour),FILLER FILLERxp5))
+override export FILL_CELLS =
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/supply_rc.tcl
