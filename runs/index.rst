@@ -99,3 +99,23 @@ stage report unless the row says sign-off. Area is standard-cell area.
      -
      -
      - :doc:`bench-r1`
+   * - slice-r2
+     - acl_slice
+     - GDS, sign-off timing, layout, decks
+     - +33.4 (sign-off +38.5)
+     - 0
+     - +10.6 (sign-off +14.4)
+     - 0
+     - 0
+     - 4,260
+     - :doc:`slice-r1`
+   * - top-r4
+     - acl_top
+     - GDS, sign-off timing
+     - -78.6 (sign-off -77.2)
+     - -2,731
+     - -21.3 (sign-off -17.7)
+     - 2 after repair
+     - 0
+     - 7,014
+     - :doc:`top-r4`

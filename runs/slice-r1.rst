@@ -1,5 +1,5 @@
-slice-r1: first routed slice
-============================
+slice-r1 and slice-r2: routed slice
+===================================
 
 The slice was taken from the RTL to GDS with ``make slice`` (four threads, about
 four minutes in all) and judged with the sign-off command's timing and layout
@@ -30,3 +30,26 @@ setup slack at sign-off was +18 ps, so the RTL was left as it is.
 
 Not run in slice-r1: DRC and LVS (decks group), the function group at the slice
 level, and equivalence.
+
+slice-r2 rebuilt the slice from an empty folder (2 min 51 s with four
+threads) after three changes: fill cells before detailed routing, because the
+decap cells carry M1 shapes that the router must see (the filler count fell from
+328,000 to about 53,000); M5 supply straps at 2.7 um instead of 5.4 um, after an
+own estimate with feed points at the top's M7 straps gave 1.5% of drop at
+5.4 um; and the SRAM clock pins taken off before the tree and hung on the root
+through one buffer per macro column, since one buffer on all twelve gave 550 ps
+of slew. The macros are clocked about 90 ps ahead of the registers, which gives
+their inputs hold without delay cells.
+
+.. code-block:: text
+
+   timing  SIGNOFF PARTIAL acl_slice: 8 passed
+           setup func SS +38.5 ps, hold FF +14.4 ps, skew 19.9 ps, clock slew 30.2 ps
+   layout  6 passed; not applicable: antenna (the kit has no antenna rules)
+           power 92.05 mW (83.1 mW macros), ir_drop_pct 0.33, utilisation 63.9%
+   decks   2 passed: drc (73 of 361 windows judged; 40,018 markers in rules that
+           stock blocks also break were not judged), lvs
+
+The hold margin of 14.4 ps at FF is set by the ``in_key`` to S1 paths, and a
+flat run may read 4 to 6 ps less. The logic checks (equivalence, structure,
+crossings) and the function group at the slice level were not run.

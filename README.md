@@ -13,23 +13,28 @@ a spine that holds the top level's logic and counters.
 ![Routed slice partition (acl_slice), run slice-r1](runs/acl_slice_route.png)
 
 The design is **not signed off**. The slice partition is routed to GDS and
-passes sign-off timing; the top level is placed, not yet routed. Open items
-stand in `signoff/pending` and `runs/index.rst`.
+passes the sign-off command's timing, layout and decks groups. The top level is
+routed to GDS with no router violations but misses setup by 77 ps at SS and hold
+by 18 ps at FF. Open items stand in `signoff/pending` and `runs/index.rst`.
 
 ## Targets
 
+Figures come from the sign-off command where the run names it, otherwise from
+the flow's own stage reports.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 709 ps | slice: setup +18 ps, hold +14 ps (sign-off, routed, extracted); top: setup +7.6 ps placed, ideal clocks | slice-r1, top-r3 |
-| Throughput | 1 key per cycle | 1.000 lookups per cycle | bench-r1 (workload) |
-| Key in to result out | 17 cycles, fixed | 17 | bench-r1 (workload) |
+| Core clock at SS, 0.63 V, 100 C | 709 ps | slice: setup +38.5 ps, hold +14.4 ps at FF (sign-off); top: setup -77.2 ps, hold -17.7 ps at FF (sign-off) | slice-r2, top-r4 |
+| Throughput | 1 key per cycle | 1.000 lookups per cycle | bench-r2 (workload) |
+| Key in to result out | 17 cycles, fixed | 17 | bench-r2 (workload) |
 | Rules per slice | 1,024 | 99.07% placed by the loader over seeds 1 to 10 | model loader |
-| Clock insertion | at most 650 ps | slice alone: 531 ps latest mean arrival with 330 ps at the pin; top not built | slice-r1 |
-| Clock skew | at most 120 ps | slice alone: 26 ps; over both levels not measured | slice-r1 |
-| SLVT share | at most 32% of cells | slice 1.4%, top 3.5% (placed) | slice-r1, top-r3 |
-| Slice utilization | 62% | 63.3% after routing | slice-r1 |
+| Clock insertion | at most 650 ps | top registers 470 to 623 ps at SS; slice pins 333 to 354 ps plus about 196 ps inside the slice (stage reports, no flat run) | top-r4, slice-r2 |
+| Clock skew | at most 120 ps | slice alone 19.9 ps, top alone 44 ps (sign-off); over both levels not measured | slice-r2, top-r4 |
+| SLVT share | at most 32% of cells | slice 1.8%, top 6.5% | slice-r2, top-r4 |
+| Slice utilization | 62% | 63.9% (sign-off) | slice-r2 |
 | Channels between slices | at most 12 um | 11.57 um | top-r3 |
-| Static IR drop per rail | 3% over both levels | not measured yet | |
+| Static IR drop per rail | 3% over both levels (slice 1.0%, top 2.0%) | slice 0.33% (sign-off, estimate from macro power figures); top not measured | slice-r2 |
+| DRC and LVS | clean | slice clean (sign-off decks); top not run | slice-r2 |
 
 ## Using the repository
 
