@@ -119,3 +119,13 @@ stage report unless the row says sign-off. Area is standard-cell area.
      - 0
      - 7,014
      - :doc:`top-r4`
+   * - top-r5
+     - acl_top
+     - GDS (clean rebuild in CI)
+     - -20.4
+     - -1,285
+     - +0.6
+     - 23
+     - 0
+     - see record
+     - :doc:`top-r4`

@@ -63,3 +63,11 @@ The top was placed and routed against the slice views of an earlier slice run
 (same LEF), while sign-off timed it with the views of slice-r2. The layout group
 was stopped while checking routing, with placement passed; grid, macros, power,
 IR drop, DRC, LVS and the flat timing over both levels were not run.
+
+top-r5 is the same flow rebuilt from a clean checkout by ``make ci`` (33 minutes
+for the whole CI run), now against the views of slice-r2. Its flow report reads
+-20.4 ps of setup at SS, all on the key input registers (``u_input.stage_data``),
+and +0.6 ps of hold at FF, with 23 tracks of global-route overflow beside the
+counter block and no router violations. The counter add path met in this run,
+which points at the slice views and the placement around the counter block
+rather than at the RTL. Sign-off timing was not run on top-r5.
