@@ -127,5 +127,5 @@ stage report unless the row says sign-off. Area is standard-cell area.
      - +0.6
      - 23
      - 0
-     - see record
+     - 7,024
      - :doc:`top-r4`
