@@ -49,8 +49,18 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners, then legalize
+# Repair setup and hold at both corners
 repair_timing_helper
+
+# Give what still fails LVT flip-flops, and repair again
+source [file join [file dirname [info script]] flop_flavour.tcl]
+if {[speed_failing_flops 0]} {
+    repair_timing_helper
+}
+
+# Buffer every input port again, then legalize
+source [file join [file dirname [info script]] port_buffers.tcl]
+guard_input_ports $::env(TOP_PORT_BUFFER)
 detailed_placement
 global_connect
 check_placement -verbose

@@ -152,12 +152,12 @@ dict for {level net} $::trunk_taps {
     puts "Clock trunk: tap [$net getName] drives [llength [dict get $level_loads $level]] pins of level $level"
 }
 
-# Route the trunk wide on the upper layers, and keep the steps from resizing it
+# Route the trunk wide, and keep the steps from resizing it
+# The hook that sources this script keeps the trunk nets on the upper layers.
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $::trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers $::env(TOP_TRUNK_LAYERS) [lmap net $::trunk_nets {$net getName}]
 set_dont_touch [lmap net $::trunk_nets {$net getName}]
 set_dont_touch $::trunk_cells
 global_connect

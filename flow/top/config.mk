@@ -51,10 +51,14 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/port_registers.tcl
+export TOP_PORT_FENCE_DEPTH = 12
 export PLACE_DENSITY = 0.55
 export POST_RESIZE_TCL = $(TOP_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export TOP_SETUP_MARGIN = 25
+export TOP_FLOP_SWAP_SLACK = 60
+export TOP_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
 # Scan chains, stitched after global placement
 # A slice holds two chains of 3,217 flip-flops.

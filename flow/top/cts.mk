@@ -2,7 +2,8 @@
 
 # Trunk and taps, placed by script
 # The tree builder then builds only the trees below the taps and the fabric clock's own.
-export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/tools/hooks/top_clock_trunk.tcl
+export TOP_TRUNK_SCRIPT = $(TOP_DIR)/clock_trunk.tcl
 export TOP_TRUNK_CELL = CKINVDCx16_ASAP7_75t_SL
 export TOP_TRUNK_SPACING = 125
 export TOP_TRUNK_LAYERS = M6-M7

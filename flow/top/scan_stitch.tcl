@@ -114,7 +114,8 @@ proc link_chain {first_net flops chain} {
 proc safe_end {flops} {
     set count [llength $flops]
     for {set index [expr {$count - 1}]} {$index > 0} {incr index -1} {
-        if {![string match *sync_stage1* [[lindex $flops $index] getName]]} {
+        set name [[lindex $flops $index] getName]
+        if {![string match *sync_stage1* $name] && ![string match u_reset_sync.sync1* $name]} {
             break
         }
     }
@@ -124,6 +125,23 @@ proc safe_end {flops} {
     set last [lindex $flops $index]
     return [concat [lreplace $flops $index $index] [list $last]]
 }
+
+# Gate a chain's end with scan_mode on its way to the port
+# The last flops of a chain hold data that no reset clears, so an ungated scan_out is unknown after reset. Gated, it
+# reads 0 in functional operation, as the RTL ties it.
+proc gate_chain_end {net chain x y} {
+    # x and y in database units
+    set block [ord::get_db_block]
+    set gate [odb::dbInst_create $block $::scan_out_gate "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $gated
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    return $gated
+}
+set ::scan_out_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 
 # Order flip-flops by nearest neighbour from a start point
 proc nearest_order {flops x y} {
@@ -239,6 +257,8 @@ dict for {index slice} $slices {
     set slice_net [odb::dbNet_create $block "scan_slice_out_$index"]
     $slice_out connect $slice_net
     set last_net [link_chain $slice_net $order $index]
+    lassign [centre_of [[[lindex $loads 0] getInst] getBBox]] load_x load_y
+    set last_net [gate_chain_end $last_net $index $load_x $load_y]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $last_net
@@ -255,14 +275,16 @@ foreach index [dict keys $core_flops] {
 # Stitch the rest of the core domain from scan_in[8] at the bottom edge to scan_out[8] at the top edge
 set order [safe_end [band_order $rest]]
 set last_net [link_chain [buffer_input_port "scan_in\[8\]"] $order 8]
-[buffer_output_port "scan_out\[8\]"] connect $last_net
+set port_input [buffer_output_port "scan_out\[8\]"]
+$port_input connect [gate_chain_end $last_net 8 {*}[centre_of [[$port_input getInst] getBBox]]]
 puts "Scan chain 8: [llength $order] flip-flops from scan_in\[8\] to scan_out\[8\]"
 
 # Stitch the fabric domain from scan_in[9] to scan_out[9], both in the west channel
 set start [centre_of [[lindex [[$block findBTerm "scan_in\[9\]"] getBPins] 0] getBBox]]
 set order [safe_end [nearest_order $fabric {*}$start]]
 set last_net [link_chain [buffer_input_port "scan_in\[9\]"] $order 9]
-[buffer_output_port "scan_out\[9\]"] connect $last_net
+set port_input [buffer_output_port "scan_out\[9\]"]
+$port_input connect [gate_chain_end $last_net 9 {*}[centre_of [[$port_input getInst] getBBox]]]
 puts "Scan chain 9: [llength $order] flip-flops from scan_in\[9\] to scan_out\[9\]"
 
 # Check that every scan input is driven
