@@ -79,10 +79,12 @@ acl_top_FAST_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(TOP_SLICE_DI
 acl_top_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(TOP_SLICE_DIR)/acl_slice.lef
 acl_top_FLOORPLAN_INPUTS = $(acl_top_CONFIG) $(addprefix flow/top/,plan.tcl outline.tcl pins.tcl macros.tcl taps.tcl pdn.tcl) \
     flow/slice/scan_swap.tcl $(addprefix $(TOP_SLICE_DIR)/,acl_slice.lef acl_slice_slow.lib acl_slice_fast.lib)
-acl_top_PLACE_INPUTS = $(acl_top_CONFIG) flow/top/scan_stitch.tcl flow/top/place_repair.tcl
-acl_top_CTS_INPUTS = $(addprefix flow/top/,cts.mk clock_trunk.tcl after_cts.tcl)
+acl_top_PLACE_INPUTS = $(acl_top_CONFIG) $(addprefix flow/top/,plan.tcl port_registers.tcl scan_stitch.tcl place_repair.tcl \
+    flop_flavour.tcl port_buffers.tcl)
+acl_top_CTS_INPUTS = $(addprefix flow/top/,cts.mk clock_trunk.tcl after_cts.tcl flop_flavour.tcl port_buffers.tcl) \
+    tools/hooks/top_clock_trunk.tcl
 acl_top_GRT_INPUTS = flow/top/route.mk flow/top/route_layers.tcl
-acl_top_ROUTE_INPUTS = flow/top/route.mk flow/top/route_repair.tcl
+acl_top_ROUTE_INPUTS = flow/top/route.mk tools/hooks/top_route_repair.tcl
 acl_top_FINAL_INPUTS = flow/top/route.mk flow/top/supply_rc.tcl
 acl_top_REPORT_SCRIPT = flow/top/report.tcl
 acl_top_PICTURE_SCRIPT = flow/top/picture.tcl
@@ -123,4 +125,8 @@ top-check-case:
 	    --config tests/cases/top_floorplan_bad/config.mk --lef tests/cases/top_floorplan_bad/slice.lef \
 	    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
+include scripts/checks.mk
+include tools/sim.mk
+include tools/flat.mk
+include tools/equiv.mk
 include ci.mk
