@@ -17,10 +17,14 @@ module acl_counter_group (
   localparam logic [2:0] WAIT_LIMIT = 3'd4;
 
   // Bypass sources, one-hot: lane K and lane O write-data, then lane K and lane O write-stage
-  localparam int FROM_K_WRITE = 0;
-  localparam int FROM_O_WRITE = 1;
-  localparam int FROM_K_WRITTEN = 2;
-  localparam int FROM_O_WRITTEN = 3;
+  localparam logic [1:0] FROM_K_WRITE = 2'd0;
+  localparam logic [1:0] FROM_O_WRITE = 2'd1;
+  localparam logic [1:0] FROM_K_WRITTEN = 2'd2;
+  localparam logic [1:0] FROM_O_WRITTEN = 2'd3;
+
+  // Read selects are kept in one copy for each 16-bit part of the word, which keeps their fanout off the add path
+  localparam int SELECT_COPIES = 4;
+  localparam int COPY_BITS = 64 / SELECT_COPIES;
 
   // Command taken from the management unit
   logic       cmd_armed;
@@ -81,8 +85,8 @@ module acl_counter_group (
   logic [8:0]  k_read_counter;
   logic [1:0]  k_read_packets;
   logic [16:0] k_read_bytes;
-  logic [3:0]  k_read_macro;
-  logic [3:0]  k_read_source;
+  logic [SELECT_COPIES-1:0][3:0] k_read_macro;
+  logic [SELECT_COPIES-1:0][3:0] k_read_source;
   logic        k_write_valid;
   logic [8:0]  k_write_counter;
   logic [63:0] k_write_data;
@@ -96,10 +100,10 @@ module acl_counter_group (
   logic [16:0] o_read_bytes;
   logic        o_read_return_packets;
   logic [15:0] o_read_return_bytes;
-  logic [3:0]  o_read_macro;
-  logic [3:0]  o_read_source;
-  logic [3:0]  o_read_kept_macro;
-  logic [3:0]  o_read_kept_source;
+  logic [SELECT_COPIES-1:0][3:0] o_read_macro;
+  logic [SELECT_COPIES-1:0][3:0] o_read_source;
+  logic [SELECT_COPIES-1:0][3:0] o_read_kept_macro;
+  logic [SELECT_COPIES-1:0][3:0] o_read_kept_source;
   logic        o_write_valid;
   logic [8:0]  o_write_counter;
   logic [63:0] o_write_data;
@@ -278,24 +282,33 @@ module acl_counter_group (
     k_read_counter <= k_counter;
     k_read_packets <= k_packets;
     k_read_bytes <= k_bytes;
-    k_read_source <= k_source;
     o_read_counter <= o_counter;
     o_read_packets <= o_packets;
     o_read_bytes <= o_bytes;
     o_read_return_packets <= o_return_part;
     o_read_return_bytes <= o_return_bytes;
-    o_read_source <= o_source;
-    o_read_kept_source <= o_source & {4{o_keep}};
   end
 
-  // Select the macro one cycle ahead
+  // Select the bypass source and the macro one cycle ahead, in every copy
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
-      k_read_macro[m] <= (k_source == 4'd0) & (k_counter[8:7] == m[1:0]);
-      o_read_macro[m] <= (o_source == 4'd0) & (o_counter[8:7] == m[1:0]);
-      o_read_kept_macro[m] <= (o_source == 4'd0) & (o_counter[8:7] == m[1:0]) & o_keep;
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      k_read_source[c] <= k_source;
+      o_read_source[c] <= o_source;
+      o_read_kept_source[c] <= o_source & {4{o_keep}};
+      for (int m = 0; m < 4; m++) begin
+        k_read_macro[c][m] <= (k_source == 4'd0) & (k_counter[8:7] == m[1:0]);
+        o_read_macro[c][m] <= (o_source == 4'd0) & (o_counter[8:7] == m[1:0]);
+        o_read_kept_macro[c][m] <= (o_source == 4'd0) & (o_counter[8:7] == m[1:0]) & o_keep;
+      end
     end
   end
+
+  // Spread one select bit of every copy over that copy's part of the word
+  function automatic logic [63:0] spread(input logic [SELECT_COPIES-1:0][3:0] copies, input logic [1:0] index);
+    for (int c = 0; c < SELECT_COPIES; c++) begin
+      spread[c*COPY_BITS +: COPY_BITS] = {COPY_BITS{copies[c][index]}};
+    end
+  endfunction
 
   // Drive the macro read ports
   always_comb begin
@@ -309,39 +322,39 @@ module acl_counter_group (
 
   // Pick the base value of lane K
   always_comb begin
-    k_bypass = ({64{k_read_source[FROM_K_WRITE]}} & k_write_data)
-             | ({64{k_read_source[FROM_O_WRITE]}} & o_write_data)
-             | ({64{k_read_source[FROM_K_WRITTEN]}} & k_written_data)
-             | ({64{k_read_source[FROM_O_WRITTEN]}} & o_written_data);
+    k_bypass = (spread(k_read_source, FROM_K_WRITE) & k_write_data)
+             | (spread(k_read_source, FROM_O_WRITE) & o_write_data)
+             | (spread(k_read_source, FROM_K_WRITTEN) & k_written_data)
+             | (spread(k_read_source, FROM_O_WRITTEN) & o_written_data);
     k_memory = '0;
     for (int m = 0; m < 4; m++) begin
-      k_memory = k_memory | ({64{k_read_macro[m]}} & read_data[m]);
+      k_memory = k_memory | (spread(k_read_macro, m[1:0]) & read_data[m]);
     end
     k_base = k_bypass | k_memory;
   end
 
   // Pick the base value of lane O
   always_comb begin
-    o_bypass = ({64{o_read_source[FROM_K_WRITE]}} & k_write_data)
-             | ({64{o_read_source[FROM_O_WRITE]}} & o_write_data)
-             | ({64{o_read_source[FROM_K_WRITTEN]}} & k_written_data)
-             | ({64{o_read_source[FROM_O_WRITTEN]}} & o_written_data);
+    o_bypass = (spread(o_read_source, FROM_K_WRITE) & k_write_data)
+             | (spread(o_read_source, FROM_O_WRITE) & o_write_data)
+             | (spread(o_read_source, FROM_K_WRITTEN) & k_written_data)
+             | (spread(o_read_source, FROM_O_WRITTEN) & o_written_data);
     o_memory = '0;
     for (int m = 0; m < 4; m++) begin
-      o_memory = o_memory | ({64{o_read_macro[m]}} & read_data[m]);
+      o_memory = o_memory | (spread(o_read_macro, m[1:0]) & read_data[m]);
     end
     o_base = o_bypass | o_memory;
   end
 
   // A clear selects no source, so that lane O adds its increment to zero
   always_comb begin
-    o_kept_bypass = ({64{o_read_kept_source[FROM_K_WRITE]}} & k_write_data)
-                  | ({64{o_read_kept_source[FROM_O_WRITE]}} & o_write_data)
-                  | ({64{o_read_kept_source[FROM_K_WRITTEN]}} & k_written_data)
-                  | ({64{o_read_kept_source[FROM_O_WRITTEN]}} & o_written_data);
+    o_kept_bypass = (spread(o_read_kept_source, FROM_K_WRITE) & k_write_data)
+                  | (spread(o_read_kept_source, FROM_O_WRITE) & o_write_data)
+                  | (spread(o_read_kept_source, FROM_K_WRITTEN) & k_written_data)
+                  | (spread(o_read_kept_source, FROM_O_WRITTEN) & o_written_data);
     o_kept_memory = '0;
     for (int m = 0; m < 4; m++) begin
-      o_kept_memory = o_kept_memory | ({64{o_read_kept_macro[m]}} & read_data[m]);
+      o_kept_memory = o_kept_memory | (spread(o_read_kept_macro, m[1:0]) & read_data[m]);
     end
     o_kept_base = o_kept_bypass | o_kept_memory;
   end
