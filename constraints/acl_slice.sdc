@@ -71,8 +71,10 @@ if {$mode eq "shift"} {
     set spine_in 1000
     set spine_out 1000
 } else {
-    set spine_in 400
-    set spine_out 400
+    # Revised once from the first flat run of both levels: the broadcast wires of the middle levels use up to
+    # 468 ps, and the capture side at most 240 ps.
+    set spine_in 480
+    set spine_out 300
 }
 
 # Broadcast register of the spine

@@ -74,7 +74,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # Port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+# A flat session of both levels names the top's reference register itself, because the slices' registers move the mean.
+if {[info exists ::env(TOP_CORE_REFERENCE)] && $::env(TOP_CORE_REFERENCE) ne ""} {
+    set core [list -clock clk -reference_pin [get_pins [string map {[ \\[ ] \\]} $::env(TOP_CORE_REFERENCE)]]]
+} else {
+    set core [at_mean_arrival clk]
+}
 set fabric [at_mean_arrival hclk]
 if {$mode eq "shift"} {
     set key_in 1000

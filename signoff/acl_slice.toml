@@ -16,18 +16,18 @@ sdc = ["constraints/acl_slice.sdc"]
 name = "shift"
 sdc = ["constraints/acl_slice.sdc"]
 
-# Port budgets of the first constraint set, from the spine registers
+# Port budgets of the revised constraint set, from the spine registers
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
-input_ns = [0.0, 0.40]
+input_ns = [0.0, 0.48]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "out_*"
 modes = ["func"]
-output_ns = [0.0, 0.40]
+output_ns = [0.0, 0.30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

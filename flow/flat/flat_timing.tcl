@@ -32,6 +32,34 @@ foreach slice $slices {
 }
 puts "flat timing: read the top and [llength $slices] slices"
 
+# Take the core ports' reference register from the top's own registers
+# Sign-off times the top with the slices as blocks, so its mean clock arrival is that of the top's registers alone.
+# The slices' 51,000 registers would move the mean of a flat session by tens of ps, so the top's constraints get the
+# register nearest the top's own mean by name.
+create_clock -name clk -period 709 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set middles {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set cell [get_cells -of_objects $pin]
+    if {[string match g_slice* $name] || [string match {fakeregfile*} [get_property $cell ref_name]] ||
+        [string match {ICG*} [get_property $cell ref_name]]} {
+        continue
+    }
+    dict set middles $name [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $middles]] / [dict size $middles]}]
+set reference ""
+dict for {name middle} $middles {
+    if {$reference eq "" || abs($middle - $mean) < $gap} {
+        set reference $name
+        set gap [expr {abs($middle - $mean)}]
+    }
+}
+set ::env(TOP_CORE_REFERENCE) $reference
+puts [format "flat timing: core ports count from %s, %.1f ps from the mean of %d top registers" $reference \
+    [expr {$gap}] [dict size $middles]]
+
 # Time the ports against the built tree, as in sign-off
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
@@ -181,7 +209,11 @@ puts "flat timing: clock insertion at [llength $register_clock_pins] register an
 # A budget counts from the mean clock arrival at the slice's registers. Outputs count back from the required time at
 # the pin, as set_output_delay does.
 set period [get_property [get_clocks clk] period]
-set budget [expr {$corner eq "slow" ? ($mode eq "shift" ? 1000.0 : 400.0) : 0.0}]
+# The revised slice constraint set gives 480 ps to the inputs and 300 ps to the outputs in functional operation.
+set budgets [dict create input 480.0 output 300.0]
+if {$mode eq "shift"} {
+    set budgets [dict create input 1000.0 output 1000.0]
+}
 set check [expr {$corner eq "slow" ? "setup" : "hold"}]
 set port_groups {
     key input {^in_valid$|^in_key\[}
@@ -193,6 +225,7 @@ foreach slice $slices {
     set reference [dict get $register_mean $slice clk]
     set pins [get_pins -of_objects [get_cells $slice]]
     foreach {group direction pattern} $port_groups {
+        set budget [expr {$corner eq "slow" ? [dict get $budgets $direction] : 0.0}]
         set count 0
         set timed 0
         set used ""
