@@ -15,4 +15,4 @@ export TOP_MACRO_CLOCK_BUFFER = BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/after_cts.tcl
 export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/acl_top.sdc
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 20

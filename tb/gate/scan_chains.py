@@ -198,7 +198,8 @@ class Level:
                     self.ports[find(bit)].append(bit)
 
     def next_stops(self, net):
-        """Scan inputs, block scan inputs and output ports reached from a net through buffers and inverters."""
+        """Scan inputs, block scan inputs and output ports reached from a net through buffers, inverters and the
+        scan_mode gates at the chain ends, which pass the chain while scan_mode is 1."""
         stops = []
         pending = [(self.find(net), 0, [])]
         seen = set()
@@ -216,7 +217,8 @@ class Level:
                     stops.append(("flop", name, inversions, path))
                 elif pin.startswith("scan_in["):
                     stops.append(("block", (cell, name, pin), inversions, path))
-                elif re.match(r"(BUF|HB)\w*x|INV|CKINV", base) and pin == "A":
+                elif (re.match(r"(BUF|HB)\w*x|INV|CKINV", base) or
+                      (base.startswith("AND2") and name.startswith("scan_out_gate"))) and pin == "A":
                     step = 1 if base.startswith(("INV", "CKINV")) else 0
                     output = self.nets_of[name]["Y"][0]
                     pending.append((output, inversions + step, path + [name]))
