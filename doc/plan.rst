@@ -355,11 +355,12 @@ Budgets
      - 320 ps (the admission stage is across a channel)
    * - ``ahb_*`` input and output delay
      - 1.0 ns
-   * - Slice input delay, first constraint set
-     - 0.40 ns from the spine register, leaving 0.709 - 0.40 - 0.021 = 0.29 ns
-       inside the slice
-   * - Slice output delay, first constraint set
-     - 0.40 ns to the spine capture register, leaving 0.29 ns inside
+   * - Slice input delay, revised constraint set
+     - 0.48 ns from the spine register, leaving 0.709 - 0.48 - 0.021 = 0.21 ns
+       inside the slice (first set: 0.40 ns)
+   * - Slice output delay, revised constraint set
+     - 0.30 ns to the spine capture register, leaving 0.39 ns inside (first
+       set: 0.40 ns)
    * - Clock latency expected at the slice clock pin
      - 0.33 ns, the same for all placements
    * - Clock uncertainty
@@ -371,10 +372,15 @@ Budgets
    * - Static IR drop
      - top 2.0%, slice 1.0%
 
-One constraint set serves every slice placement. It is written before the
-first slice closes, revised once from the first flat run with extracted
-parasitics, and then frozen. Flat slack is reported per port group for every
-instance against its budget, in every mode and corner.
+One constraint set serves every slice placement. It was written before the
+first slice closed, revised once from the first flat run with extracted
+parasitics (top-r7), and is now frozen. In that run the spine's broadcast
+reached the key and write inputs of the middle levels up to 468 ps after the
+mean clock arrival, so the input budget rose to 480 ps, while the capture side
+used at most 240 ps, so the output budget fell to 300 ps. The slice takes both
+with positive slack. Flat slack is reported per port group for every instance
+against its budget, in every mode and corner (``make flat-timing flat-check``);
+the run record *Slice constraint revision* gives the figures before and after.
 
 Port budget reference
 ~~~~~~~~~~~~~~~~~~~~~

@@ -31,6 +31,14 @@ output_ns = [0.0, 0.30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Scan outputs feed the next flop of the top's chain in the spine, under the capture budget
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

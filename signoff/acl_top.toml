@@ -32,6 +32,35 @@ model = ["tb/macros/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
+# Clock-domain crossings between clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mgmt.u_cdc_core.ack", "u_mgmt.u_cdc_core.rst_flag", "u_mgmt.u_cdc_fabric.req", "u_mgmt.u_cdc_fabric.u_flag_sync.sync_stage2", "u_mgmt.u_core.parity_sticky"]
+reason = "two-flop synchronisers of the four-phase handshake (req, ack), of the core-in-reset flag and its echo, and of the sticky parity flags, which are levels"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.sync1"]
+reason = "rst_n is asynchronous and reaches only the core reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mgmt.u_regs.mask_word", "u_mgmt.u_regs.entry_word", "u_mgmt.u_regs.cmd_word"]
+reason = "the staging registers and CMD hold still while req is high; the core copies them only in the cycle after the synchronised req rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mgmt.u_core.count"]
+to = ["u_mgmt.u_cdc_fabric.count_word"]
+reason = "the core's counter data holds still while ack is high; CNT_LO and CNT_HI load it only when the synchronised ack rises"
+
+# Unread AHB-Lite inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "every register is a word, and writes of another size get ERROR, so the two low address bits carry nothing; htrans[1] alone tells an active transfer, since SEQ and NONSEQ are handled alike"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
