@@ -127,6 +127,11 @@ module acl_tb;
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
   always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
 
+  // Time of the last clk edge
+  realtime clk_rise_ns = 0.0;
+
+  always @(posedge clk) clk_rise_ns = $realtime;
+
   // Errors and end of run
   int    error_count = 0;
   string first_error = "";
@@ -2109,6 +2114,178 @@ module acl_tb;
     check_rule_counters("after the parity tests");
   endtask
 
+  // Side register at fixed clock phases
+
+  localparam int HCLK_PS = 2000;
+
+  // Cycles from the reference edge to a command at the counters, and from a key's sample to its update there.
+  // Both were read off a simulation. A change of either only moves the trial that lands.
+  localparam int COMMAND_CYCLES = 11;
+  localparam int KEY_CYCLES = 14;
+
+  int side_rule [8];
+  int side_spare;
+
+  // Find an hclk delay that is a whole number of clk cycles, within 40 ps, in a given residue mod 5.
+  // A command written that much later crosses to clk at the same phase and reaches the counters exactly
+  // that many clk cycles later.
+  function automatic int phase_delay(int least, int residue, output int cycles);
+    int period_ps;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    for (int d = least; d < least + 4000; d++) begin
+      int n;
+      int error_ps;
+      n = (HCLK_PS * d + period_ps / 2) / period_ps;
+      error_ps = HCLK_PS * d - n * period_ps;
+      if (error_ps >= -40 && error_ps <= 40 && n % 5 == residue) begin
+        cycles = n;
+        return d;
+      end
+    end
+    cycles = -1;
+    return -1;
+  endfunction
+
+  // Return at a rising edge of hclk, as at the reference, so that the bus starts the same half cycle later
+  task automatic wait_hclk_edge(realtime edge_ns, output bit late);
+    late = $realtime > edge_ns + 0.001;
+    if (!late) begin
+      @(posedge hclk);
+      while ($realtime < edge_ns - 0.001) begin
+        @(posedge hclk);
+      end
+    end
+  endtask
+
+  // Plan eight rules of group g on one counter memory of slice 0, and a spare counter there
+  task automatic side_setup(int g, int memory);
+    logic [63:0] value;
+    int picked [9];
+    int count;
+    count = 0;
+    for (int c = 128 * memory; c < 128 * memory + 128 && count < 9; c++) begin
+      bit used;
+      used = 1'b0;
+      foreach (rules[i]) begin
+        if (rules[i].group == g && rules[i].index == c) begin
+          used = 1'b1;
+        end
+      end
+      if (!used) begin
+        picked[count] = c;
+        count++;
+      end
+    end
+    for (int r = 0; r < 8; r++) begin
+      side_rule[r] = plan_rule(0, g, 12'(rand64()), picked[r]);
+    end
+    side_spare = picked[8];
+    for (int r = 0; r < 8; r++) begin
+      rule_t rule;
+      rule = rules[side_rule[r]];
+      ensure_value(0, rule.key);
+      write_entry(0, rule.bucket, rule.way, rule_entry(rule), 1'b0);
+      read_counter(g, rule.index, 1'b1, value);
+    end
+  endtask
+
+  // Run three reads on one group while its memory is hit in every cycle. The first read is forced in after
+  // four blocked cycles, and its set-aside increment then swaps with a key every five cycles. The second
+  // read, of another memory, arrives when the increment waits its last cycle. The third arrives just after
+  // the increment swapped onto its counter.
+  task automatic side_trial(int offset, int other_index);
+    logic [63:0] value;
+    logic [31:0] status;
+    logic resp;
+    bit aborted;
+    bit late;
+    int polls;
+    int g;
+    int period_ps;
+    int phase_ps;
+    int tries;
+    int hold_delay;
+    int hold_cycles;
+    int merge_delay;
+    int merge_cycles;
+    int first;
+    realtime reference;
+    g = rules[side_rule[0]].group;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+
+    // Place the second read at 4 mod 5 cycles after the first and the third at 1 mod 5, since the hold
+    // moves the swaps by a cycle
+    hold_delay = phase_delay(60, 4, hold_cycles);
+    merge_delay = phase_delay(hold_delay + 60, 1, merge_cycles);
+    if (hold_delay < 0 || merge_delay < 0) begin
+      $display("  side register trial %0d skipped: no hclk delay fits the clk period", offset);
+      return;
+    end
+
+    // Queue hits on seven counters in turn, so that a set-aside increment never meets its own counter,
+    // even when it waits a cycle longer beside a command
+    for (int k = 0; k < merge_cycles + 160; k++) begin
+      push_key(values_with(0, rules[side_rule[k % 7]].key), rand_length());
+    end
+
+    // Let the hits reach the counters first
+    repeat (LATENCY + 8) @(negedge clk);
+
+    // Take as reference an hclk edge in the second half of the clk cycle, clear of the next clk edge by more
+    // than the 40 ps of the delays. The key at queue position i is then sampled i + 2 clk edges later.
+    phase_ps = 0;
+    tries = 0;
+    while ((phase_ps * 16 < period_ps * 9 || phase_ps * 16 >= period_ps * 12) && tries < 1000) begin
+      @(posedge hclk);
+      phase_ps = $rtoi(($realtime - clk_rise_ns) * 1000.0 + 0.5);
+      tries++;
+    end
+    first = COMMAND_CYCLES + merge_cycles - 3 + offset - KEY_CYCLES - 2;
+    if (tries == 1000 || drive_queue.size() < first + 8) begin
+      $display("  side register trial %0d skipped: no hclk edge at the phase wanted", offset);
+      drain();
+      return;
+    end
+    reference = $realtime;
+
+    // Hit the third counter for eight keys around the arrival of its read
+    for (int i = first; i < first + 8; i++) begin
+      drive_queue[i] = make_slot(values_with(0, rules[side_rule[7]].key), rand_length());
+    end
+    while (drive_queue.size() > first + 40) begin
+      void'(drive_queue.pop_back());
+    end
+
+    // Force the first read in
+    ahb_list.delete();
+    command_start(make_cmd(OP_READ_COUNTER, 0, 0, 0, g, side_spare, 1'b0), resp);
+    wait_not_busy(status, polls);
+    command_finish(status, value, aborted);
+
+    // Hold the increment
+    wait_hclk_edge(reference + HCLK_PS * hold_delay / 1000.0, late);
+    if (late) begin
+      mismatch("bench: the first side-register read finished too late");
+    end
+    ahb_list.delete();
+    command_start(make_cmd(OP_READ_COUNTER, 0, 0, 0, g, other_index, 1'b0), resp);
+    wait_not_busy(status, polls);
+    command_finish(status, value, aborted);
+
+    // Merge the read with a key and the increment
+    wait_hclk_edge(reference + HCLK_PS * merge_delay / 1000.0, late);
+    if (late) begin
+      mismatch("bench: the second side-register read finished too late");
+    end
+    ahb_list.delete();
+    command_start(make_cmd(OP_READ_COUNTER, 0, 0, 0, g, rules[side_rule[7]].index, 1'b0), resp);
+    wait_not_busy(status, polls);
+    command_finish(status, value, aborted);
+    drain();
+    $display("  side register trial %0d: reads %0d and %0d hclk cycles (%0d and %0d clk cycles) after the first",
+             offset, hold_delay, merge_delay, hold_cycles, merge_cycles);
+  endtask
+
   // Counter fields and commands
   task automatic test_counters();
     logic [63:0] value;
@@ -2213,6 +2390,14 @@ module acl_tb;
     drain();
     read_counter(rules[a].group, rules[a].index, 1'b0, value);
     read_counter(rules[b].group, rules[b].index, 1'b0, value);
+
+    // Meet the side register with reads at fixed clock phases. The hits on the third counter are aimed at
+    // three offsets, which cover a latency change of up to seven cycles.
+    $display("  side register against reads at fixed clock phases");
+    side_setup(rules[a].group, 2);
+    for (int offset = -5; offset <= 5; offset += 5) begin
+      side_trial(offset, rules[c].index);
+    end
 
     // Print the first counters
     foreach (rules[i]) begin
