@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CI_DIR = build/ci
 CI_CORES ?= 8
 CI_PYTHON ?= /usr/bin/python3
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-model ci-function ci-flow ci-netlist ci-early ci-checks
 

@@ -437,6 +437,20 @@ The top-level testbench is written from the interface specification and checks
 against these vectors and the model.
 
 
+RTL freeze
+----------
+
+The RTL is frozen. The first full pass through layout and sign-off at both
+levels called for one last change: the counter groups keep four copies of their
+read selects, so that no select drives all 64 bits of the add path (top-r8). A
+later change to the RTL needs a reason from a report, a review or a failing
+test, and its commit names that reason. Changes to the testbench, the
+constraints' comments and the layout scripts are not RTL changes. From the
+freeze on, CI also runs the sign-off command's coverage check (90% of lines and
+branches, 100% of both at the freeze) and proves the last netlists of its flow
+equal to the RTL.
+
+
 Cell counts
 -----------
 
