@@ -18,8 +18,6 @@ $(CHECK_CONGESTION_REPORT): $(CHECK_TOP_GRT_ODB) flow/top/congestion.tcl flow/to
 	MIN_ROUTING_LAYER=$(call flow_setting,acl_top,MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call flow_setting,acl_top,MAX_ROUTING_LAYER) \
 	MIN_CLK_ROUTING_LAYER=$(call flow_setting,acl_top,MIN_CLK_ROUTING_LAYER) \
-	TOP_COUNTER_ROUTE_MARGIN=$(call flow_setting,acl_top,TOP_COUNTER_ROUTE_MARGIN) \
-	TOP_COUNTER_ROUTE_ADJUSTMENT=$(call flow_setting,acl_top,TOP_COUNTER_ROUTE_ADJUSTMENT) \
 	$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit flow/top/congestion.tcl > $(CHECKS_DIR)/acl_top_congestion.log 2>&1 || \
 	    { tail -5 $(CHECKS_DIR)/acl_top_congestion.log; exit 1; } && \
 	grep "^congestion:" $(CHECKS_DIR)/acl_top_congestion.log && mv $@.part $@
