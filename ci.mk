@@ -11,6 +11,9 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci: ci-model ci-function ci-flow ci-netlist ci-early ci-checks
 	@echo "ci: every step passed"
 
+# Pin the flow's thread count, so that CI repeats the layout runs exactly
+ci: NUM_CORES = $(CI_CORES)
+
 # Test the reference model
 ci-model:
 	$(CI_PYTHON) -m pytest -q model/tests
