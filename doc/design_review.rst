@@ -6,8 +6,10 @@ as the only inputs. Each finding below was shown by working a concrete case
 through the plan, and the plan was fixed before the specification was written.
 A second review then checked the fixed plan in the same way, and its four cases
 (R2-1 to R2-4) were checked against the design as the specification now fixes
-it. The testbench runs of bench-r1 cover DR-1 to DR-7 and R2-2 to R2-4. The runs
-that cover DR-8 to DR-10 and R2-1 need the routed top and have not been run.
+it. The testbench runs of bench-r1 cover DR-1 to DR-7 and R2-2 to R2-4. DR-8 to
+DR-10 were run on the routed top of record (top-r8 over slice-r3) with ``make
+flat-timing flat-check`` and the congestion check (``make
+check-counter-congestion``).
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +128,7 @@ that cover DR-8 to DR-10 and R2-1 need the routed top and have not been run.
        both at SS with derates.
      - Run: the insertion report on the routed flat design at SS, every
        register of both levels, against 0.65 ns.
-     - not yet run
+     - met in top-r8: 445 to 605 ps at SS, 346 to 476 ps at FF
    * - DR-9
      - medium
      - The skew split left no room for on-chip variation. Level-1 and level-2
@@ -139,7 +141,8 @@ that cover DR-8 to DR-10 and R2-1 need the routed top and have not been run.
        built from wire and buffers in the slice tree's proportion.
      - Run: the flat skew report over every register of both levels at every
        corner, against 0.12 ns.
-     - not yet run
+     - met in top-r8, with 0.4 ps to spare: 119.6 ps at SS, 96.7 ps at FF.
+       The pin spread (27.2 ps against 15) is open
    * - DR-10
      - medium
      - Counter memories and level-3 registers both needed the top of a 60 um
@@ -151,7 +154,9 @@ that cover DR-8 to DR-10 and R2-1 need the routed top and have not been run.
        side for the level-3 registers, counter datapaths and hold buffers.
      - Run: the routed top with no global-route overflow near the counters,
        and hold met at the fast corner on every counter memory input.
-     - not yet run
+     - hold met in top-r8 (+36.8 ps at FF over 1,280 timed inputs); open: 9
+       gcell edges overflow by one track each beside the memories' pin edges,
+       which the detailed router routes without a violation
    * - R2-1
      - medium
      - The 285 ps input and 320 ps output budgets did not say which clock
@@ -167,7 +172,8 @@ that cover DR-8 to DR-10 and R2-1 need the routed top and have not been run.
        corner.
      - Sign-off port budget report. The integration notes' table of mean
        arrival, once measured.
-     - not yet run
+     - mean arrival published from top-r8 (0.491 ns at SS, 0.393 ns at FF);
+       port slack in the top's whole sign-off run
    * - R2-2
      - high
      - A command written while the core is in reset. Once the fabric side has

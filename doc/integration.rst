@@ -45,8 +45,11 @@ The budgets on ``key_*`` (285 ps input delay) and ``res_*`` (320 ps output
 delay) count from the mean clock arrival at the block's registers, which is how
 the sign-off timer measures them. The parser must launch ``key_*`` and the
 admission stage must capture ``res_*`` from that tap, with an insertion
-delay that matches the block's mean arrival within the skew budget. The block's
-mean arrival will be published here per corner once it is measured.
+delay that matches the block's mean arrival within the skew budget. The table
+gives the mean over the top level's 8,288 ``clk`` registers, taken from the
+``clk`` pin in the flat timing of the routed layout of record (top-r8 over
+slice-r3, ``make flat-timing``), without derates. The slices' own registers
+arrive at 0.51 to 0.54 ns at SS, which the top's budgets do not count.
 
 .. list-table::
    :header-rows: 1
@@ -55,9 +58,9 @@ mean arrival will be published here per corner once it is measured.
    * - Corner
      - Mean ``clk`` arrival at the block's registers (ns)
    * - SS, 0.63 V, 100 C
-     - to be measured
+     - 0.491
    * - FF (fast corner)
-     - to be measured
+     - 0.393
 
 ``hclk`` is asynchronous to ``clk``. Its pin and the AHB pins are on the west
 edge at the channel between levels 1 and 2, with 1.0 ns input and output delay.

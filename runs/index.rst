@@ -129,3 +129,63 @@ stage report unless the row says sign-off. Area is standard-cell area.
      - 0
      - 7,024
      - :doc:`top-r4`
+   * - top-r6
+     - acl_top
+     - GDS (clean rebuild)
+     - -20.4
+     - -1,285
+     - +0.6
+     - 23
+     - 0
+     - 7,024
+     - :doc:`top-r7`
+   * - top-r7
+     - acl_top
+     - GDS, flat timing, part of a whole sign-off run
+     - -4.1 (flat -4.1)
+     - -33
+     - +1.9 (flat -8.6)
+     - 9
+     - 0
+     - 7,085
+     - :doc:`top-r7`
+   * - slice-r3
+     - acl_slice
+     - GDS, whole sign-off run
+     - +5.5 (sign-off +1.7)
+     - 0
+     - +9.3 (sign-off +11.2)
+     - 0
+     - 0
+     - 4,313
+     - :doc:`rebudget`
+   * - top-r8
+     - acl_top
+     - GDS, flat timing, whole sign-off run
+     - +0.4 (flat -4.8)
+     - 0
+     - -0.6 (flat met)
+     - 11
+     - 0
+     - 7,501
+     - :doc:`top-r7`
+   * - top-r9
+     - acl_top
+     - global route (stopped)
+     - +0.3
+     - 0
+     - not kept
+     - 41
+     - not run
+     - not kept
+     - :doc:`top-r7`
+   * - top-r10
+     - acl_top
+     - GDS
+     - -10.1
+     - -396
+     - -6.5
+     - 13
+     - 0
+     - 7,578
+     - :doc:`top-r7`

@@ -57,8 +57,8 @@ dict for {name middle} $middles {
     }
 }
 set ::env(TOP_CORE_REFERENCE) $reference
-puts [format "flat timing: core ports count from %s, %.1f ps from the mean of %d top registers" $reference \
-    [expr {$gap}] [dict size $middles]]
+puts [format "flat timing: core ports count from %s, %.1f ps from the mean of %d top registers, %.1f ps" $reference \
+    [expr {$gap}] [dict size $middles] $mean]
 
 # Time the ports against the built tree, as in sign-off
 set ::clock_tree_built 1
