@@ -189,3 +189,13 @@ stage report unless the row says sign-off. Area is standard-cell area.
      - 0
      - 7,578
      - :doc:`top-r7`
+   * - top-r11
+     - acl_top
+     - GDS, flat timing
+     - +1.5 (flat -3.9)
+     - 0
+     - +4.5 (flat met)
+     - 8
+     - 0
+     - 7,591
+     - :doc:`top-r7`

@@ -1,4 +1,4 @@
-top-r6 to top-r10: closing the top
+top-r6 to top-r11: closing the top
 ===================================
 
 top-r6 rebuilt the top from a clean state with ``make top-gds`` and repeated
@@ -80,8 +80,15 @@ the first alone: the pins then spread over 11.3 ps, but the level-2 and level-3
 spine registers, balanced against the later pins, came 17.6 and 26.8 ps after
 their slices' mean. That moved the top's mean clock arrival, and with it the
 key input registers' window: the routed top missed setup by 10.1 ps and hold by
-6.5 ps on ``u_input.stage_data``. top-r8 stays the layout of record, and the
-pin spread stays open.
+6.5 ps on ``u_input.stage_data``.
+
+top-r11 went the other way on the key input registers: their two clock gates
+were hung on the level-0 tap through two buffers, so that they clock about
+60 ps early and the port paths need less hold delay. The flow report then met
+(setup +1.5 ps, hold +4.5 ps), but flat timing still missed setup by 3.9 ps on
+the same registers, and the early registers took the skew over both levels to
+127.4 ps at SS against the 120 ps limit. The change was taken back. top-r8
+stays the layout of record; its key input window and its pin spread stay open.
 
 Figures
 -------
@@ -133,6 +140,14 @@ pin arrival at SS.
      - -6.5
      - 11.3
      - 55,235, 7,578
+   * - top-r11
+     - +59.9
+     - -9.7, -11.4
+     - 8
+     - +1.5, 0
+     - +4.5
+     - 26.5
+     - 54,688, 7,591
 
 Flat timing of both levels (``make flat-timing flat-check``) on top-r8 over
 slice-r3: setup -4.8 ps at SS on ``u_input.stage_meta[2]``, hold met at FF,
