@@ -2031,6 +2031,154 @@ module acl_tb;
     check_status_quiet("after the gating tests");
   endtask
 
+  // Key bits that read a given bucket of slice target through displacement entry index, and an
+  // empty bucket through entry 0 in every other slice
+  logic [7:0] quiet_bucket [NUM_SLICES];
+
+  function automatic key_t target_key(int target, logic [7:0] bucket, int index);
+    key_t values;
+    values = '0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (s == target) begin
+        values |= region_key(s, bucket ^ disp[s][index], 8'(index));
+      end else begin
+        values |= region_key(s, quiet_bucket[s] ^ disp[s][0], 8'd0);
+      end
+    end
+    return values;
+  endfunction
+
+  // Displacement table, way parity and ignored write fields of one slice
+  task automatic slice_tables(int target);
+    logic [7:0] bad;
+    logic [7:0] probe;
+    int bad_way;
+    int probe_index;
+    int first;
+    int wins_before [WAYS];
+    logic [63:0] value;
+    if (!plan_regions()) begin
+      mismatch("bench: a slice's hashes do not reach every h1, h2 from its 40 key bits");
+    end
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      write_mask(s, slice_mask[s]);
+      if (s != target) begin
+        write_disp_word(s, 0, 32'(rand64()));
+        quiet_bucket[s] = 8'(rand64());
+        for (int w = 0; w < WAYS; w++) begin
+          write_entry(s, quiet_bucket[s], w, '0, 1'b0);
+        end
+      end
+    end
+
+    // Write one bad way in a bucket and clean buckets one bit away
+    $display("  bad bucket and its neighbours in slice %0d", target);
+    bad = 8'(rand64());
+    while ($countones(bad) < 2) begin
+      bad = 8'(rand64());
+    end
+    bad_way = rand_below(WAYS);
+    for (int w = 0; w < WAYS; w++) begin
+      write_entry(target, bad, w, '0, w == bad_way);
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        write_entry(target, bad ^ 8'(1 << i), w, '0, 1'b0);
+      end
+    end
+
+    // Aim a key at the bad bucket through every displacement entry, with each bit at 0 and at 1.
+    // A wrong bit sends it to a clean neighbour, which shows as a missing parity error.
+    for (int pass = 0; pass < 2; pass++) begin
+      $display("  pass %0d: %0d displacement words of slice %0d, one key per entry", pass, BUCKETS / 4, target);
+      for (int n = 0; n < BUCKETS / 4; n++) begin
+        logic [31:0] word;
+        word = pass == 0 ? 32'(rand64())
+                         : ~{disp[target][4*n + 3], disp[target][4*n + 2], disp[target][4*n + 1], disp[target][4*n]};
+        write_disp_word(target, n, word);
+      end
+      for (int index = 0; index < BUCKETS; index++) begin
+        key_t values;
+        result_t expected;
+        values = target_key(target, bad, index);
+        expected = lookup(values, 1'b0);
+        if (expected.slice_error != 8'(1 << target)) begin
+          mismatch($sformatf("bench: key for entry %0d does not reach the bad bucket of slice %0d", index, target));
+        end
+        push_key(values, rand_length());
+      end
+      drain();
+    end
+    clear_parity();
+
+    // Give each way of one bucket a group of its own, so that every way wins for the same key
+    $display("  one bucket of slice %0d with a rule per way", target);
+    probe = bad ^ 8'h03;
+    probe_index = rand_below(BUCKETS);
+    first = rules.size();
+    for (int w = 0; w < WAYS; w++) begin
+      rule_t rule;
+      rule.slice = 3'(target);
+      rule.bucket = probe;
+      rule.way = 2'(w);
+      rule.key = region_key(target, probe ^ disp[target][probe_index], 8'(probe_index));
+      rule.action = 32'(rand64()) | 32'd1;
+      rule.priority_value = 12'(rand64());
+      rule.group = 2'(w);
+      rule.index = 9'(take_counter(w));
+      read_counter(w, rule.index, 1'b1, value);
+      write_entry(target, probe, w, rule_entry(rule), 1'b0);
+      rules.push_back(rule);
+    end
+    push_key(target_key(target, probe, probe_index), 16'd64);
+    drain();
+
+    // Fail the parity of one way at a time, which must drop that way's hit
+    for (int w = 0; w < WAYS; w++) begin
+      int wins;
+      write_entry(target, probe, w, rule_entry(rules[first + w]), 1'b1);
+      wins = entry_wins[target][probe][w];
+      push_key(target_key(target, probe, probe_index), 16'd64);
+      drain();
+      if (entry_wins[target][probe][w] != wins) begin
+        mismatch($sformatf("bench: way %0d with failed parity counted as a win", w));
+      end
+      write_entry(target, probe, w, rule_entry(rules[first + w]), 1'b0);
+    end
+    check_status_quiet($sformatf("after a parity error in each way of slice %0d", target));
+    clear_parity();
+
+    // Aim mask and displacement writes at each way of the bucket. A mask write ignores the row and
+    // way fields and a displacement write takes the row only as a word index, so the entries must stay.
+    $display("  mask and displacement writes with the row and way of a rule");
+    for (int w = 0; w < WAYS; w++) begin
+      wins_before[w] = entry_wins[target][probe][w];
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      logic [31:0] word;
+      logic [63:0] unused;
+      int n;
+      n = int'(probe[5:0]);
+      ahb_list.delete();
+      stage_mask(slice_mask[target]);
+      command(make_cmd(OP_WRITE_MASK, target, probe, w, 0, 0, 1'b0), unused);
+      push_key(target_key(target, probe, probe_index), 16'd64);
+      drain();
+      word = {disp[target][4*n + 3], disp[target][4*n + 2], disp[target][4*n + 1], disp[target][4*n]};
+      ahb_list.delete();
+      stage_word(ADDR_MASK, word);
+      command(make_cmd(OP_WRITE_DISP, target, probe, w, 0, 0, 1'b0), unused);
+      push_key(target_key(target, probe, probe_index), 16'd64);
+      drain();
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      if (entry_wins[target][probe][w] != wins_before[w] + 2 * WAYS) begin
+        mismatch($sformatf("bench: way %0d of the probe bucket won %0d of %0d lookups", w,
+                           entry_wins[target][probe][w] - wins_before[w], 2 * WAYS));
+      end
+    end
+  endtask
+
   // Parity errors
   task automatic test_parity();
     int first;
@@ -2111,6 +2259,9 @@ module acl_tb;
     if (sticky_expected != '0) begin
       mismatch("bench: errors after the repair");
     end
+
+    // Slice 0 on its own key bits
+    slice_tables(0);
     check_rule_counters("after the parity tests");
   endtask
 
@@ -2532,6 +2683,10 @@ module acl_tb;
     end
     check_rule_counters("after the tie tests");
     check_status_quiet("after the tie tests");
+
+    // Pair the ways of slice 0 in every group, with either way ahead or tied
+    way_pairs(1);
+    check_status_quiet("after the way pairs of slice 0");
   endtask
 
   // One slice loaded full
@@ -3156,13 +3311,12 @@ module acl_tb;
     check_status_quiet("after the sweep");
   endtask
 
-  // Way priority within a bucket
-  task automatic test_ways();
+  // Way priority within a bucket, in the first given number of slices
+  task automatic way_pairs(int slices);
     logic [7:0] empty_bucket [NUM_SLICES];
     logic [7:0] config_bucket [NUM_SLICES][24];
     bit won [NUM_SLICES][NUM_GROUPS][WAYS];
     int missing;
-    watchdog_ns = 400000.0;
     if (!plan_regions()) begin
       mismatch("bench: a slice's hashes do not reach every h1, h2 from its 40 key bits");
     end
@@ -3176,8 +3330,8 @@ module acl_tb;
     end
 
     // Pair the ways in each of the three pairings, each pair in its own group, with the lower or the higher way ahead
-    $display("  writing 24 buckets of paired ways in every slice");
-    for (int s = 0; s < NUM_SLICES; s++) begin
+    $display("  writing 24 buckets of paired ways in %0d of %0d slices", slices, NUM_SLICES);
+    for (int s = 0; s < slices; s++) begin
       int offset;
       offset = 1 + rand_below(200);
       for (int i = 0; i < 24; i++) begin
@@ -3212,10 +3366,19 @@ module acl_tb;
       end
     end
 
+    // Forget wins of earlier tables in these buckets
+    for (int s = 0; s < slices; s++) begin
+      for (int i = 0; i < 24; i++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          entry_wins[s][config_bucket[s][i]][w] = 0;
+        end
+      end
+    end
+
     // Look up each bucket alone, the other slices reading their empty bucket
     $display("  looking up every bucket");
     for (int round = 0; round < 2; round++) begin
-      for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int s = 0; s < slices; s++) begin
         for (int i = 0; i < 24; i++) begin
           key_t values;
           values = '0;
@@ -3229,7 +3392,7 @@ module acl_tb;
     drain();
 
     // Check that every way won every group in every slice
-    for (int s = 0; s < NUM_SLICES; s++) begin
+    for (int s = 0; s < slices; s++) begin
       for (int i = 0; i < 24; i++) begin
         for (int w = 0; w < WAYS; w++) begin
           if (entry_wins[s][config_bucket[s][i]][w] > 0) begin
@@ -3239,7 +3402,7 @@ module acl_tb;
       end
     end
     missing = 0;
-    for (int s = 0; s < NUM_SLICES; s++) begin
+    for (int s = 0; s < slices; s++) begin
       for (int g = 0; g < NUM_GROUPS; g++) begin
         for (int w = 0; w < WAYS; w++) begin
           if (!won[s][g][w]) begin
@@ -3251,8 +3414,13 @@ module acl_tb;
     if (missing != 0) begin
       mismatch($sformatf("bench: %0d slice, group and way combinations never won", missing));
     end else begin
-      $display("  every way won every group in every slice");
+      $display("  every way won every group in %0d of %0d slices", slices, NUM_SLICES);
     end
+  endtask
+
+  task automatic test_ways();
+    watchdog_ns = 400000.0;
+    way_pairs(NUM_SLICES);
     check_status_quiet("after the way tests");
   endtask
 
