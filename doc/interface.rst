@@ -536,8 +536,11 @@ window of a command runs from its ``CMD`` write to busy falling.
        still counted and no result is delayed. A group sets aside one increment
        at a time. While one waits on the same memory, the next counter command
        of the group runs only at a key that misses, uses another memory or names
-       its own counter, or at most four cycles after the set-aside increment has
-       been added. Under sustained traffic on that memory its wait has no bound.
+       its own counter, or once the set-aside increment has been added and the
+       command has then waited four more cycles. The set-aside increment itself
+       is added only in a cycle whose key leaves that memory free, so under
+       sustained traffic on that memory the next command waits without bound (a
+       testbench run saw a READ_COUNTER wait over 2,000 cycles).
    * - Counter clear and updates of other counters of the same group in the
        same cycles
      - Each counter ends with exactly its own counts. A clear is never undone

@@ -199,3 +199,13 @@ stage report unless the row says sign-off. Area is standard-cell area.
      - 0
      - 7,591
      - :doc:`top-r7`
+   * - top-r12
+     - acl_top
+     - GDS
+     - -3.0
+     - -7.6
+     - +0.2
+     - 11
+     - 0
+     - 7,468
+     - :doc:`top-r7`

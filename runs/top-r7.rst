@@ -1,4 +1,4 @@
-top-r6 to top-r11: closing the top
+top-r6 to top-r12: closing the top
 ===================================
 
 top-r6 rebuilt the top from a clean state with ``make top-gds`` and repeated
@@ -87,8 +87,16 @@ were hung on the level-0 tap through two buffers, so that they clock about
 60 ps early and the port paths need less hold delay. The flow report then met
 (setup +1.5 ps, hold +4.5 ps), but flat timing still missed setup by 3.9 ps on
 the same registers, and the early registers took the skew over both levels to
-127.4 ps at SS against the 120 ps limit. The change was taken back. top-r8
-stays the layout of record; its key input window and its pin spread stay open.
+127.4 ps at SS against the 120 ps limit. The change was taken back.
+
+Sign-off of top-r8 read the key input paths 6 ps slower at SS and 3 ps faster
+at FF than the flow's repair after routing did (setup -5.7 ps, hold +2.5 ps on
+the same registers). top-r12 gave that repair an 8 ps setup margin and no hold
+margin. It could not gain setup on the key input paths (its second round changed
+nothing) and ended at -3.0 ps of setup and +0.2 ps of hold in its own view, so
+it was taken back too. top-r8 stays the layout of record. Its key input window,
+a few ps too narrow for the hold delay these paths need at FF against the setup
+they need at SS, and its pin spread stay open after these three attempts.
 
 Figures
 -------
@@ -148,6 +156,14 @@ pin arrival at SS.
      - +4.5
      - 26.5
      - 54,688, 7,591
+   * - top-r12
+     - +59.9
+     - -0.7, -1.1
+     - 11
+     - -3.0, -7.6
+     - +0.2
+     - 27.2
+     - 53,752, 7,468
 
 Flat timing of both levels (``make flat-timing flat-check``) on top-r8 over
 slice-r3: setup -4.8 ps at SS on ``u_input.stage_meta[2]``, hold met at FF,
