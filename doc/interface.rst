@@ -539,8 +539,7 @@ window of a command runs from its ``CMD`` write to busy falling.
        its own counter, or once the set-aside increment has been added and the
        command has then waited four more cycles. The set-aside increment itself
        is added only in a cycle whose key leaves that memory free, so under
-       sustained traffic on that memory the next command waits without bound (a
-       testbench run saw a READ_COUNTER wait over 2,000 cycles).
+       sustained traffic on that memory the next command waits without bound.
    * - Counter clear and updates of other counters of the same group in the
        same cycles
      - Each counter ends with exactly its own counts. A clear is never undone

@@ -10,48 +10,68 @@ and bytes per rule in sixteen 128x64 counter SRAMs. A 32-bit AHB-Lite port on a
 and clears the counters. The slices sit in two mirrored columns of four around
 a spine that holds the top level's logic and counters.
 
-![Routed slice partition (acl_slice), run slice-r1](runs/acl_slice_route.png)
+![Routed top level (acl_top), run top-r8](runs/acl_top_route.png)
 
-The design is **not signed off**. The slice partition is routed to GDS and
-passes the sign-off command's timing, layout and decks groups. The top level is
-routed to GDS with no router violations but misses setup by 77 ps at SS and hold
-by 18 ps at FF. Open items stand in `signoff/pending` and `runs/index.rst`.
+The design is **not signed off**. Both levels are routed to GDS with no router
+violations, and each level has had a whole run of the sign-off command in both
+modes (`func` and `shift`), whose misses stand in `signoff/pending`. The RTL is
+frozen: a later RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Targets
 
-Figures come from the sign-off command where the run names it, otherwise from
-the flow's own stage reports.
+Figures come from the sign-off command where the row says so, otherwise from
+the project's own scripts named in the row. Every figure that rests on the
+SRAMs' typical-only timing views or their power estimates is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 709 ps | slice: setup +38.5 ps, hold +14.4 ps at FF (sign-off); top: setup -77.2 ps, hold -17.7 ps at FF (sign-off) | slice-r2, top-r4 |
-| Throughput | 1 key per cycle | 1.000 lookups per cycle | bench-r2 (workload) |
-| Key in to result out | 17 cycles, fixed | 17 | bench-r2 (workload) |
+| Core clock at SS, 0.63 V, 100 C | 709 ps | slice: setup +1.7 ps, hold +11.2 ps at FF (sign-off); top: TOP_SLACK | slice-r3, TOP_RUN |
+| Throughput | 1 key per cycle | 1.000 lookups per cycle (sign-off bench) | slice-r3, top-r8 |
+| Key in to result out | 17 cycles, fixed | 17 (sign-off bench) | slice-r3, top-r8 |
 | Rules per slice | 1,024 | 99.07% placed by the loader over seeds 1 to 10 | model loader |
-| Clock insertion | at most 650 ps | top registers 470 to 623 ps at SS; slice pins 333 to 354 ps plus about 196 ps inside the slice (stage reports, no flat run) | top-r4, slice-r2 |
-| Clock skew | at most 120 ps | slice alone 19.9 ps, top alone 44 ps (sign-off); over both levels not measured | slice-r2, top-r4 |
-| SLVT share | at most 32% of cells | slice 1.8%, top 6.5% | slice-r2, top-r4 |
-| Slice utilization | 62% | 63.9% (sign-off) | slice-r2 |
-| Channels between slices | at most 12 um | 11.57 um | top-r3 |
-| Static IR drop per rail | 3% over both levels (slice 1.0%, top 2.0%) | slice 0.33% (sign-off, estimate from macro power figures); top not measured | slice-r2 |
-| DRC and LVS | clean | slice clean (sign-off decks); top not run | slice-r2 |
+| Clock insertion | at most 650 ps | 445 to 605 ps at SS over every register of both levels (flat timing) | top-r8 |
+| Clock skew | at most 120 ps | 119.6 ps at SS, 96.7 ps at FF over every register of both levels (flat timing) | top-r8 |
+| SLVT share | at most 32% of cells | slice 2.9%, top 7.5%, whole chip 3.8% (`make check-slvt`) | slice-r3, top-r8 |
+| Slice utilization | 62% | 62.6% placed, 63.5% routed (`make check-slice-layout`) | slice-r3 |
+| Channels between slices | at most 12 um | 11.57 um (`make check-slice-layout`) | top-r8 |
+| Static IR drop per rail | 3% over both levels (slice 1.0%, top 2.0%) | TOP_IR | slice-r3, top-r8 |
+| DRC and LVS | clean | TOP_DECKS | slice-r3, top-r8 |
+| Coverage | 90% of lines and branches | 100% and 100% (sign-off) | top-r8 |
+| Mutants | 85% of 30, 70% of 20 in control | top: 28 of 30, 20 of 20; slice: 20 of 30 (sign-off) | top-r8, slice-r3 |
 
 ## Using the repository
 
-You need the machine's tools on `PATH`: the sign-off command `signoff`, which
-is the project's sign-off and is required, the synthesis, place-and-route,
-simulation and equivalence tools named in `tools/README.rst`, OpenROAD, Verilator
-and the OpenROAD flow scripts in `$FLOW_HOME` with the ASAP7 platform.
+You need the machine's tools on `PATH`: the sign-off command `signoff`, which is
+the project's sign-off and is required; the synthesis, place-and-route,
+simulation and equivalence tools that the tool notes in `tools/` name; OpenROAD,
+Verilator and the OpenROAD flow scripts in `$FLOW_HOME` with the ASAP7
+platform.
 
 The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, the sign-off command's lock, design and
-testbench checks, the layout flow at full size (the slice to GDS and abstract,
-the top through placement) with a gate on each stage's slack, overflow and
-router violations, the early sign-off of each level's placed layout, and the
-floorplan checks, each of which is also seen to fail on a bad input.
+It runs the reference model's tests; the sign-off command's lock, design,
+testbench, coverage and mutant checks; the layout flow of both levels at full
+size through detailed routing and GDS, with a gate on each level's final slack,
+overflow and router violations; equivalence proofs of both routed netlists
+against the RTL; the scan shift simulation through every chain and the
+four-state reset simulation of the routed netlists; the early sign-off of each
+level's placed layout; and the floorplan checks. Each of the project's own
+checks is also seen to fail on a bad input.
+
+`make -k signoff` rebuilds both levels to GDS, runs the sign-off command whole
+on the slice and then on the top, and then the project's own scripts for the
+targets that the command does not measure:
+
+| Target | Check |
+|---|---|
+| `make flat-timing flat-check` | flat timing of both levels in both modes at SS and FF: insertion, skew, slice port budgets per instance, hold at every counter SRAM input |
+| `make own-checks` | SLVT share, slice utilization and channels, the summed IR drop of both levels, global-route overflow around the counters |
+| `make scan-sim` | scan shift through every chain of both routed netlists |
+| `make xcheck-sim` | four-state reset simulation of the RTL and the routed top |
+| `make equiv` | equivalence of both routed netlists to the RTL |
 
 Other targets: `make slice`, `make slice-STAGE` and `make top-STAGE` (stages
 synth, floorplan, place, cts, grt, route, final, gds, abstract, picture).
@@ -63,12 +83,13 @@ reruns only when the content of its inputs changes.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench and the simulation models of the two SRAMs |
+| `tb/` | top-level testbench, the simulation models of the two SRAMs, gate-level testbenches |
 | `model/` | Python reference model and loader, with tests |
-| `doc/` | specification (`plan.rst`, `interface.rst`), review table, integration notes |
+| `doc/` | specification (plan and interface), review table, integration notes |
 | `constraints/` | constraint sets of the slice and the top |
-| `flow/` | layout settings and scripts by level |
+| `flow/` | layout settings and scripts by level, flat timing |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `scripts/` | the project's own checks |
+| `tests/cases/` | inputs the project writes for its tests and the checks' bad cases |
 | `runs/` | table of runs and their records |
