@@ -3,7 +3,12 @@ Runs
 
 Each row is one run of the flow or of a sign-off check that decided
 something. Slack is at SS for setup and FF for hold, in ps, from the flow's own
-stage report unless the row says sign-off. Area is standard-cell area.
+stage report unless the row says sign-off. Area is standard-cell area. The
+sign-off command writes ``signoff.csv`` here with ``signoff run --record``; it
+holds the main figures of the last recorded run of each level, against which
+the command's record check compares later runs.
+
+The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
 
 .. list-table::
    :header-rows: 1
@@ -161,10 +166,10 @@ stage report unless the row says sign-off. Area is standard-cell area.
      - :doc:`rebudget`
    * - top-r8
      - acl_top
-     - GDS, flat timing, whole sign-off run
-     - +0.4 (flat -4.8)
-     - 0
-     - -0.6 (flat met)
+     - GDS, flat timing, whole sign-off run (routing and macros unfinished)
+     - +0.4 (flat -4.8, sign-off -6.2)
+     - 0 (sign-off -249)
+     - -0.6 (flat met, sign-off +2.5)
      - 11
      - 0
      - 7,501

@@ -1,0 +1,14 @@
+name,figure,value
+acl_slice,bench_latency_cycles,17
+acl_slice,bench_lookups_per_cycle,1
+acl_slice,cell_area_um2,4312.69
+acl_slice,core_area_um2,33312.4
+acl_slice,die_area_um2,34908
+acl_slice,excepted_endpoints,0
+acl_slice,exceptions,1
+acl_slice,hold_slack_ns,0.011246
+acl_slice,period_ns,0.709
+acl_slice,power_mw,92.0899
+acl_slice,setup_slack_ns,0.001668
+acl_slice,synth_cells,20101
+acl_slice,wire_length_um,297706

@@ -13,10 +13,14 @@ a spine that holds the top level's logic and counters.
 ![Routed top level (acl_top), run top-r8](runs/acl_top_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS with no router
-violations, and each level has had a whole run of the sign-off command in both
-modes (`func` and `shift`), whose misses stand in `signoff/pending`. The RTL is
-frozen: a later RTL change needs a reason from a report, a review or a failing
-test.
+violations. The slice has had a whole run of the sign-off command in both modes
+(`func` and `shift`). The top's whole run had judged every check but routing,
+macros and the project checks after them when this revision was written, and
+those are not counted as passed. The top misses setup by 6.2 ps at SS on its key
+input registers and one scan input, and its static IR drop is far over its
+share around the counter block. Every miss stands in `signoff/pending` and in
+the run record *Whole sign-off of slice-r3 and top-r8*. The RTL is frozen: a
+later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets
 
@@ -26,7 +30,7 @@ SRAMs' typical-only timing views or their power estimates is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 709 ps | slice: setup +1.7 ps, hold +11.2 ps at FF (sign-off); top: TOP_SLACK | slice-r3, TOP_RUN |
+| Core clock at SS, 0.63 V, 100 C | 709 ps | slice: setup +1.7 ps, hold +11.2 ps at FF (sign-off); top: setup -6.2 ps at SS on the key input registers and one scan input, hold met at FF (sign-off) | slice-r3, top-r8 |
 | Throughput | 1 key per cycle | 1.000 lookups per cycle (sign-off bench) | slice-r3, top-r8 |
 | Key in to result out | 17 cycles, fixed | 17 (sign-off bench) | slice-r3, top-r8 |
 | Rules per slice | 1,024 | 99.07% placed by the loader over seeds 1 to 10 | model loader |
@@ -35,10 +39,10 @@ SRAMs' typical-only timing views or their power estimates is an estimate.
 | SLVT share | at most 32% of cells | slice 2.9%, top 7.5%, whole chip 3.8% (`make check-slvt`) | slice-r3, top-r8 |
 | Slice utilization | 62% | 62.6% placed, 63.5% routed (`make check-slice-layout`) | slice-r3 |
 | Channels between slices | at most 12 um | 11.57 um (`make check-slice-layout`) | top-r8 |
-| Static IR drop per rail | 3% over both levels (slice 1.0%, top 2.0%) | TOP_IR | slice-r3, top-r8 |
-| DRC and LVS | clean | TOP_DECKS | slice-r3, top-r8 |
+| Static IR drop per rail | 3% over both levels (slice 1.0%, top 2.0%) | slice 0.37% VDD, 0.34% VSS; top 74.2% VDD, 76.8% VSS, worst at the counter block's clock buffers, fed at the top's M8 pins (sign-off, estimates from the SRAMs' power figures) | slice-r3, top-r8 |
+| DRC and LVS | clean | slice and top pass (sign-off; DRC judged on a sample of windows, 73 of 361 in the slice and 736 of 3,680 in the top) | slice-r3, top-r8 |
 | Coverage | 90% of lines and branches | 100% and 100% (sign-off) | top-r8 |
-| Mutants | 85% of 30, 70% of 20 in control | top: 28 of 30, 20 of 20; slice: 20 of 30 (sign-off) | top-r8, slice-r3 |
+| Mutants | 85% of 30, 70% of 20 in control | top: 28 of 30, 20 of 20 (sign-off, whole run); slice: 28 of 30, 18 of 20 (sign-off, mutants alone, after the testbench was extended; 20 of 30 in its whole run) | top-r8, slice-r3 |
 
 ## Using the repository
 
