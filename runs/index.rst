@@ -166,7 +166,7 @@ The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
      - :doc:`rebudget`
    * - top-r8
      - acl_top
-     - GDS, flat timing, whole sign-off run (routing and macros unfinished)
+     - GDS, flat timing, whole sign-off run
      - +0.4 (flat -4.8, sign-off -6.2)
      - 0 (sign-off -249)
      - -0.6 (flat met, sign-off +2.5)

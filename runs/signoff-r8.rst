@@ -5,11 +5,9 @@ Both levels were judged by ``signoff run`` whole, in both modes (``func`` and
 ``shift``), the slice first and then the top, from a worktree that held copies
 of the routed databases of slice-r3 and top-r8. The worktree had no copy of the
 locked limits beside it, so ``lock`` read N/A there; CI compares the lock on
-every landing. The slice's run took 27 minutes with eight jobs. The top's run
-had taken 2 hours 53 minutes when this record was written, with the routing and
-macros checks and the project checks after them (levels, goals, faults,
-record) still running; they are not counted as passed, and the top's figures
-were not recorded in ``runs/signoff.csv``.
+every landing. The slice's run took 27 minutes and the top's 3 hours 12
+minutes (most of it DRC over 736 windows), with eight jobs. Both runs wrote
+their main figures to ``runs/signoff.csv`` with ``--record``.
 
 Slice (slice-r3)
 ----------------
@@ -48,6 +46,10 @@ Top (top-r8)
    FAIL  slack   setup/func/SS -0.00623 ns, scan_in[0] to g_slice[0].u_slice/scan_in[0];
                  107 of 22,818 endpoints miss, by 0.2485 ns in all; hold met at FF in both modes
    FAIL  electrical  nothing fails under the pending row of port_buffers: remove the row
+   PASS  macros 11 of 11, routing 6 of 6, goals
+   FAIL  levels  the slice's whole run says FAIL (its mutants, since mended)
+   SIGNOFF FAIL acl_top (not signed off): 24 passed; failed: ir, slack, electrical, levels
+   figures: power_mw 910.28, setup_slack_ns -0.00623, hold_slack_ns 0.002456, cell_area_um2 7501.4
    FAIL  ir      drop/VDD 74.238 % (at most 2), 520 mV at clkbuf_counter_column16518 (236.466, 716.31)
                  drop/VSS 76.759 % (at most 2), 537 mV at clkbuf_counter_column16516 (213.192, 717.66)
                  static, fed over the 74 M8 pin shapes of each net
@@ -70,11 +72,10 @@ piece, so the cells are connected, but the path from the feed points to them
 has not been analysed yet. The planned bumps on M9 as feed points are not in
 the configuration either, so the drop is taken from the M8 pins at the die's
 edges. Both drops and their sum with the slice's (74.6% and 77.1% against 3%,
-added by hand from the two runs' printed figures, because the top's report was
-not yet written for ``make check-ir-sum``) are listed open.
+from ``scripts/check_ir_sum.py`` on the two runs' reports) are listed open.
 
 The electrical failure is a stale row of the pending list in the worktree's
 copy: the port buffer fix of top-r7 holds, and the row is gone from the list.
-Hold rows at FF were removed for the same reason. The slice's figures in
-``runs/signoff.csv`` were written by ``signoff run --record`` over the checks
-that give them, after its whole run.
+Hold rows at FF were removed for the same reason. The levels check fails
+because the slice's own whole run failed its mutants; a new whole run of the
+slice with the extended testbench was not made.

@@ -13,10 +13,8 @@ a spine that holds the top level's logic and counters.
 ![Routed top level (acl_top), run top-r8](runs/acl_top_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS with no router
-violations. The slice has had a whole run of the sign-off command in both modes
-(`func` and `shift`). The top's whole run had judged every check but routing,
-macros and the project checks after them when this revision was written, and
-those are not counted as passed. The top misses setup by 6.2 ps at SS on its key
+violations, and each level has had a whole run of the sign-off command in both
+modes (`func` and `shift`): the slice passed 25 checks, the top 24. The top misses setup by 6.2 ps at SS on its key
 input registers and one scan input, and its static IR drop is far over its
 share around the counter block. Every miss stands in `signoff/pending` and in
 the run record *Whole sign-off of slice-r3 and top-r8*. The RTL is frozen: a
