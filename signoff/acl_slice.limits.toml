@@ -1,7 +1,7 @@
 # Dipolog-ACL slice partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 58000                  # ceiling: twice the planned 29,000 placed cells of one slice
+cells = 44000                  # ceiling: twice the corrected estimate of 22,000 placed cells of one slice
 
 [limits]
 ir_drop_pct = 1.0              # the slice's share of the 3% per rail; the top holds 2.0
@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline at RTL freeze: the 62% slice utilization gives a die of 34,908 um2 (slice-r3)
+[[goal]]
+figure = "die_area_um2"
+max = 35000

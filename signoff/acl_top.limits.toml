@@ -83,3 +83,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 17
+
+# Outline at RTL freeze: two columns of four slices, the 80 um spine, 12 um channels and the clock strip, 359,744 um2 (top-r8)
+[[goal]]
+figure = "die_area_um2"
+max = 361000
