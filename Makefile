@@ -130,3 +130,4 @@ include tools/sim.mk
 include tools/flat.mk
 include tools/equiv.mk
 include ci.mk
+include tools/handoff.mk
