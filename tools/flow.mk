@@ -45,12 +45,23 @@ odb_to_def = ODB_FILE=$(abspath $(1)) DEF_FILE=$(abspath $(2)) $(LAYPNR) -no_spl
 # Time a saved stage at both corners into build/LEVEL/reports/STAGE_timing.txt and print its summary
 # $(1) level, $(2) stage stem, $(3) parasitics: placement, global_routing or extraction, from STEM.spef
 stage_report = REPORT_ODB=build/$(1)/results/$(2).odb REPORT_SDC=build/$(1)/results/$(2).sdc REPORT_PARASITICS=$(3) \
+    REPORT_PROJECT_SDC=$($(1)_SDC) \
     REPORT_SPEF=build/$(1)/results/$(2).spef \
     REPORT_PROPAGATED=$(if $(filter 3_place,$(2)),0,1) \
     REPORT_SLOW_LIB_FILES="$(call asap7_libs,SS,$(call vts,$(1))) $(or $($(1)_SLOW_MACRO_LIBS),$($(1)_MACRO_LIBS))" \
     REPORT_FAST_LIB_FILES="$(call asap7_libs,FF,$(call vts,$(1))) $(or $($(1)_FAST_MACRO_LIBS),$($(1)_MACRO_LIBS))" PLATFORM_DIR=$(PLATFORM_DIR) \
     $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit $($(1)_REPORT_SCRIPT) > build/$(1)/reports/$(2)_timing.txt 2>&1 && \
     grep -E "^(cells|setup|hold|clock|limits|routing)" build/$(1)/reports/$(2)_timing.txt
+
+# ECO of a level on its final database, before its report and GDS
+# It swaps cells for their flavour twins, which share their layout, and rewrites the final database, DEF and netlist.
+eco = echo "$(1): ECO" && $($(1)_ECO_ARGS) ECO_ODB=build/$(1)/results/6_final.odb ECO_SDC=$($(1)_SDC) SIGNOFF_MODE=func \
+    ECO_SPEF=build/$(1)/results/6_final.spef ECO_DEF=build/$(1)/results/6_final.def \
+    ECO_VERILOG=build/$(1)/results/6_final.v ECO_SWAPS=build/$(1)/reports/eco_swaps.txt \
+    ECO_SLOW_LIB_FILES="$(call asap7_libs,SS,$(call vts,$(1))) $(or $($(1)_SLOW_MACRO_LIBS),$($(1)_MACRO_LIBS))" \
+    ECO_FAST_LIB_FILES="$(call asap7_libs,FF,$(call vts,$(1))) $(or $($(1)_FAST_MACRO_LIBS),$($(1)_MACRO_LIBS))" \
+    $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit $($(1)_ECO_SCRIPT) > build/$(1)/logs/eco.log 2>&1 && \
+    grep "^eco:" build/$(1)/logs/eco.log
 
 # Write a sum only when it differs, so that make sees a change of content and not of date
 write_sum = mkdir -p $(dir $(1)) && ( sha256sum $(2); echo "$(3)" ) | sha256sum > $(1).new && \
@@ -141,12 +152,13 @@ build/%/stamps/route.done: build/%/stamps/route.sum build/%/stamps/grt.done
 
 # Filler cells and the final database, DEF, netlist and parasitics
 build/%/stamps/final.sum: FORCE
-	@$(call write_sum,$@,$($*_FINAL_INPUTS),$(TOOL_VERSIONS))
+	@$(call write_sum,$@,$($*_FINAL_INPUTS),$(strip $(TOOL_VERSIONS) $($*_ECO_ARGS)))
 
 build/%/stamps/final.done: build/%/stamps/final.sum build/%/stamps/route.done
 	@$(call stage_start,$*,fill and final) && \
 	$(call orfs,$*,do-5_3_fillcell do-5_route do-5_route.sdc do-finish) > build/$*/logs/final.out 2>&1 || \
 	    { tail -20 build/$*/logs/final.out; exit 1; } && \
+	$(if $($*_ECO_SCRIPT),$(call eco,$*) &&) \
 	$(call stage_report,$*,6_final,extraction) && \
 	$(call stage_end,$*,final) && touch $@
 
