@@ -81,11 +81,13 @@ acl_top_FLOORPLAN_INPUTS = $(acl_top_CONFIG) $(addprefix flow/top/,plan.tcl outl
     flow/slice/scan_swap.tcl $(addprefix $(TOP_SLICE_DIR)/,acl_slice.lef acl_slice_slow.lib acl_slice_fast.lib)
 acl_top_PLACE_INPUTS = $(acl_top_CONFIG) $(addprefix flow/top/,plan.tcl port_registers.tcl scan_stitch.tcl place_repair.tcl \
     flop_flavour.tcl port_buffers.tcl)
-acl_top_CTS_INPUTS = $(addprefix flow/top/,cts.mk clock_trunk.tcl after_cts.tcl flop_flavour.tcl port_buffers.tcl) \
+acl_top_CTS_INPUTS = $(addprefix flow/top/,cts.mk clock_trunk.tcl after_cts.tcl flop_flavour.tcl port_buffers.tcl key_inputs.tcl) \
     tools/hooks/top_clock_trunk.tcl
 acl_top_GRT_INPUTS = flow/top/route.mk flow/top/route_layers.tcl
-acl_top_ROUTE_INPUTS = flow/top/route.mk tools/hooks/top_route_repair.tcl
-acl_top_FINAL_INPUTS = flow/top/route.mk flow/top/supply_rc.tcl
+acl_top_ROUTE_INPUTS = flow/top/route.mk flow/top/key_inputs.tcl tools/hooks/top_route_repair.tcl
+acl_top_FINAL_INPUTS = flow/top/route.mk flow/top/supply_rc.tcl $(acl_top_ECO_SCRIPT) flow/top/mesh.tcl
+acl_top_ECO_SCRIPT = flow/top/eco.tcl
+acl_top_ECO_ARGS = ECO_SETUP_MARGIN=1 ECO_HOLD_MARGIN=1 ECO_MESH_PITCH=7.2
 acl_top_REPORT_SCRIPT = flow/top/report.tcl
 acl_top_PICTURE_SCRIPT = flow/top/picture.tcl
 

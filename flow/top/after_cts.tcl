@@ -58,6 +58,13 @@ if {[speed_failing_flops 0]} {
     repair_timing_helper
 }
 
+# Move the key inputs' delay chains to SLVT, and restore their hold with SLVT cells alone
+source [file join [file dirname [info script]] key_inputs.tcl]
+speed_key_inputs
+slvt_buffers_only
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+all_buffers_again
+
 # Buffer every input port again, then legalize
 source [file join [file dirname [info script]] port_buffers.tcl]
 guard_input_ports $::env(TOP_PORT_BUFFER)

@@ -9,9 +9,12 @@ foreach lib $::env(REPORT_FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
 read_db $::env(REPORT_ODB)
-read_sdc $::env(REPORT_SDC)
+set extracted [expr {$::env(REPORT_PARASITICS) eq "extraction"}]
+if {!$extracted} {
+    read_sdc $::env(REPORT_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$::env(REPORT_PROPAGATED)} {
+if {$::env(REPORT_PROPAGATED) && !$extracted} {
     set_propagated_clock [all_clocks]
 }
 
@@ -30,6 +33,15 @@ switch $::env(REPORT_PARASITICS) {
     default {
         error "report: unknown parasitics '$::env(REPORT_PARASITICS)'"
     }
+}
+
+# Read the project's constraints on the extracted tree, as sign-off does
+# The stage's SDC keeps the reference registers of the port budgets from the time the tree was built.
+if {$extracted} {
+    set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) func
+    read_sdc $::env(REPORT_PROJECT_SDC)
+    set_propagated_clock [all_clocks]
 }
 
 # Count cells, leaving out fill, taps and decaps

@@ -7,6 +7,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_layers.tcl
 # The rows are filled after the repair, so that its buffers find room. Fill without decaps keeps clear of the wires.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/hooks/top_route_repair.tcl
 export TOP_ROUTE_HOLD_MARGIN = 15
+export TOP_KEY_INPUT_SCRIPT = $(TOP_DIR)/key_inputs.tcl
 export TOP_FILL_CELLS = $(foreach flavour,R L SL,$(addsuffix _ASAP7_75t_$(flavour),FILLER FILLERxp5))
 override export FILL_CELLS =
 

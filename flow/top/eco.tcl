@@ -1,0 +1,157 @@
+# Top ECO on the routed database
+
+# Read each corner's cells, the routed level and its extracted wires at each corner
+# One SPEF read without a corner would leave the fast corner without wires.
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ECO_ODB)
+
+# Fill in the supply mesh above the signal layers
+source [file join [file dirname [info script]] mesh.tcl]
+densify_supply_mesh $::env(ECO_MESH_PITCH)
+
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
+# Read the project's constraints on the extracted tree, as sign-off does
+# The flow's own SDC keeps the reference registers that were nearest the mean clock arrival when the tree was
+# built, and the routed tree has others.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set setup_target $::env(ECO_SETUP_MARGIN)
+set hold_target $::env(ECO_HOLD_MARGIN)
+
+# Worst slack at an endpoint pin at one corner, or a large value where nothing is timed
+proc endpoint_slack {pin kind corner} {
+    set delay [expr {$kind eq "setup" ? "max" : "min"}]
+    set paths [find_timing_paths -to $pin -path_delay $delay -corner $corner -group_path_count 1]
+    if {![llength $paths]} {
+        return 1000.0
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# Flavour twin of a cell, with the same layout and pins: R, L and SL differ only in their implants
+proc flavour_twin {master flavour} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem current] || $current eq $flavour} {
+        return "NULL"
+    }
+    return [[ord::get_db] findMaster $stem$flavour]
+}
+
+# Cells of a path that drive one load alone, so that a swap changes no other path
+proc single_load_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+            continue
+        }
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# Trade one flavour step on a path's cells until the endpoint meets both targets, or nothing helps
+# A faster flavour takes setup delay at SS and hold delay at FF together, so each step is kept only if the other
+# check still holds its target.
+proc trade_endpoint {pin kind order} {
+    set other [expr {$kind eq "setup" ? "hold" : "setup"}]
+    set corner [expr {$kind eq "setup" ? "slow" : "fast"}]
+    set other_corner [expr {$kind eq "setup" ? "fast" : "slow"}]
+    set target [expr {$kind eq "setup" ? $::setup_target : $::hold_target}]
+    set other_target [expr {$kind eq "setup" ? $::hold_target : $::setup_target}]
+    set swaps {}
+    set delay [expr {$kind eq "setup" ? "max" : "min"}]
+    set path [lindex [find_timing_paths -to $pin -path_delay $delay -corner $corner -group_path_count 1] 0]
+    foreach inst [single_load_cells $path] {
+        foreach flavour $order {
+            set slack [endpoint_slack $pin $kind $corner]
+            if {$slack >= $target} {
+                return $swaps
+            }
+            set twin [flavour_twin [$inst getMaster] $flavour]
+            if {$twin eq "NULL"} {
+                continue
+            }
+            set before [$inst getMaster]
+            $inst swapMaster $twin
+            if {[endpoint_slack $pin $kind $corner] > $slack &&
+                [endpoint_slack $pin $other $other_corner] >= $other_target} {
+                lappend swaps "[$inst getName] [$before getName] [$twin getName]"
+            } else {
+                $inst swapMaster $before
+            }
+        }
+    }
+    return $swaps
+}
+
+# Setup misses at SS: faster flavours, while hold at FF keeps its margin
+set swaps {}
+set failing [find_timing_paths -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $setup_target]
+puts "eco: [llength $failing] endpoints below $setup_target ps of setup at SS"
+foreach path $failing {
+    set pin [get_property $path endpoint]
+    lappend swaps {*}[trade_endpoint $pin setup {L SL}]
+}
+
+# Hold misses at FF: slower flavours, while setup at SS keeps its margin
+set failing [find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $hold_target]
+puts "eco: [llength $failing] endpoints below $hold_target ps of hold at FF"
+foreach path $failing {
+    set pin [get_property $path endpoint]
+    lappend swaps {*}[trade_endpoint $pin hold {L R}]
+}
+
+# Record the swaps and the slacks after them
+set log [open $::env(ECO_SWAPS) w]
+foreach swap $swaps {
+    puts $log $swap
+}
+close $log
+puts "eco: [llength $swaps] cells swapped to another flavour, listed in $::env(ECO_SWAPS)"
+foreach {kind corner} {setup slow hold fast} {
+    set delay [expr {$kind eq "setup" ? "max" : "min"}]
+    set target [expr {$kind eq "setup" ? $setup_target : $hold_target}]
+    set below [find_timing_paths -path_delay $delay -corner $corner -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max 0.0]
+    set worst [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1 \
+        -endpoint_path_count 1] 0]
+    puts [format "eco: %s %s worst %.1f ps at %s, %d endpoints below 0 ps" $kind $corner \
+        [get_property $worst slack] [get_full_name [get_property $worst endpoint]] [llength $below]]
+}
+
+# Write the patched database, DEF and netlist
+# Flavour twins share their layout and the mesh lies above every signal, so the routing stands as it is.
+write_db $::env(ECO_ODB)
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+write_def $::env(ECO_DEF)
+set physical {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+        lappend physical $name
+    }
+}
+write_verilog -remove_cells [lsort -unique $physical] $::env(ECO_VERILOG)

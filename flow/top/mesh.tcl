@@ -1,0 +1,114 @@
+# Supply mesh on M8 and M9
+
+# Fill in the M8 and M9 mesh to the given pitch between the straps that the power grid laid at three times that
+# pitch, with vias at every crossing of one net. The mesh carries no signals, so this changes no routed wire.
+proc densify_supply_mesh {pitch} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$tech getDbUnitsPerMicron]
+    set step [expr {round($pitch * $dbu)}]
+    set die [$block getDieArea]
+    set added_straps 0
+    set added_vias 0
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        set swire [lindex [$net getSWires] 0]
+
+        # Sort the net's straps and vias by layer
+        set straps [dict create M7 {} M8 {} M9 {}]
+        set vias [dict create]
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getBlockVia]
+                    if {$via ne "NULL"} {
+                        set bottom [[$via getBottomLayer] getName]
+                        if {$bottom in {M7 M8} && ![dict exists $vias $bottom]} {
+                            set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                            set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                            lassign [$box getViaXY] origin_x origin_y
+                            dict set vias $bottom [list $via [expr {$centre_x - $origin_x}] [expr {$centre_y - $origin_y}]]
+                        }
+                    }
+                    continue
+                }
+                set layer [[$box getTechLayer] getName]
+                if {[dict exists $straps $layer]} {
+                    dict lappend straps $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        foreach bottom {M7 M8} {
+            if {![dict exists $vias $bottom]} {
+                error "mesh: $name has no via above $bottom to copy"
+            }
+        }
+
+        # Add M8 straps (horizontal) and M9 straps (vertical) between the existing ones
+        foreach layer {M8 M9} {
+            set horizontal [expr {$layer eq "M8"}]
+            set existing [dict get $straps $layer]
+            set centres [lmap box $existing {
+                expr {$horizontal ? ([lindex $box 1] + [lindex $box 3]) / 2 : ([lindex $box 0] + [lindex $box 2]) / 2}
+            }]
+            set new {}
+            foreach box $existing centre $centres {
+                lassign $box x0 y0 x1 y1
+                foreach shift [list [expr {-2 * $step}] [expr {-$step}] $step [expr {2 * $step}]] {
+                    set target [expr {$centre + $shift}]
+                    if {$target in $centres} {
+                        continue
+                    }
+                    if {$horizontal} {
+                        set half [expr {($y1 - $y0) / 2}]
+                        if {$target - $half < [$die yMin] || $target + $half > [$die yMax]} {
+                            continue
+                        }
+                        set box [list $x0 [expr {$target - $half}] $x1 [expr {$target + $half}]]
+                    } else {
+                        set half [expr {($x1 - $x0) / 2}]
+                        if {$target - $half < [$die xMin] || $target + $half > [$die xMax]} {
+                            continue
+                        }
+                        set box [list [expr {$target - $half}] $y0 [expr {$target + $half}] $y1]
+                    }
+                    lappend centres $target
+                    lappend new $box
+                }
+            }
+            foreach box $new {
+                odb::dbSBox_create $swire [$tech findLayer $layer] {*}$box STRIPE
+                incr added_straps
+            }
+            dict set straps ${layer}_new $new
+        }
+
+        # Put a via array at each crossing that has a new strap in it
+        foreach {lower upper bottom} {M7 M8 M7 M8 M9 M8} {
+            lassign [dict get $vias $bottom] via offset_x offset_y
+            set lower_all [concat [dict get $straps $lower] [expr {[dict exists $straps ${lower}_new] ? [dict get $straps ${lower}_new] : {}}]]
+            set upper_all [concat [dict get $straps $upper] [dict get $straps ${upper}_new]]
+            set lower_new [expr {[dict exists $straps ${lower}_new] ? [dict get $straps ${lower}_new] : {}}]
+            set upper_new [dict get $straps ${upper}_new]
+            foreach a $lower_all {
+                foreach b $upper_all {
+                    if {$a ni $lower_new && $b ni $upper_new} {
+                        continue
+                    }
+                    set x0 [expr {max([lindex $a 0], [lindex $b 0])}]
+                    set y0 [expr {max([lindex $a 1], [lindex $b 1])}]
+                    set x1 [expr {min([lindex $a 2], [lindex $b 2])}]
+                    set y1 [expr {min([lindex $a 3], [lindex $b 3])}]
+                    if {$x0 >= $x1 || $y0 >= $y1} {
+                        continue
+                    }
+                    set centre_x [expr {($x0 + $x1) / 2}]
+                    set centre_y [expr {($y0 + $y1) / 2}]
+                    odb::dbSBox_create $swire $via [expr {$centre_x - $offset_x}] [expr {$centre_y - $offset_y}] STRIPE
+                    incr added_vias
+                }
+            }
+        }
+    }
+    puts "Supply mesh: $added_straps M8 and M9 straps and $added_vias via arrays added at a $pitch um pitch"
+}
