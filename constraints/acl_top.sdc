@@ -81,6 +81,23 @@ if {[info exists ::env(TOP_CORE_REFERENCE)] && $::env(TOP_CORE_REFERENCE) ne ""}
     set core [at_mean_arrival clk]
 }
 set fabric [at_mean_arrival hclk]
+
+# Give late and early budgets each their own corner's reference register
+# Sign-off times one corner a session against that corner's mean register. A session with both corners loaded (the
+# layout flow) would otherwise get one register that suits neither, and repair the key inputs against the wrong one.
+set core_late $core
+set core_early $core
+if {![info exists ::env(TOP_CORE_REFERENCE)] && [info commands ::clock_arrival::sinks] ne ""} {
+    set arrivals [::clock_arrival::sinks clk]
+    if {[dict exists $arrivals slow] && [dict exists $arrivals fast]} {
+        foreach {corner budget} {slow core_late fast core_early} {
+            set pins [dict get $arrivals $corner]
+            set mean [::clock_arrival::mean $pins]
+            set ranked [lmap {pin time} $pins {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+            set $budget [list -clock clk -reference_pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]]
+        }
+    }
+}
 if {$mode eq "shift"} {
     set key_in 1000
     set result_out 1000
@@ -98,12 +115,12 @@ if {$mode eq "shift"} {
 }
 
 # Parser interface
-set_input_delay {*}$core -max $key_in $key_ports
-set_input_delay {*}$core -min 0 $key_ports
+set_input_delay {*}$core_late -max $key_in $key_ports
+set_input_delay {*}$core_early -min 0 $key_ports
 
 # Admission stage interface
-set_output_delay {*}$core -max $result_out $result_ports
-set_output_delay {*}$core -min 0 $result_ports
+set_output_delay {*}$core_late -max $result_out $result_ports
+set_output_delay {*}$core_early -min 0 $result_ports
 
 # AHB-Lite port and its reset
 set_input_delay {*}$fabric -max $ahb_in $ahb_inputs
@@ -118,6 +135,22 @@ set_input_delay {*}$core -max $other_in [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -max $other_in $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
+
+# Slice scan inputs in functional mode
+# scan_en is held at 0 in functional mode, so the slices' scan flip-flops load D and never sample scan_in. The slice's
+# timing view carries no case analysis and keeps its scan_in setup arcs, so drop setup into those pins here. Their hold
+# stays timed, so that the layout flow still repairs the shift paths. Shift mode times every scan path at 5 ns.
+if {$mode eq "func" && [llength [get_lib_cells -quiet */acl_slice]]} {
+    set slice_scan_inputs {}
+    foreach slice [get_cells -filter "ref_name == acl_slice" *] {
+        foreach pin [get_pins -of_objects $slice] {
+            if {[string match {scan_in\[*\]} [get_property $pin lib_pin_name]]} {
+                lappend slice_scan_inputs $pin
+            }
+        }
+    }
+    set_false_path -setup -to $slice_scan_inputs
+}
 set_input_delay {*}$fabric -max $other_in [get_ports {scan_in[9]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$core -max $other_out $core_scan_outputs
