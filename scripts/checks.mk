@@ -10,10 +10,11 @@ CHECK_SLICE_REPORT ?= build/signoff_slice_layout/report.json
 CHECK_TOP_REPORT ?= build/signoff_top_layout/report.json
 COUNTER_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
-.PHONY: own-checks own-checks-case check-slvt check-slice-layout check-ir-sum check-counter-congestion
+.PHONY: own-checks own-checks-case check-slvt check-slice-layout check-ir-sum check-counter-congestion check-scan-ports \
+    check-bumps
 
 # Run with -k to see every verdict
-own-checks: check-slvt check-slice-layout check-ir-sum check-counter-congestion
+own-checks: check-slvt check-slice-layout check-ir-sum check-counter-congestion check-scan-ports check-bumps
 
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF)
@@ -29,6 +30,15 @@ check-ir-sum:
 check-counter-congestion: $(CHECK_CONGESTION_REPORT)
 	$(PYTHON) scripts/check_counter_congestion.py --report $(CHECK_CONGESTION_REPORT) --def $(CHECK_TOP_DEF) \
 	    --lef $(COUNTER_LEF)
+
+# Back the top's functional-mode exception on the slices' scan inputs
+check-scan-ports:
+	$(PYTHON) scripts/check_scan_ports.py build/acl_slice/results/6_final.v
+	$(PYTHON) scripts/check_scan_ports.py build/acl_top/results/6_final.v --blocks acl_slice
+
+# See every supply bump of the sign-off configuration land on an M9 strap of its net
+check-bumps:
+	$(PYTHON) scripts/bumps.py check $(CHECK_TOP_DEF)
 
 # Run a check on its bad case, which must end in the named failure
 # A crash also exits with 1, so the log must hold the failure that the case was made for.
@@ -47,3 +57,6 @@ own-checks-case:
 	@$(call expect_failure,counter_congestion_bad,$(PYTHON) scripts/check_counter_congestion.py \
 	    --report tests/cases/counter_congestion_bad/congestion.rpt --def tests/cases/counter_congestion_bad/top.def \
 	    --lef $(COUNTER_LEF),FAIL  1 overflowing gcell edges within 20 um)
+	@$(call expect_failure,scan_ports_bad,$(PYTHON) scripts/check_scan_ports.py \
+	    tests/cases/scan_ports_bad/netlist.v,reaches leak/A)
+	@$(call expect_failure,bumps_bad,$(PYTHON) scripts/bumps.py check tests/cases/bumps_bad/top.def,FAIL VDD point)

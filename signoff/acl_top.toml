@@ -1,5 +1,5 @@
 # Top level (spine) sign-off
-include = "signoff/acl_top.limits.toml"
+include = ["signoff/acl_top.limits.toml", "signoff/acl_top.bumps.toml"]
 design = "design.json"
 patience = 3
 
