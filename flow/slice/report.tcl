@@ -58,11 +58,19 @@ puts [format "cells %d, cell area %.1f um2, macro area %.1f um2, core %.1f um2, 
     $cells $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
     $slvt [expr {100.0 * $slvt / $cells}]]
 
-# Print worst slack and total negative slack of each corner
+# Print the worst slack over all path groups and the total negative slack of each corner
 proc slack_line {check corner} {
     set side [expr {$check eq "setup" ? "max" : "min"}]
-    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] 0]
-    set worst [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    set worst none
+    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "none" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst ne "none"} {
+        set worst [format %.1f $worst]
+    }
     set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]
     puts [format "%s %s: worst %s ps, total negative %.1f ps" $check $corner $worst $total]
 }

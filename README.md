@@ -63,6 +63,27 @@ four-state reset simulation of the routed netlists; the early sign-off of each
 level's placed layout; and the floorplan checks. Each of the project's own
 checks is also seen to fail on a bad input.
 
+The steps run side by side in lanes, each of which takes its steps in order
+and keeps to its own thread count, so that CI never uses more than 14 threads.
+The layout always runs at 8 threads, as in the recorded runs, so that CI repeats
+them exactly.
+
+| Lane | Threads | Steps |
+|---|---|---|
+| Function | 4 | `ci-function` |
+| Layout | 8 | `ci-slice`, `ci-top-place`, `ci-top-route` |
+| Equivalence, after the layout | 4 | `ci-top-equiv`, `ci-slice-equiv` |
+| Simulation, after the layout | 4 | `ci-rtl-sim`, `ci-top-sim`, `ci-slice-sim` |
+| Early | 2 | `ci-model`, `ci-cases`, `ci-slice-gate`, `ci-slice-checks`, `ci-top-checks`, `ci-top-gate` |
+
+The function checks are the longest lane, at about 22 minutes, and the layout
+lane with its netlist checks takes 15 to 20. Each step writes its output to
+`build/ci/STEP.log` and its time to `build/ci/times.txt`. A step that fails
+prints the end of its log and fails `make ci`. With `make -k ci` the steps that
+do not depend on the failed one still run. You can also run a single step, for
+example `make ci-function`. A step first runs the steps it depends on, and the
+layout steps rebuild only the stages whose inputs changed.
+
 `make -k signoff` rebuilds both levels to GDS, runs the sign-off command whole
 on the slice and then on the top, and then the project's own scripts for the
 targets that the command does not measure:
