@@ -63,7 +63,10 @@
    "+test=counters +seed=6",
    "+test=ties +seed=7",
    "+test=full_slice +seed=8",
-   "+test=errors +seed=9"
+   "+test=errors +seed=9",
+   "+test=sweep +seed=10",
+   "+test=ways +seed=11",
+   "+test=races +seed=12"
   ]
  },
  "spec": "doc/interface.rst",

@@ -221,3 +221,44 @@ check-counter-congestion``).
        winners use one memory, completing and matching the model. Testbench:
        two commands in a row under that traffic, to measure the residue.
      - bounded case passed in the testbench run counters (commands took 33 to 40 cycles); the residue with two commands is not measured and stays open
+
+Surviving mutants
+-----------------
+
+Two of the top's 30 drawn mutants survive its whole mutant run (28 of 30, 20 of
+20 in control logic). Both are equivalent at the ports in every sequence that
+the interface specification allows, so no test can kill them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Mutant
+     - Change
+     - Why no port can differ
+   * - 15
+     - Slice 2's ``u_hash.s2_write`` loses its reset (``rtl/acl_slice_hash.sv``,
+       the ``if (!rst_n)`` branch)
+     - A core reset holds ``rst_n`` low for at least two ``clk`` edges, and the
+       slice sees it through the reset synchronizer and one register, so also
+       for two. The first edge loads ``s1_entry_write`` into ``s2_write``
+       instead of clearing it, but clears ``s1_op_valid``, so the second edge
+       loads 0. Both edges clear ``s3_enable`` and ``s3_write`` as the RTL
+       does. The stale ``s2_write`` can only reload ``s3_row``, ``s3_key`` and
+       ``s3_ext``, which are loaded again before any memory access or key uses
+       them. A one-edge reset, which the specification forbids, would let an
+       aborted write land whole, which the "done whole or dropped" rule still
+       allows.
+   * - 30
+     - Counter group 2 reads memory 1 in every cycle
+       (``rtl/acl_counter_group.sv``, ``k_reads[m] | o_reads[m]``)
+     - The read address mux is unchanged, so every read that the RTL makes
+       reads the same row. Read data reaches a memory write, the bypass or
+       ``op_value`` only through a lane whose valid bit is set, and a valid
+       lane selects memory 1 only if it read memory 1 at the previous edge,
+       since the select and the valid bit are registered from the same start
+       signal. The extra reads cost read power alone.
+
+The slice's own draw leaves four survivors (8, 28, 94 and 100 of its 30,
+28 of 30 and 18 of 20 caught in a mutants run of the slice), which are not
+argued here.
