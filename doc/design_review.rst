@@ -259,6 +259,7 @@ the interface specification allows, so no test can kill them.
        since the select and the valid bit are registered from the same start
        signal. The extra reads cost read power alone.
 
-The slice's own draw leaves four survivors (8, 28, 94 and 100 of its 30,
-28 of 30 and 18 of 20 caught in a mutants run of the slice), which are not
-argued here.
+A mutants run of the slice alone catches 28 of its 30 and 18 of its 20 in
+control logic. Its survivors (8, the clock gate's test pin inverted; 28, the
+reset of ``s3_valid`` lost; 94 and 100, ``s1_valid`` and ``s3_valid`` stuck at
+1) are not argued here.
