@@ -57,6 +57,7 @@ stage_report = REPORT_ODB=build/$(1)/results/$(2).odb REPORT_SDC=build/$(1)/resu
 # It swaps cells for their flavour twins, which share their layout, and rewrites the final database, DEF and netlist.
 eco = echo "$(1): ECO" && $($(1)_ECO_ARGS) ECO_ODB=build/$(1)/results/6_final.odb ECO_SDC=$($(1)_SDC) SIGNOFF_MODE=func \
     ECO_SPEF=build/$(1)/results/6_final.spef ECO_DEF=build/$(1)/results/6_final.def \
+    ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
     ECO_VERILOG=build/$(1)/results/6_final.v ECO_SWAPS=build/$(1)/reports/eco_swaps.txt \
     ECO_SLOW_LIB_FILES="$(call asap7_libs,SS,$(call vts,$(1))) $(or $($(1)_SLOW_MACRO_LIBS),$($(1)_MACRO_LIBS))" \
     ECO_FAST_LIB_FILES="$(call asap7_libs,FF,$(call vts,$(1))) $(or $($(1)_FAST_MACRO_LIBS),$($(1)_MACRO_LIBS))" \
