@@ -150,6 +150,17 @@ if {$mode eq "func" && [llength [get_lib_cells -quiet */acl_slice]]} {
         }
     }
     set_false_path -setup -to $slice_scan_inputs
+} elseif {$mode eq "func" && [llength [get_cells -quiet -filter "ref_name == acl_slice" *]]} {
+    # Drop them in a flat session of both levels too, where the slices are hierarchical instances
+    set slice_scan_inputs {}
+    foreach slice [get_cells -filter "ref_name == acl_slice" *] {
+        foreach pin [get_pins -of_objects $slice] {
+            if {[string match {*/scan_in\[*\]} [get_full_name $pin]]} {
+                lappend slice_scan_inputs $pin
+            }
+        }
+    }
+    set_false_path -setup -through $slice_scan_inputs
 }
 set_input_delay {*}$fabric -max $other_in [get_ports {scan_in[9]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[9]}]

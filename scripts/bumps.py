@@ -10,9 +10,10 @@ sign-off solver is fed at points STEP um apart along each of those straps.
     bumps.py write signoff/acl_top.bumps.toml   the [power] sources for sign-off
     bumps.py check LAYOUT.def                   every point lies on an M9 strap of its net
 
-The strap centres follow the M9 stripes of the top's power grid script
-(flow/top/pdn.tcl): width 1.8 um and pitch 7.2 um, VSS at 2.0 um and VDD at
-5.6 um from the die's left edge.
+The strap centres follow the top's M9 mesh: the power grid script
+(flow/top/pdn.tcl) lays 1.6 um straps at 21.6 um, and the final stage fills
+them in to 7.2 um (flow/top/mesh.tcl), VSS at 2.0 um and VDD at 5.6 um from
+the die's left edge.
 """
 import re
 import sys

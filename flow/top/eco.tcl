@@ -15,6 +15,10 @@ read_db $::env(ECO_ODB)
 source [file join [file dirname [info script]] mesh.tcl]
 densify_supply_mesh $::env(ECO_MESH_PITCH)
 
+# Extract the wires again, since the mesh adds capacitance to the M7 wires under it
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+write_spef $::env(ECO_SPEF)
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 
