@@ -509,3 +509,8 @@ the displacement read map to fewer gates than estimated. Even at the largest
 accepted size, eight slices, the design stays below the planned 267,000 placed
 cells, so ``NUM_SLICES`` stays at 8, with all 112 macros. With taps the placed
 total is about 272,000 instances.
+
+At ``NUM_SLICES`` = 8 the design gives about 213,000 placed cells without taps
+(213,262 in the table, with the spine placed in top-r3), against the first
+estimate of 267,000. The design was neither padded to come nearer the estimate
+nor cut to stay below it.

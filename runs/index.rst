@@ -214,3 +214,63 @@ The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
      - 0
      - 7,468
      - :doc:`top-r7`
+   * - top-r13
+     - acl_top
+     - GDS, timing group
+     - +3.2 (sign-off -4.5)
+     - 0
+     - -1.4 (sign-off +4.6)
+     - 14
+     - 0
+     - 7,398
+     - :doc:`top-r18`
+   * - top-r14
+     - acl_top
+     - GDS
+     - +2.0
+     - 0
+     - -15.8
+     - 7
+     - 0
+     - not kept
+     - :doc:`top-r18`
+   * - top-r15
+     - acl_top
+     - GDS
+     - -0.9
+     - -2.1
+     - -41.2
+     - not kept
+     - 0
+     - 7,351
+     - :doc:`top-r18`
+   * - top-r16
+     - acl_top
+     - GDS
+     - -21.7
+     - -743
+     - -32.8
+     - not kept
+     - 0
+     - 7,401
+     - :doc:`top-r18`
+   * - top-r17
+     - acl_top
+     - GDS, layout group
+     - -2.7 (sign-off -7.7)
+     - -46.0
+     - +0.8 (sign-off +4.1)
+     - 14
+     - 0
+     - 7,398
+     - :doc:`top-r18`
+   * - top-r18
+     - acl_top
+     - GDS, timing and decks groups
+     - -2.7 (sign-off -7.7)
+     - -13.5
+     - +1.6 (sign-off +5.1)
+     - 14
+     - 0
+     - 7,398
+     - :doc:`top-r18`
