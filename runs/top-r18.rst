@@ -182,6 +182,18 @@ and lists its swaps in ``build/acl_top/reports/eco_swaps.txt``.
    eco: setup slow worst -2.7 ps at u_input.stage_meta[28]$_DFF_P_/D, 11 endpoints below 0 ps
    eco: hold fast worst 1.6 ps at u_input.stage_data[0]$_DFF_P_/D, 0 endpoints below 0 ps
 
+The timing group on top-r18 also failed the port skew at SS: the result
+registers at the spine's head reach 39.5 ps past the mean against 35.5 ps
+(5% of the period), where top-r8 read 22.7 ps. The filled mesh slows the clock
+most at the head of the spine, which also took the flat insertion to 656.1 ps.
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 5137 s
+           fail port_skew/func/SS/clk: 0.039469 ns (at most 0.03545), u_output.res_action[62]$_DFF_P_/CLK at 0.6012, mean 0.5618; 75 of 474 port registers over
+   OPEN  slack        35 of 36 items passed, 2570 s
+           fail setup/func/SS: -0.00771 ns (at least 0), key_meta[7] to u_input.stage_meta[7]$_DFF_P_/D; 160 of 22802 endpoints miss, by 0.3589 ns in all
+
 The ECO adds no cell, so it cannot mend a path whose cells are all SLVT and
 still miss, which is where the key meta chains stand. A clean CI clone of the
 commit rebuilt top-r18 to an identical DEF, the ECO included.
@@ -247,3 +259,9 @@ Not done in this series
   23 in the slice (slice-r3, not rerun). Detailed routing clears both.
 - The slice layout was not rerun, so its overflow and pin spread stand as in
   slice-r3.
+- The filled mesh costs the spine's clock the port skew and insertion above. A
+  mesh filled in over the slices and the counter block alone, with the spine's
+  clock under the 21.6 um mesh, was not tried.
+- DRC was not run to its end on top-r18: the decks group was stopped after 110
+  of its 736 windows for time. The mesh fill copies the power grid's own via
+  arrays at every crossing, which passed DRC in top-r8. LVS passed.

@@ -10,15 +10,20 @@ and bytes per rule in sixteen 128x64 counter SRAMs. A 32-bit AHB-Lite port on a
 and clears the counters. The slices sit in two mirrored columns of four around
 a spine that holds the top level's logic and counters.
 
-![Routed top level (acl_top), run top-r8](runs/acl_top_route.png)
+![Routed top level (acl_top), run top-r18](runs/acl_top_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS with no router
-violations, and each level has had a whole run of the sign-off command in both
-modes (`func` and `shift`): the slice passed 25 checks, the top 24. The top misses setup by 6.2 ps at SS on its key
-input registers and one scan input, and its static IR drop is far over its
-share around the counter block. Every miss stands in `signoff/pending` and in
-the run record *Whole sign-off of slice-r3 and top-r8*. The RTL is frozen: a
-later RTL change needs a reason from a report, a review or a failing test.
+violations. The layout of record is top-r18 over slice-r3: the top is fed from
+bumps on M9, its supply mesh is filled in to 7.2 um after routing, and an ECO
+step trades cell flavours on its last timing misses (run record *top-r13 to
+top-r18: closing the top by class*). The top still misses setup by 7.7 ps at SS
+on its key input registers, and its static IR drop is 4.37% against its 2.0%
+share, at the counter block. Its result registers' clock skew at SS (39.5 ps
+against 35.5 ps in sign-off) and its flat clock skew (137.2 ps) and insertion
+(656.1 ps) are over their limits. No whole run of the top was made for top-r18:
+its timing group and LVS were run on top-r18, and its layout group on top-r17,
+which has the same supply grid. DRC was not run to its end on top-r18. Every miss stands in `signoff/pending`. The RTL is frozen: a later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets
 
@@ -28,19 +33,19 @@ SRAMs' typical-only timing views or their power estimates is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 709 ps | slice: setup +1.7 ps, hold +11.2 ps at FF (sign-off); top: setup -6.2 ps at SS on the key input registers and one scan input, hold met at FF (sign-off) | slice-r3, top-r8 |
+| Core clock at SS, 0.63 V, 100 C | 709 ps | slice: setup +1.7 ps, hold +11.2 ps at FF (sign-off); top: setup -7.7 ps at SS on the key input registers (160 endpoints), hold +5.1 ps at FF (sign-off timing group) | slice-r3, top-r18 |
 | Throughput | 1 key per cycle | 1.000 lookups per cycle (sign-off bench) | slice-r3, top-r8 |
 | Key in to result out | 17 cycles, fixed | 17 (sign-off bench) | slice-r3, top-r8 |
 | Rules per slice | 1,024 | 99.07% placed by the loader over seeds 1 to 10 | model loader |
-| Clock insertion | at most 650 ps | 445 to 605 ps at SS over every register of both levels (flat timing) | top-r8 |
-| Clock skew | at most 120 ps | 119.6 ps at SS, 96.7 ps at FF over every register of both levels (flat timing) | top-r8 |
-| SLVT share | at most 32% of cells | slice 2.9%, top 7.5%, whole chip 3.8% (`make check-slvt`) | slice-r3, top-r8 |
+| Clock insertion | at most 650 ps | 466 to 656 ps at SS over every register of both levels (flat timing) | top-r18 |
+| Clock skew | at most 120 ps | 137.2 ps at SS, 104.3 ps at FF over every register of both levels (flat timing) | top-r18 |
+| SLVT share | at most 32% of cells | slice 2.9%, top 15.0%, whole chip 5.4% (`make check-slvt`) | slice-r3, top-r18 |
 | Slice utilization | 62% | 62.6% placed, 63.5% routed (`make check-slice-layout`) | slice-r3 |
-| Channels between slices | at most 12 um | 11.57 um (`make check-slice-layout`) | top-r8 |
-| Static IR drop per rail | 3% over both levels (slice 1.0%, top 2.0%) | slice 0.37% VDD, 0.34% VSS; top 74.2% VDD, 76.8% VSS, worst at the counter block's clock buffers, fed at the top's M8 pins (sign-off, estimates from the SRAMs' power figures) | slice-r3, top-r8 |
-| DRC and LVS | clean | slice and top pass (sign-off; DRC judged on a sample of windows, 73 of 361 in the slice and 736 of 3,680 in the top) | slice-r3, top-r8 |
+| Channels between slices | at most 12 um | 11.57 um (`make check-slice-layout`) | top-r18 |
+| Static IR drop per rail | 3% over both levels (slice 1.0%, top 2.0%) | slice 0.37% VDD, 0.34% VSS; top 4.37% VDD, 3.49% VSS, fed from the M9 bumps, worst at the counter block (sign-off layout group; estimates from the SRAMs' power figures) | slice-r3, top-r17 |
+| DRC and LVS | clean | slice: DRC and LVS pass (sign-off, 73 of 361 windows); top: LVS pass in top-r18 (sign-off decks group); DRC passed in top-r8 (736 of 3,680 windows) and was not run to its end on top-r18, whose decks run was stopped after 110 of its 736 windows for time | slice-r3, top-r8, top-r18 |
 | Coverage | 90% of lines and branches | 100% and 100% (sign-off) | top-r8 |
-| Mutants | 85% of 30, 70% of 20 in control | top: 28 of 30, 20 of 20 (sign-off, whole run); slice: 28 of 30, 18 of 20 (sign-off, mutants alone, after the testbench was extended; 20 of 30 in its whole run) | top-r8, slice-r3 |
+| Mutants | 85% of 30, 70% of 20 in control | top: 28 of 30, 20 of 20 (sign-off mutants check, the two survivors argued equivalent in the review); slice: 28 of 30, 18 of 20 (sign-off, whole run) | top-r18, slice-r3 |
 
 ## Using the repository
 
@@ -91,10 +96,15 @@ targets that the command does not measure:
 | Target | Check |
 |---|---|
 | `make flat-timing flat-check` | flat timing of both levels in both modes at SS and FF: insertion, skew, slice port budgets per instance, hold at every counter SRAM input |
-| `make own-checks` | SLVT share, slice utilization and channels, the summed IR drop of both levels, global-route overflow around the counters |
+| `make own-checks` | SLVT share, slice utilization and channels, the summed IR drop of both levels, global-route overflow around the counters, the scan port exception (`check-scan-ports`) and the supply bumps (`check-bumps`) |
 | `make scan-sim` | scan shift through every chain of both routed netlists |
 | `make xcheck-sim` | four-state reset simulation of the RTL and the routed top |
 | `make equiv` | equivalence of both routed netlists to the RTL |
+
+`make handoff` builds the hand-off views of both levels from the routed
+databases into `build/handoff`, with a manifest of the commit and run that made
+each file, and `make handoff-check` reads every view back. The integration
+notes describe the views.
 
 Other targets: `make slice`, `make slice-STAGE` and `make top-STAGE` (stages
 synth, floorplan, place, cts, grt, route, final, gds, abstract, picture).
