@@ -11,6 +11,7 @@ acl_slice,period_ns,0.709
 acl_slice,power_mw,92.0899
 acl_slice,setup_slack_ns,0.001668
 acl_slice,synth_cells,20101
+acl_slice,timed_endpoints,29502
 acl_slice,wire_length_um,297706
 acl_top,bench_latency_cycles,17
 acl_top,bench_lookups_per_cycle,1

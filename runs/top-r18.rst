@@ -247,6 +247,24 @@ these paths, not to the last picosecond.
      - -2.7 and -7.7
      - +1.6 and +5.1
 
+Slice sign-off
+--------------
+
+With the design description running all 12 testbench runs, a whole run of the
+slice's sign-off (slice-r3, both modes, four jobs, about an hour each) passed every
+check but ``record``, because ``runs/signoff.csv`` held no ``timed_endpoints``
+figure for the slice. A second whole run with ``--record`` wrote it:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 3436 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS acl_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slice is signed off. The top's ``levels`` check, which reads the slice's
+whole run, was not run again, since no whole run of the top was made.
+
 Not done in this series
 -----------------------
 

@@ -12,8 +12,9 @@ a spine that holds the top level's logic and counters.
 
 ![Routed top level (acl_top), run top-r18](runs/acl_top_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS with no router
-violations. The layout of record is top-r18 over slice-r3: the top is fed from
+The design is **not signed off**. The slice is: its whole sign-off run in both
+modes gives SIGNOFF PASS at `acl_slice` (slice-r3). The top is not. Both levels
+are routed to GDS with no router violations. The layout of record is top-r18 over slice-r3: the top is fed from
 bumps on M9, its supply mesh is filled in to 7.2 um after routing, and an ECO
 step trades cell flavours on its last timing misses (run record *top-r13 to
 top-r18: closing the top by class*). The top still misses setup by 7.7 ps at SS
