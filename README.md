@@ -14,17 +14,19 @@ a spine that holds the top level's logic and counters.
 
 The design is **not signed off**. The slice is: its whole sign-off run in both
 modes gives SIGNOFF PASS at `acl_slice` (slice-r3). The top is not. Both levels
-are routed to GDS with no router violations. The layout of record is top-r18 over slice-r3: the top is fed from
-bumps on M9, its supply mesh is filled in to 7.2 um after routing, and an ECO
-step trades cell flavours on its last timing misses (run record *top-r13 to
-top-r18: closing the top by class*). The top still misses setup by 7.7 ps at SS
-on its key input registers, and its static IR drop is 4.37% against its 2.0%
-share, at the counter block. Its result registers' clock skew at SS (39.5 ps
-against 35.5 ps in sign-off) and its flat clock skew (137.2 ps) and insertion
-(656.1 ps) are over their limits. No whole run of the top was made for top-r18:
-its timing group and LVS were run on top-r18, and its layout group on top-r17,
-which has the same supply grid. DRC was not run to its end on top-r18. Every miss stands in `signoff/pending`. The RTL is frozen: a later RTL change needs a
-reason from a report, a review or a failing test.
+are routed to GDS with no router violations. The layout of record is top-r18
+over slice-r3: the top is fed from bumps on M9, its supply mesh is filled in to
+7.2 um after routing, and an ECO step trades cell flavours on its last timing
+misses (run record *top-r13 to top-r18: closing the top by class*). The top
+still misses setup by 7.7 ps at SS on its key input registers, and its static IR
+drop is 4.37% against its 2.0% share, at the counter block. Its result
+registers' clock skew at SS (39.5 ps against 35.5 ps in sign-off) and its flat
+clock skew (137.2 ps) and insertion (656.1 ps) are over their limits. No whole
+run of the top was made for top-r18: its timing group and LVS were run on
+top-r18, and its layout group on top-r17, which has the same supply grid. DRC
+was not run to its end on top-r18. Every miss stands in `signoff/pending`. The
+RTL is frozen: a later RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets
 
@@ -41,6 +43,7 @@ SRAMs' typical-only timing views or their power estimates is an estimate.
 | Clock insertion | at most 650 ps | 466 to 656 ps at SS over every register of both levels (flat timing) | top-r18 |
 | Clock skew | at most 120 ps | 137.2 ps at SS, 104.3 ps at FF over every register of both levels (flat timing) | top-r18 |
 | SLVT share | at most 32% of cells | slice 2.9%, top 15.0%, whole chip 5.4% (`make check-slvt`) | slice-r3, top-r18 |
+| Outline | slice at most 35,000 um2, top at most 361,000 um2 | slice 34,908 um2, top 359,744 um2 (sign-off) | slice-r3, top-r18 |
 | Slice utilization | 62% | 62.6% placed, 63.5% routed (`make check-slice-layout`) | slice-r3 |
 | Channels between slices | at most 12 um | 11.57 um (`make check-slice-layout`) | top-r18 |
 | Static IR drop per rail | 3% over both levels (slice 1.0%, top 2.0%) | slice 0.37% VDD, 0.34% VSS; top 4.37% VDD, 3.49% VSS, fed from the M9 bumps, worst at the counter block (sign-off layout group; estimates from the SRAMs' power figures) | slice-r3, top-r17 |
