@@ -134,7 +134,8 @@ picosecond of hold that FF needs costs about two of setup at SS. top-r13 moved
 the key chains to SLVT (``flow/top/key_inputs.tcl``), whose SS to FF ratio is
 1.65 against 1.9 for RVT, and restored their hold with SLVT cells alone. The SS
 cost of the port buffer fell from 45 to 21 ps. Sign-off read -4.5 ps of setup
-and +4.6 ps of hold (timing group on top-r13), a window 1.2 ps wider than
+and +4.6 ps of hold (timing group on top-r13, stopped once its SS and FF
+reports were written), a window 1.2 ps wider than
 top-r8's.
 
 The widest misses are on the ``key_valid`` select of the ``stage_data`` mux,
@@ -209,7 +210,7 @@ netlists: every ``scan_in`` reaches only SI pins, through buffers, and every
 scan enable follows ``scan_en`` uninverted, as do the slices' ``scan_en`` pins.
 It fails on ``tests/cases/scan_ports_bad``. A first form of the exception named
 the pins with escaped brackets, which the layout tool matched and sign-off did
-not (-144 ps on ``scan_in[7]`` in the timing group on top-r13); the pins are now
+not (-144 ps on ``scan_in[7]`` in a first timing group run on top-r13); the pins are now
 found through the slice instances.
 
 Flow and sign-off
