@@ -28,9 +28,9 @@ module acl_spine_input
   output logic [EXT_WIDTH-1:0] stage_ext
 );
 
-  logic data_clk;
-  logic op_clk;
-  logic meta_clk;
+  logic                 op_clk;
+  logic [KEY_WIDTH-1:0] stage_key;
+  logic [KEY_WIDTH-1:0] stage_wdata;
 
   // Take a pending write into a slot without a key
   assign wr_taken = wr_pending & ~key_valid & ~core_rst;
@@ -45,20 +45,17 @@ module acl_spine_input
     end
   end
 
-  // Key or write data
-  // The gates open on the pending write itself, which keeps the late key_valid input one gate from each enable.
-  acl_clock_gate u_data_gate (
-    .clk(clk),
-    .enable(key_valid | wr_pending),
-    .test_enable(scan_en),
-    .gated_clk(data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    stage_data <= key_valid ? key_data : wr_data;
+  // Key and metadata, taken every cycle with no enable and no select, so that each key_* input reaches its register
+  // through its port buffer alone; stage_valid qualifies them, and no later stage takes them without it.
+  always_ff @(posedge clk) begin
+    stage_key <= key_data;
+    stage_meta <= key_meta;
   end
 
-  // Write fields
+  // The slot's data, selected after the registers by the slot's own kind
+  assign stage_data = stage_op ? stage_wdata : stage_key;
+
+  // Write data and fields, held while a write waits for its slot
   acl_clock_gate u_op_gate (
     .clk(clk),
     .enable(wr_pending),
@@ -67,23 +64,12 @@ module acl_spine_input
   );
 
   always_ff @(posedge op_clk) begin
+    stage_wdata <= wr_data;
     stage_kind <= wr_kind;
     stage_slice <= wr_slice;
     stage_row <= wr_row;
     stage_way <= wr_way;
     stage_ext <= wr_ext;
-  end
-
-  // Sequence tag and packet length
-  acl_clock_gate u_meta_gate (
-    .clk(clk),
-    .enable(key_valid),
-    .test_enable(scan_en),
-    .gated_clk(meta_clk)
-  );
-
-  always_ff @(posedge meta_clk) begin
-    stage_meta <= key_meta;
   end
 
 endmodule
