@@ -4,6 +4,7 @@ module acl_counter_group (
   input  logic        clk,
   input  logic        core_rst,
   input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        key_hit,
   input  logic [8:0]  key_counter,
   input  logic [15:0] key_length,
@@ -414,6 +415,7 @@ module acl_counter_group (
   for (genvar m = 0; m < 4; m++) begin : g_ram
     acl_counter_ram u_ram (
       .clk(clk),
+      .scan_en(scan_en),
       .read_enable(read_enable[m]),
       .read_address(read_address[m]),
       .read_data(read_data[m]),

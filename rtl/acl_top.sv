@@ -309,6 +309,7 @@ module acl_top
       .clk(clk),
       .core_rst(core_rst),
       .scan_mode(scan_mode),
+      .scan_en(scan_en),
       .key_hit(winner[CAND_HIT_BIT]),
       .key_counter(winner[COUNTER_WIDTH-1:0]),
       .key_length(length),
