@@ -263,3 +263,116 @@ A mutants run of the slice alone catches 28 of its 30 and 18 of its 20 in
 control logic. Its survivors (8, the clock gate's test pin inverted; 28, the
 reset of ``s3_valid`` lost; 94 and 100, ``s1_valid`` and ``s3_valid`` stuck at
 1) are not argued here.
+
+Review of the key capture and counter clock gating changes
+----------------------------------------------------------
+
+Two RTL changes came from sign-off. The key input stage now takes ``key_data``
+and ``key_meta`` at every edge into ``stage_key`` and ``stage_meta``, with no
+enable and no select, and write data has its own register ``stage_wdata``
+behind the write clock gate. ``stage_op`` selects the slot's data after the
+registers. This removes the ``key_valid`` select from the key input ports,
+whose timing failed. Each counter memory now gets its read clock and its write
+clock through its own clock gate, opened by its read and write enables, with
+``scan_en`` on the test pin. The macro's power counts every clock edge, and the
+counter block failed IR drop.
+
+Each case below was traced through the RTL against the interface specification
+(sections Keys and results, Requests that meet, Resets and Test mode). Edges are
+counted from the edge e that samples a key, or from the reset edges n and m of
+the specification. Each new check was seen to fail on a copy of the RTL with a
+deliberate fault, named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 8 46
+
+   * - Case
+     - What the RTL does
+     - Finding
+     - Covered by
+   * - First key after a reset
+     - ``stage_valid`` and ``stage_op`` are cleared at edges n+2 to m+1. The
+       key at n+1 enters stage 1 and is cleared at n+2. At m+2 the key
+       registers load the new key as at every edge, so nothing from before
+       the reset can reach the first key, and ``stage_valid`` loads 1. The
+       result is registered at m+18. ``hresetn`` reaches none of these
+       registers.
+     - fine
+     - Run resets, existing: the key at m+2 of a reset in full-rate traffic,
+       checked by the scoreboard and the "first key accepted" check. New: six
+       resets of 2, 3 and 11 edges in which the key of a rule of another
+       group fills the ports from n-2 to m+1, as idle data or as ignored keys.
+       The first key's result and both counters are checked exactly. Fault:
+       key registers held for one edge after the reset.
+   * - Writes taking a slot
+     - While ``wr_pending`` is 1, ``stage_wdata`` and the write fields load at
+       every edge. The first edge t without a key sets ``stage_op``, so
+       stage 1 shows ``stage_wdata`` in that cycle, and the key at t+1 sees
+       its own ``stage_key`` again. ``wr_pending`` falls after t and the write
+       registers hold. A waiting write only reloads the same data.
+     - fine
+     - Runs gating and errors, existing: mask, entry and displacement writes
+       between alternating keys and idle slots, and a write behind 600 keys.
+       New in gating: an entry write waits 30 cycles behind full-rate keys and
+       then gets one free slot. The counters of a kept rule and of the new
+       rule must show that every key before the slot saw the old entry and
+       every key after it the new one. Fault: the key after a write slot
+       carries the write data (runs resets, errors and sweep miss it).
+   * - Counter updates with the read clock stopped
+     - A hit reads its memory at e+15 and writes it at e+17, and each gate
+       opens only at that edge. A second hit on the same counter after a gap
+       of 0 takes lane K's write-data register, after 1 it reads at the write
+       edge (the macro returns X) and takes the write stage, and after 2 or
+       more it reads the memory. In the cycles between, both clocks of the
+       memory stay low and its read data holds, which no lane selects. Idle
+       cycles and misses look alike to the counters. A hit on another counter
+       of the memory at the write edge reads its own row.
+     - fine
+     - Run counters, new: seven hits on A and B of one memory with gaps of 0
+       to 3 idle cycles or misses. Both counters are exact, the memory clocks
+       7 reads and 7 writes in each trial, and all three bases are used. Run
+       races, existing: random hit and miss patterns. Faults: read clock free
+       running (only the clock count sees it), write gate opened by the read
+       enable, K write-stage bypass removed.
+   * - Counter clear against a live update
+     - With A hit in every cycle the command merges with a key. Lane O's read
+       opens the read clock through the same enable, returns every count
+       before the key, and writes back only the merged key's increment. The
+       next key on A takes lane O's write-data register, or after one miss its
+       write stage.
+     - fine
+     - Run counters, existing: read-and-clears of B while B hits every cycle.
+       New: three read-and-clears and one read of A under hits with gaps of 0
+       to 3 misses. The cleared counts plus the final value equal the hits,
+       and merges and both lane O bases are seen. Faults: lane O's read left
+       off the memory's enable, a clear that adds to the old value.
+   * - Scan shift
+     - ``scan_en`` holds both gates of every memory open. ``scan_mode`` holds
+       every write enable at 0, so the clocked write port writes nothing.
+       Reads may run and change nothing. ``scan_en`` falls while ``clk`` is
+       low, and from the next edge the enables gate the clocks again.
+     - fine
+     - Run errors, new: 38 edges with ``scan_en`` and ``scan_mode`` at 1 and
+       hits in flight. Every memory clocks both ports at every edge, no macro
+       write is made although the lanes try, and afterwards no memory clocks
+       in 20 idle cycles, the counter holds and two hits count. Faults: write
+       gate test pin tied low, write enable without ``scan_mode``, read gate
+       test pin tied high.
+
+No case showed a fault. The testbench cannot see the following, which sign-off
+must cover:
+
+* The read enable now also feeds a clock gate enable, which is timed against
+  the clock at the gate, ahead of the macro pin. Its path starts at the stage-15
+  winner and runs through the command and side register compares.
+* The 368 key and metadata flip-flops take a clock edge in every cycle, idle or
+  not. The select after stage 1 adds a 320-bit multiplexer driven by
+  ``stage_op`` ahead of the level-0 broadcast register.
+* The register file simulation model still assumes one net for both clocks. In
+  a timed simulation a read of the row written at the same edge can return old
+  or new data instead of X. No lane uses that read.
+
+The counter memory clock probes also change the argument for mutant 30 above.
+A memory whose read enable is stuck on now clocks in idle cycles, which fails
+the errors run.

@@ -222,6 +222,11 @@ module acl_tb;
   longint core_reset_ignore_until = -1000;
   bit     first_accepted_seen = 1'b0;
 
+  // Port values in idle cycles, random unless set
+  bit          idle_data_on = 1'b0;
+  key_t        idle_data = '0;
+  logic [47:0] idle_meta = '0;
+
   // Pending write alternatives
   int     pend_id = 0;
   int     pend_new_seen_id = -1;
@@ -455,8 +460,8 @@ module acl_tb;
       expect_queue.push_back(item);
     end else begin
       key_valid = 1'b0;
-      key_data = rand_key();
-      key_meta = 48'(rand64());
+      key_data = idle_data_on ? idle_data : rand_key();
+      key_meta = idle_data_on ? idle_meta : 48'(rand64());
       if (from_queue) begin
         last_idle_cycle = sample;
       end
@@ -491,6 +496,64 @@ module acl_tb;
       mismatch("results still outstanding after the drain");
     end
   endtask
+
+  // Counter memory probes
+  // No port shows the memory clocks or the base that lane K adds to, so the bench counts them in the groups.
+  // lane_bases counts the K write, O write, K written and O written bypasses, then the memory reads.
+  int memory_read_pulses [NUM_GROUPS][4];
+  int memory_write_pulses [NUM_GROUPS][4];
+  int memory_writes [NUM_GROUPS][4];
+  int lane_bases [NUM_GROUPS][5];
+  int command_merges [NUM_GROUPS];
+  int lane_write_cycles [NUM_GROUPS];
+
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_probe
+    for (genvar m = 0; m < 4; m++) begin : g_memory
+      initial begin
+        memory_read_pulses[g][m] = 0;
+        memory_write_pulses[g][m] = 0;
+        memory_writes[g][m] = 0;
+      end
+
+      always @(posedge dut.g_group[g].u_counter.g_ram[m].u_ram.read_clk) begin
+        memory_read_pulses[g][m]++;
+      end
+
+      always @(posedge dut.g_group[g].u_counter.g_ram[m].u_ram.write_clk) begin
+        memory_write_pulses[g][m]++;
+        if (dut.g_group[g].u_counter.g_ram[m].u_ram.write_enable === 1'b1) begin
+          memory_writes[g][m]++;
+        end
+      end
+    end
+
+    initial begin
+      for (int i = 0; i < 5; i++) begin
+        lane_bases[g][i] = 0;
+      end
+      command_merges[g] = 0;
+      lane_write_cycles[g] = 0;
+    end
+
+    always @(negedge clk) begin
+      if (dut.g_group[g].u_counter.k_read_valid === 1'b1) begin
+        case (dut.g_group[g].u_counter.k_read_source[0])
+          4'b0001: lane_bases[g][0]++;
+          4'b0010: lane_bases[g][1]++;
+          4'b0100: lane_bases[g][2]++;
+          4'b1000: lane_bases[g][3]++;
+          4'b0000: lane_bases[g][4]++;
+          default: ;
+        endcase
+      end
+      if (dut.g_group[g].u_counter.cmd_merge === 1'b1) begin
+        command_merges[g]++;
+      end
+      if (dut.g_group[g].u_counter.k_write_valid === 1'b1 || dut.g_group[g].u_counter.o_write_valid === 1'b1) begin
+        lane_write_cycles[g]++;
+      end
+    end
+  end
 
   // Resets
 
@@ -1584,6 +1647,64 @@ module acl_tb;
         pending = '0;
       end
     end
+
+    // First key after a core reset, with a key of another group on the ports up to it
+    $display("  first key after a core reset over the data of an earlier key");
+    begin
+      rule_t earlier;
+      rule_t first;
+      earlier = rules[0];
+      first = earlier;
+      foreach (rules[i]) begin
+        if (rules[i].slice == earlier.slice && rules[i].group != earlier.group && first.group == earlier.group) begin
+          first = rules[i];
+        end
+      end
+      if (first.group == earlier.group || first.slice != earlier.slice) begin
+        mismatch("bench: no two rules of one slice in different groups");
+      end
+      for (int trial = 0; trial < 6; trial++) begin
+        int edges;
+        bit as_keys;
+        edges = trial / 2 == 0 ? 2 : (trial / 2 == 1 ? 3 : 11);
+        as_keys = trial % 2 == 1;
+        read_counter(earlier.group, earlier.index, 1'b1, value);
+        read_counter(first.group, first.index, 1'b1, value);
+
+        // The earlier key fills the ports from two edges before edge n to edge m + 1
+        idle_data = compose_key(values_with(earlier.slice, earlier.key));
+        idle_meta = {32'(rand64()), 16'd500};
+        idle_data_on = 1'b1;
+        @(posedge clk);
+        for (int i = 0; i < edges + 4; i++) begin
+          if (as_keys) begin
+            push_key(values_with(earlier.slice, earlier.key), 16'd500);
+          end else begin
+            push_idle(1);
+          end
+        end
+        push_key(values_with(first.slice, first.key), 16'd321);
+        push_idle(3);
+        repeat (2) @(negedge clk);
+        core_reset_pulse(edges);
+        wait_core_reset_seen("first key reset");
+        drain();
+        idle_data_on = 1'b0;
+        if (!first_accepted_seen) begin
+          mismatch($sformatf("%0d-edge reset: no result for the key at edge m + 2", edges));
+        end
+        read_counter(earlier.group, earlier.index, 1'b0, value);
+        if (value !== '0) begin
+          mismatch($sformatf("%0d-edge reset, earlier %s: counter %0d.%0d reads %h", edges,
+                             as_keys ? "keys" : "idle data", earlier.group, earlier.index, value));
+        end
+        read_counter(first.group, first.index, 1'b0, value);
+        if (value !== {24'd1, 40'd321}) begin
+          mismatch($sformatf("%0d-edge reset, earlier %s: counter %0d.%0d of the first key reads %h", edges,
+                             as_keys ? "keys" : "idle data", first.group, first.index, value));
+        end
+      end
+    end
     check_rule_counters("after the reset tests");
     check_status_quiet("after the reset tests");
   endtask
@@ -2027,6 +2148,120 @@ module acl_tb;
       end
       $display("  hit then %0d idle cycles: %0d packet, %0d bytes", gap, value[63:40], value[39:0]);
     end
+
+    // Let an entry write wait behind full-rate keys, then give it one free slot in the stream
+    $display("  entry write waiting behind full-rate keys");
+    begin
+      rule_t kept;
+      rule_t added;
+      logic [31:0] status;
+      logic resp;
+      logic [63:0] expected_kept;
+      logic [63:0] expected_added;
+      int polls;
+      int slot;
+      bit aborted;
+      bit found;
+      key_t kept_values;
+      key_t added_values;
+
+      // A rule of slice 1 and key values on which it alone hits, and a new rule in a free way of slice 1
+      found = 1'b0;
+      foreach (rules[i]) begin
+        for (int t = 0; t < 8 && !found && rules[i].slice == 1; t++) begin
+          result_t check;
+          kept_values = values_with(1, rules[i].key);
+          check = lookup(kept_values, 1'b0);
+          if (check.hit == 4'(1 << rules[i].group) && check.counter[rules[i].group] == rules[i].index) begin
+            kept = rules[i];
+            found = 1'b1;
+          end
+        end
+      end
+      if (!found) begin
+        mismatch("bench: no rule of slice 1 for the waiting write");
+      end
+      added.slice = 3'd1;
+      searching = 1'b1;
+      while (searching) begin
+        int way;
+        added.key = rand_key() & mask[1];
+        ensure_value(1, added.key);
+        added.bucket = 8'(bucket_of(1, added.key, 1'b0));
+        way = -1;
+        for (int w = 0; w < WAYS; w++) begin
+          if (way < 0 && entry[1][added.bucket][w][375] == 1'b0) begin
+            way = w;
+          end
+        end
+        added.way = 2'(way);
+        searching = way < 0 || value_taken(1, added.key)
+                    || lookup((kept_values & ~mask[1]) | added.key, 1'b0).hit != '0;
+      end
+      added_values = (kept_values & ~mask[1]) | added.key;
+      added.action = 32'(rand64());
+      added.priority_value = 12'(rand64());
+      added.group = kept.group + 2'd1;
+      added.index = 9'(take_counter(added.group));
+      read_counter(kept.group, kept.index, 1'b1, value);
+      read_counter(added.group, added.index, 1'b1, value);
+
+      // Two keys of the kept rule, then one of the new rule, in every cycle
+      expected_kept = '0;
+      for (int k = 0; k < 240; k++) begin
+        logic [15:0] length;
+        length = rand_length();
+        if (k % 3 == 2) begin
+          push_key(added_values, length);
+        end else begin
+          push_key(kept_values, length);
+          expected_kept = counter_add(expected_kept, 24'd1, 40'(length));
+        end
+      end
+      repeat (10) @(negedge clk);
+      ahb_list.delete();
+      stage_entry(rule_entry(added));
+      command_start(make_cmd(OP_WRITE_ENTRY, 1, added.bucket, added.way, 0, 0, 1'b0), resp);
+      repeat (30) @(negedge clk);
+      read_status(status);
+      if (status[0] !== 1'b1) begin
+        mismatch($sformatf("entry write behind full-rate keys: STATUS %h before its slot", status));
+      end
+
+      // Open the slot just ahead of a key of the kept rule, and count the new rule's keys behind it
+      @(posedge clk);
+      slot = 5;
+      while ((drive_queue[slot].key & mask[1]) != kept.key) begin
+        slot++;
+      end
+      drive_queue.insert(slot, '0);
+      expected_added = '0;
+      for (int i = slot + 1; i < drive_queue.size(); i++) begin
+        if ((drive_queue[i].key & mask[1]) == added.key) begin
+          expected_added = counter_add(expected_added, 24'd1, 40'(drive_queue[i].meta[15:0]));
+        end
+      end
+      wait_not_busy(status, polls);
+      command_finish(status, value, aborted);
+      if (aborted) begin
+        mismatch("entry write behind full-rate keys aborted");
+      end
+      rules.push_back(added);
+      if (lookup(added_values, 1'b0).hit != 4'(1 << added.group)) begin
+        mismatch("bench: the new rule does not win its group alone");
+      end
+      drain();
+      read_counter(kept.group, kept.index, 1'b0, value);
+      if (value !== expected_kept) begin
+        mismatch($sformatf("keys around the write slot: counter %0d.%0d of the kept rule reads %h, expected %h",
+                           kept.group, kept.index, value, expected_kept));
+      end
+      read_counter(added.group, added.index, 1'b0, value);
+      if (value !== expected_added) begin
+        mismatch($sformatf("keys after the write slot: counter %0d.%0d of the new rule reads %h, expected %h",
+                           added.group, added.index, value, expected_added));
+      end
+    end
     check_rule_counters("after the gating tests");
     check_status_quiet("after the gating tests");
   endtask
@@ -2437,6 +2672,144 @@ module acl_tb;
              offset, hold_delay, merge_delay, hold_cycles, merge_cycles);
   endtask
 
+  // Hit two counters of one memory in a fixed order with gaps of idle cycles or misses
+  // A gap of 0 takes the base from lane K's write-data register, 1 from its write stage and 2 or 3 from the memory.
+  task automatic gap_trials(int first, int second);
+    int order [7];
+    int g;
+    int memory;
+    int bases [5];
+    g = int'(rules[first].group);
+    memory = int'(rules[first].index) / 128;
+    if (rules[second].group != rules[first].group || int'(rules[second].index) / 128 != memory) begin
+      mismatch("bench: the gap trials need two counters of one memory");
+    end
+    order = '{0, 0, 1, 0, 1, 1, 0};
+    for (int i = 0; i < 5; i++) begin
+      bases[i] = lane_bases[g][i];
+    end
+
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int idle = 0; idle < 2; idle++) begin
+        logic [63:0] value;
+        logic [63:0] expected [2];
+        int reads;
+        int writes;
+        read_counter(g, rules[first].index, 1'b1, value);
+        read_counter(g, rules[second].index, 1'b1, value);
+        expected[0] = '0;
+        expected[1] = '0;
+        reads = memory_read_pulses[g][memory];
+        writes = memory_write_pulses[g][memory];
+
+        // Queue the hits and their gaps
+        for (int k = 0; k < 7; k++) begin
+          int pick;
+          logic [15:0] length;
+          pick = order[k] == 0 ? first : second;
+          length = rand_length();
+          push_key(values_with(rules[pick].slice, rules[pick].key), length);
+          expected[order[k]] = counter_add(expected[order[k]], 24'd1, 40'(length));
+          for (int i = 0; i < gap && k < 6; i++) begin
+            if (idle == 1) begin
+              push_idle(1);
+            end else begin
+              push_key(values_with(rules[pick].slice, slice_miss_value[rules[pick].slice][0]), rand_length());
+            end
+          end
+        end
+        drain();
+
+        // One read and one write clock pulse for each hit, none in the gaps
+        reads = memory_read_pulses[g][memory] - reads;
+        writes = memory_write_pulses[g][memory] - writes;
+        if (reads != 7 || writes != 7) begin
+          mismatch($sformatf("7 hits with gaps of %0d %s: memory %0d.%0d clocked %0d reads and %0d writes",
+                             gap, idle == 1 ? "idle cycles" : "misses", g, memory, reads, writes));
+        end
+        read_counter(g, rules[first].index, 1'b0, value);
+        if (value !== expected[0]) begin
+          mismatch($sformatf("gaps of %0d %s: counter %0d.%0d reads %h, expected %h", gap,
+                             idle == 1 ? "idle cycles" : "misses", g, rules[first].index, value, expected[0]));
+        end
+        read_counter(g, rules[second].index, 1'b0, value);
+        if (value !== expected[1]) begin
+          mismatch($sformatf("gaps of %0d %s: counter %0d.%0d reads %h, expected %h", gap,
+                             idle == 1 ? "idle cycles" : "misses", g, rules[second].index, value, expected[1]));
+        end
+      end
+    end
+    for (int i = 0; i < 5; i++) begin
+      bases[i] = lane_bases[g][i] - bases[i];
+    end
+    $display("  gap trials on memory %0d.%0d: bases from K write %0d, K written %0d, memory %0d",
+             g, memory, bases[0], bases[2], bases[4]);
+    if (bases[0] == 0 || bases[2] == 0 || bases[4] == 0) begin
+      mismatch("bench: the gap trials missed a base of lane K");
+    end
+  endtask
+
+  // Clear a counter while keys hit it with gaps of 0 to 3 misses
+  // At gap 0 every command merges with a key, and the next key takes its base from lane O.
+  task automatic clear_trials(int target);
+    int g;
+    int c;
+    int merges;
+    int from_o_write;
+    int from_o_written;
+    g = int'(rules[target].group);
+    c = int'(rules[target].index);
+    merges = command_merges[g];
+    from_o_write = lane_bases[g][1];
+    from_o_written = lane_bases[g][3];
+
+    for (int gap = 0; gap < 4; gap++) begin
+      logic [63:0] value;
+      logic [63:0] hits;
+      logic [63:0] returned;
+      logic [63:0] total;
+      read_counter(g, c, 1'b1, value);
+      hits = '0;
+      returned = '0;
+      for (int k = 0; k < 300; k++) begin
+        logic [15:0] length;
+        length = rand_length();
+        push_key(values_with(rules[target].slice, rules[target].key), length);
+        hits = counter_add(hits, 24'd1, 40'(length));
+        for (int i = 0; i < gap; i++) begin
+          push_key(values_with(rules[target].slice, slice_miss_value[rules[target].slice][0]), rand_length());
+        end
+      end
+      repeat (LATENCY + 4) @(negedge clk);
+
+      // Three read-and-clears and one read while the hits go on
+      for (int n = 0; n < 4; n++) begin
+        read_counter(g, c, n != 2, value);
+        if (n != 2) begin
+          returned = counter_add(returned, value[63:40], value[39:0]);
+        end
+      end
+      if (drive_queue.size() == 0) begin
+        mismatch("bench: the hits ended before the last command");
+      end
+      drain();
+      read_counter(g, c, 1'b0, value);
+      total = counter_add(returned, value[63:40], value[39:0]);
+      if (total !== hits) begin
+        mismatch($sformatf("clears against hits with gaps of %0d: returned %h plus final %h, hits %h",
+                           gap, returned, value, hits));
+      end
+    end
+    merges = command_merges[g] - merges;
+    from_o_write = lane_bases[g][1] - from_o_write;
+    from_o_written = lane_bases[g][3] - from_o_written;
+    $display("  clear trials on counter %0d.%0d: %0d commands merged with a hit, bases from O write %0d, O written %0d",
+             g, c, merges, from_o_write, from_o_written);
+    if (merges == 0 || from_o_write == 0 || from_o_written == 0) begin
+      mismatch("bench: the clear trials missed a merge or a base from lane O");
+    end
+  endtask
+
   // Counter fields and commands
   task automatic test_counters();
     logic [63:0] value;
@@ -2549,6 +2922,12 @@ module acl_tb;
     for (int offset = -5; offset <= 5; offset += 5) begin
       side_trial(offset, rules[c].index);
     end
+
+    // Hits on A and B with the memory clocks stopped between them, then clears of A against its own hits
+    $display("  hits on one memory with gaps of idle cycles and misses");
+    gap_trials(a, b);
+    $display("  read-and-clears against hits on the same counter");
+    clear_trials(a);
 
     // Print the first counters
     foreach (rules[i]) begin
@@ -3110,6 +3489,97 @@ module acl_tb;
       read_counter(next.group, next.index, 1'b0, value);
       push_key(values_with(2, rules[5].key), 16'd64);
       drain();
+    end
+
+    // Shift with hits in flight, then return to functional mode
+    $display("  scan shift opens the counter memory clocks and writes nothing");
+    begin
+      rule_t hit;
+      logic [63:0] kept;
+      int reads [NUM_GROUPS][4];
+      int writes [NUM_GROUPS][4];
+      int written [NUM_GROUPS][4];
+      int attempts;
+      longint first_edge;
+      int edges;
+      hit = rules[4];
+      drain();
+      kept = counter[hit.group][hit.index];
+      scan_mode = 1'b1;
+      @(negedge clk);
+      scan_en = 1'b1;
+      first_edge = clk_cycle;
+      attempts = 0;
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        attempts -= lane_write_cycles[g];
+        for (int m = 0; m < 4; m++) begin
+          reads[g][m] = memory_read_pulses[g][m];
+          writes[g][m] = memory_write_pulses[g][m];
+          written[g][m] = memory_writes[g][m];
+        end
+      end
+      for (int k = 0; k < 6; k++) begin
+        push_key(values_with(2, hit.key), rand_length());
+        push_idle(k);
+      end
+      drain();
+
+      // Every edge of the window clocks both ports of every memory, and none writes
+      @(negedge clk);
+      edges = int'(clk_cycle - first_edge);
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        attempts += lane_write_cycles[g];
+        for (int m = 0; m < 4; m++) begin
+          reads[g][m] = memory_read_pulses[g][m] - reads[g][m];
+          writes[g][m] = memory_write_pulses[g][m] - writes[g][m];
+          written[g][m] = memory_writes[g][m] - written[g][m];
+          if (reads[g][m] != edges || writes[g][m] != edges) begin
+            mismatch($sformatf("scan shift of %0d edges: memory %0d.%0d clocked %0d reads and %0d writes",
+                               edges, g, m, reads[g][m], writes[g][m]));
+          end
+          if (written[g][m] != 0) begin
+            mismatch($sformatf("scan shift: memory %0d.%0d written %0d times", g, m, written[g][m]));
+          end
+        end
+      end
+      if (attempts == 0) begin
+        mismatch("bench: no counter lane tried to write during the shift");
+      end
+      $display("  shift of %0d edges with %0d lane write cycles held off", edges, attempts);
+      scan_en = 1'b0;
+      @(negedge clk);
+      scan_mode = 1'b0;
+      counter[hit.group][hit.index] = kept;
+      counter_alt[hit.group][hit.index] = kept;
+
+      // Back in functional mode the clocks stop while idle and hits count again
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        for (int m = 0; m < 4; m++) begin
+          reads[g][m] = memory_read_pulses[g][m];
+          writes[g][m] = memory_write_pulses[g][m];
+        end
+      end
+      repeat (20) @(negedge clk);
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        for (int m = 0; m < 4; m++) begin
+          if (memory_read_pulses[g][m] != reads[g][m] || memory_write_pulses[g][m] != writes[g][m]) begin
+            mismatch($sformatf("after the shift: memory %0d.%0d clocked in idle cycles", g, m));
+          end
+        end
+      end
+      read_counter(hit.group, hit.index, 1'b0, value);
+      if (value !== kept) begin
+        mismatch($sformatf("after the shift: counter %0d.%0d reads %h, kept %h", hit.group, hit.index, value, kept));
+      end
+      push_key(values_with(2, hit.key), 16'd1000);
+      push_idle(2);
+      push_key(values_with(2, hit.key), 16'd24);
+      drain();
+      read_counter(hit.group, hit.index, 1'b0, value);
+      if (value !== counter_add(kept, 24'd2, 40'd1024)) begin
+        mismatch($sformatf("after the shift: two hits took counter %0d.%0d from %h to %h", hit.group, hit.index,
+                           kept, value));
+      end
     end
 
     check_rule_counters("after the error tests");
