@@ -23,26 +23,37 @@ dict for {level height} $::trunk_tap_y {
 }
 set tap_net [dict get $::trunk_taps $nearest]
 
-# Hang the counter macros on that tap, ahead of the registers
-# Their clock then comes two buffers after the tap, which gives the macro inputs their hold time and the read data
-# more of the cycle. One buffer drives the pins of each column of macros.
+# Hang the counter macros' clock gates on that tap, ahead of the registers
+# Their clock then comes one buffer and the gate after the tap, which gives the macro inputs their hold time and the
+# read data more of the cycle. One buffer drives the gates of each column of macros. The tree builder sizes no gate
+# that it builds no tree below, so each gate is made strong enough for its macro pin here.
+set gate_master [[ord::get_db] findMaster $::env(TOP_COUNTER_GATE_CELL)]
 set columns {}
 foreach name $::counter_clock_pins {
     lassign [split $name /] inst_name pin_name
-    set pin [[$block findInst $inst_name] findITerm $pin_name]
+    set inst [$block findInst $inst_name]
+    set pin [$inst findITerm $pin_name]
     $pin connect $tap_net
     set box [$pin getBBox]
+
+    # Put a clock gate in the column of the macro pin that it drives
+    if {$pin_name eq "CLK"} {
+        $inst swapMaster $gate_master
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                set box [$iterm getBBox]
+            }
+        }
+    }
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     dict lappend columns [format %.0f [expr {$x / 4.0}]] [get_pins $name]
 }
-insert_buffer -buffer_cell $::env(TOP_MACRO_CLOCK_BUFFER) -load_pins [concat {*}[dict values $columns]] \
-    -location [list $centre_x $centre_y] -buffer_name clkbuf_counters -net_name clk_counters
 dict for {column pins} $columns {
     set x [expr {$column * 4.0}]
     insert_buffer -buffer_cell $::env(TOP_MACRO_CLOCK_BUFFER) -load_pins $pins -location [list $x $centre_y] \
         -buffer_name clkbuf_counter_column -net_name clk_counter_column
 }
-puts "Clock tree: $count counter clock pins hung on [$tap_net getName] through [expr {[dict size $columns] + 1}] buffers"
+puts "Clock tree: $count counter clock pins hung on [$tap_net getName] through [dict size $columns] buffers"
 
 # Time the ports against the built trees
 set ::clock_tree_built 1

@@ -4,19 +4,40 @@ source [file join [file dirname [info script]] plan.tcl]
 set db [ord::get_db]
 set trunk_master [$db findMaster $::env(TOP_TRUNK_CELL)]
 
-# Take the counter macros off the clock net
-# The tree builder would give them a tree of their own. They are hung on level 3's tap once the trees stand.
+# Take the counter macros' clocks off the clock net
+# Each macro port has its own clock gate, which drives that pin alone. The gate's clock pin is taken off the clock net,
+# or the macro's pin where it has no gate, so that the tree builder does not give them a tree of their own. They are
+# hung on a tap once the trees stand.
 set ::counter_clock_pins {}
+set ::counter_gate_nets {}
 foreach inst $counters {
     foreach name {rclk wclk} {
         set pin [$inst findITerm $name]
-        if {[$pin getNet] ne "NULL"} {
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set gate ""
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                set gate [$driver getInst]
+            }
+        }
+        if {$gate ne ""} {
+            set gate_clock [$gate findITerm CLK]
+            if {[$gate_clock getNet] ne "NULL"} {
+                $gate_clock disconnect
+                lappend ::counter_clock_pins "[$gate getName]/CLK"
+            }
+            lappend ::counter_gate_nets [$net getName]
+        } else {
             $pin disconnect
             lappend ::counter_clock_pins "[$inst getName]/$name"
         }
     }
 }
-puts "Clock trunk: [llength $::counter_clock_pins] counter macro clock pins taken off the clock net"
+puts "Clock trunk: [llength $::counter_clock_pins] counter clock pins taken off the clock net\
+    ([llength $::counter_gate_nets] macro pins behind their own clock gates)"
 
 # Find each level's tap height, level with its slices' clock pins
 set clock_port [$block findBTerm clk]
@@ -90,6 +111,9 @@ proc branch {levels input_net depth} {
         set level [lindex $levels 0]
         set net [trunk_cell "clk_tap_$level" $::trunk_x $y $input_net]
         dict set ::trunk_taps $level $net
+        # The level's two slice clock pins get a tap of their own beside it, which the tree builder does not buffer
+        set slice_net [trunk_cell "clk_slice_tap_$level" [expr {$::trunk_x + $::trunk_cell_width}] $y $input_net]
+        dict set ::trunk_slice_taps $level $slice_net
         return
     }
     set name "clk_branch_${depth}_[join $levels {}]"
@@ -140,16 +164,28 @@ for {set index 0} {$index < $count} {incr index} {
 set ::trunk_tap_y $tap_y
 set ::trunk_x $spine_centre
 set ::trunk_taps {}
+set ::trunk_slice_taps {}
+set ::trunk_cell_width [expr {double([$trunk_master getWidth]) / $dbu}]
 branch $levels $net 0
 puts [format "Clock trunk: %d inverters, %.1f um to the split at %.1f um, %d levels of split" \
     [llength $::trunk_cells] $run_length $root_y $split_depth]
 
-# Hang each level's slice pins and spine loads on its tap
+# Hang each level's spine loads on its tap, and its slice pins on its slice tap
 dict for {level net} $::trunk_taps {
+    set slice_net [dict get $::trunk_slice_taps $level]
+    set spine_count 0
+    set slice_count 0
     foreach iterm [dict get $level_loads $level] {
-        $iterm connect $net
+        if {[regexp {^g_slice\\?\[(\d+)\\?\]\.u_slice$} [[$iterm getInst] getName]]} {
+            $iterm connect $slice_net
+            incr slice_count
+        } else {
+            $iterm connect $net
+            incr spine_count
+        }
     }
-    puts "Clock trunk: tap [$net getName] drives [llength [dict get $level_loads $level]] pins of level $level"
+    puts "Clock trunk: tap [$net getName] drives $spine_count spine pins and [$slice_net getName] $slice_count slice pins\
+        of level $level"
 }
 
 # Route the trunk wide, and keep the steps from resizing it
@@ -160,18 +196,20 @@ foreach net $::trunk_nets {
 }
 set_dont_touch [lmap net $::trunk_nets {$net getName}]
 set_dont_touch $::trunk_cells
+set_dont_touch [lmap net [dict values $::trunk_slice_taps] {$net getName}]
 global_connect
 
 # Estimate clock wires as M5, where the trees are routed
 set_wire_rc -clock -layer M5
 
 # Build the trees below the clock gates and the fabric clock's tree first
+# A counter macro's gate drives its one pin directly, and gets no tree.
 # The trees below the taps are built after them, so that they balance against the time behind each gate.
 set gated_nets {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
+        if {$gated ne "NULL" && [lsearch -exact $::counter_gate_nets [$gated getName]] < 0} {
             lappend gated_nets [$gated getName]
         }
     }

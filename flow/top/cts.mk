@@ -10,6 +10,7 @@ export TOP_TRUNK_LAYERS = M6-M7
 export TOP_TREE_ARGS = -max_skew 20 -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
     -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export TOP_MACRO_CLOCK_BUFFER = BUFx24_ASAP7_75t_SL
+export TOP_COUNTER_GATE_CELL = ICGx4_ASAP7_75t_SL
 
 # Repair against the built tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -13,7 +13,12 @@ read_db $::env(ECO_ODB)
 
 # Fill in the supply mesh above the signal layers
 source [file join [file dirname [info script]] mesh.tcl]
-densify_supply_mesh $::env(ECO_MESH_PITCH)
+# Keep the grid's own M8 pitch in the spine above and below the counter block, over the clock trunk
+set keep_outs {}
+if {[info exists ::env(ECO_MESH_SPINE_MARGIN)] && $::env(ECO_MESH_SPINE_MARGIN) ne ""} {
+    dict set keep_outs M8 [spine_keep_outs $::env(ECO_MESH_SPINE_MARGIN)]
+}
+densify_supply_mesh $::env(ECO_MESH_PITCH) $keep_outs
 
 # Extract the wires again, since the mesh adds capacitance to the M7 wires under it
 define_process_corner -ext_model_index 0 X

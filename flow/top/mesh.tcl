@@ -2,7 +2,7 @@
 
 # Fill in the M8 and M9 mesh to the given pitch between the straps that the power grid laid at three times that
 # pitch, with vias at every crossing of one net. The mesh carries no signals, so this changes no routed wire.
-proc densify_supply_mesh {pitch} {
+proc densify_supply_mesh {pitch {keep_outs {}}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set dbu [$tech getDbUnitsPerMicron]
@@ -76,6 +76,9 @@ proc densify_supply_mesh {pitch} {
                     lappend new $box
                 }
             }
+            if {[dict exists $keep_outs $layer]} {
+                set new [clip_straps $new [dict get $keep_outs $layer] $horizontal]
+            }
             foreach box $new {
                 odb::dbSBox_create $swire [$tech findLayer $layer] {*}$box STRIPE
                 incr added_straps
@@ -111,4 +114,77 @@ proc densify_supply_mesh {pitch} {
         }
     }
     puts "Supply mesh: $added_straps M8 and M9 straps and $added_vias via arrays added at a $pitch um pitch"
+}
+
+# Cut the parts of new straps that run through any keep-out box, in database units
+proc clip_straps {straps keep_outs horizontal} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set shortest [expr {2 * $dbu}]
+    set out {}
+    foreach box $straps {
+        lassign $box x0 y0 x1 y1
+        set pieces [list [expr {$horizontal ? [list $x0 $x1] : [list $y0 $y1]}]]
+        foreach keep_out $keep_outs {
+            lassign $keep_out kx0 ky0 kx1 ky1
+            set centre [expr {$horizontal ? ($y0 + $y1) / 2 : ($x0 + $x1) / 2}]
+            set across [expr {$horizontal ? [list $ky0 $ky1] : [list $kx0 $kx1]}]
+            if {$centre < [lindex $across 0] || $centre > [lindex $across 1]} {
+                continue
+            }
+            lassign [expr {$horizontal ? [list $kx0 $kx1] : [list $ky0 $ky1]}] cut0 cut1
+            set kept {}
+            foreach piece $pieces {
+                lassign $piece low high
+                if {$high <= $cut0 || $low >= $cut1} {
+                    lappend kept $piece
+                    continue
+                }
+                if {$cut0 - $low >= $shortest} {
+                    lappend kept [list $low $cut0]
+                }
+                if {$high - $cut1 >= $shortest} {
+                    lappend kept [list $cut1 $high]
+                }
+            }
+            set pieces $kept
+        }
+        foreach piece $pieces {
+            lassign $piece low high
+            lappend out [expr {$horizontal ? [list $low $y0 $high $y1] : [list $x0 $low $x1 $high]}]
+        }
+    }
+    return $out
+}
+
+# Spine between the slice columns, above and below the counter macros, in database units
+# New M8 straps there would cross the clock trunk's M7 wires, so the spine keeps the power grid's own pitch away from
+# the counter block.
+proc spine_keep_outs {margin} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+    set spine_left [$die xMin]
+    set spine_right [$die xMax]
+    set counter_bottom [$die yMax]
+    set counter_top [$die yMin]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$master getName] eq "fakeregfile_128x64"} {
+            set counter_bottom [expr {min($counter_bottom, [$box yMin])}]
+            set counter_top [expr {max($counter_top, [$box yMax])}]
+        } elseif {[$box xMax] <= $middle} {
+            set spine_left [expr {max($spine_left, [$box xMax])}]
+        } else {
+            set spine_right [expr {min($spine_right, [$box xMin])}]
+        }
+    }
+    set gap [expr {round($margin * $dbu)}]
+    return [list \
+        [list $spine_left [$die yMin] $spine_right [expr {$counter_bottom - $gap}]] \
+        [list $spine_left [expr {$counter_top + $gap}] $spine_right [$die yMax]]]
 }
