@@ -225,9 +225,13 @@ check-counter-congestion``).
 Surviving mutants
 -----------------
 
-Two of the top's 30 drawn mutants survive its whole mutant run (28 of 30, 20 of
-20 in control logic). Both are equivalent at the ports in every sequence that
-the interface specification allows, so no test can kill them.
+One of the top's 30 drawn mutants survives the mutants run on the current
+testbench (29 of 30, 20 of 20 in control logic, two more set aside and redrawn
+by the sign-off rules). It is equivalent at the ports in every sequence that the
+interface specification allows, so no test can kill it. Mutant 30 survived the
+earlier whole run of top-r8 (28 of 30) and is argued below. The counter memory
+clock probes added with the review of the clock gating change now catch it,
+since a stuck read enable clocks the memory in idle cycles.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +253,7 @@ the interface specification allows, so no test can kill them.
        them. A one-edge reset, which the specification forbids, would let an
        aborted write land whole, which the "done whole or dropped" rule still
        allows.
-   * - 30
+   * - 30 (caught since)
      - Counter group 2 reads memory 1 in every cycle
        (``rtl/acl_counter_group.sv``, ``k_reads[m] | o_reads[m]``)
      - The read address mux is unchanged, so every read that the RTL makes
@@ -281,7 +285,11 @@ Each case below was traced through the RTL against the interface specification
 (sections Keys and results, Requests that meet, Resets and Test mode). Edges are
 counted from the edge e that samples a key, or from the reset edges n and m of
 the specification. Each new check was seen to fail on a copy of the RTL with a
-deliberate fault, named in the last column.
+deliberate fault, named in the last column. The testbench counts the clock
+edges and writes of each counter memory at the pins of its register file
+macro, which remains as an instance in the flat netlists, and finds the group
+and memory from the instance name. The same checks therefore run on the RTL, on
+the mutated copy and on the gate netlists.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +339,8 @@ deliberate fault, named in the last column.
      - fine
      - Run counters, new: seven hits on A and B of one memory with gaps of 0
        to 3 idle cycles or misses. Both counters are exact, the memory clocks
-       7 reads and 7 writes in each trial, and all three bases are used. Run
+       7 reads and 7 writes in each trial, and hits on one counter arrive 1, 2
+       and 3 or more cycles apart, which selects each of the three bases. Run
        races, existing: random hit and miss patterns. Faults: read clock free
        running (only the clock count sees it), write gate opened by the read
        enable, K write-stage bypass removed.
@@ -345,8 +354,10 @@ deliberate fault, named in the last column.
      - Run counters, existing: read-and-clears of B while B hits every cycle.
        New: three read-and-clears and one read of A under hits with gaps of 0
        to 3 misses. The cleared counts plus the final value equal the hits,
-       and merges and both lane O bases are seen. Faults: lane O's read left
-       off the memory's enable, a clear that adds to the old value.
+       and the hits must still be arriving at the last command, which makes
+       every command at a gap of 0 merge with a key. Faults: lane O's read
+       left off the memory's enable, a clear that adds to the old value, merge
+       disabled.
    * - Scan shift
      - ``scan_en`` holds both gates of every memory open. ``scan_mode`` holds
        every write enable at 0, so the clocked write port writes nothing.
@@ -355,10 +366,10 @@ deliberate fault, named in the last column.
      - fine
      - Run errors, new: 38 edges with ``scan_en`` and ``scan_mode`` at 1 and
        hits in flight. Every memory clocks both ports at every edge, no macro
-       write is made although the lanes try, and afterwards no memory clocks
-       in 20 idle cycles, the counter holds and two hits count. Faults: write
-       gate test pin tied low, write enable without ``scan_mode``, read gate
-       test pin tied high.
+       write is made although hits reach the counters, and afterwards no
+       memory clocks in 20 idle cycles, the counter holds and two hits count.
+       Faults: write gate test pin tied low, write enable without
+       ``scan_mode``, read gate test pin tied high.
 
 No case showed a fault. The testbench cannot see the following, which sign-off
 must cover:

@@ -2,10 +2,93 @@
 
 `timescale 1ns/1ps
 
+// Counter memory probe counts
+package acl_tb_probes;
+
+  import acl_tb_model::*;
+
+  int    memory_probes [NUM_GROUPS][4];
+  int    memory_read_pulses [NUM_GROUPS][4];
+  int    memory_write_pulses [NUM_GROUPS][4];
+  int    memory_writes [NUM_GROUPS][4];
+  int    lost_probes = 0;
+  string lost_probe_name = "";
+
+  // Read the decimal index that follows label in path, or -1
+  function automatic int index_after(string path, string label);
+    for (int i = 0; i + label.len() < path.len(); i++) begin
+      if (path.substr(i, i + label.len() - 1) == label) begin
+        int value;
+        int j;
+        j = i + label.len();
+        if (path.getc(j) < "0" || path.getc(j) > "9") begin
+          return -1;
+        end
+        value = 0;
+        while (j < path.len() && path.getc(j) >= "0" && path.getc(j) <= "9") begin
+          value = value * 10 + int'(path.getc(j) - "0");
+          j++;
+        end
+        return value;
+      end
+    end
+    return -1;
+  endfunction
+
+endpackage
+
+// Counter memory probe, bound into every register file macro
+// The macro is the only scope of the counter memory left in the flat netlists, where its instance name still holds
+// g_group[G] and g_ram[M], so the probe finds its memory from its own name.
+module acl_tb_memory_probe (
+  input logic rclk,
+  input logic wclk,
+  input logic wen_in
+);
+
+  import acl_tb_model::*;
+  import acl_tb_probes::*;
+
+  int group = -1;
+  int memory = -1;
+  bit placed = 1'b0;
+
+  initial begin : place
+    string path;
+    path = $sformatf("%m");
+    group = index_after(path, "g_group[");
+    memory = index_after(path, "g_ram[");
+    placed = group >= 0 && group < NUM_GROUPS && memory >= 0 && memory < 4;
+    if (placed) begin
+      memory_probes[group][memory]++;
+    end else begin
+      lost_probes++;
+      lost_probe_name = path;
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (placed) begin
+      memory_read_pulses[group][memory]++;
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (placed) begin
+      memory_write_pulses[group][memory]++;
+      if (wen_in === 1'b1) begin
+        memory_writes[group][memory]++;
+      end
+    end
+  end
+
+endmodule
+
 module acl_tb;
 
   import acl_tb_model::*;
   import acl_tb_stimulus::*;
+  import acl_tb_probes::*;
 
   // Register map
   localparam logic [11:0] ADDR_MASK   = 12'h000;
@@ -242,6 +325,11 @@ module acl_tb;
   logic [63:0] counter_base [NUM_GROUPS][COUNTERS];
   int          counter_key_hits [NUM_GROUPS][COUNTERS];
 
+  // Result cycle of the last hit on each counter, and how often hits on one counter came 1, 2 and 3 or more
+  // cycles apart
+  longint      counter_last_hit [NUM_GROUPS][COUNTERS];
+  int          hit_spacing [4];
+
   // Open counter command
   bit          window_open = 1'b0;
   logic [1:0]  window_group = '0;
@@ -266,6 +354,10 @@ module acl_tb;
 
   function automatic void apply_increment(int g, int c, logic [15:0] length, longint result_cycle);
     increment_t record;
+    if (counter_last_hit[g][c] >= 0 && result_cycle > counter_last_hit[g][c]) begin
+      hit_spacing[result_cycle - counter_last_hit[g][c] >= 3 ? 3 : int'(result_cycle - counter_last_hit[g][c])]++;
+    end
+    counter_last_hit[g][c] = result_cycle;
     counter_hits[g][c] = counter_add(counter_hits[g][c], 24'd1, 40'(length));
     counter_key_hits[g][c]++;
     if (result_cycle == reset_n_cycle + 1) begin
@@ -498,62 +590,12 @@ module acl_tb;
   endtask
 
   // Counter memory probes
-  // No port shows the memory clocks or the base that lane K adds to, so the bench counts them in the groups.
-  // lane_bases counts the K write, O write, K written and O written bypasses, then the memory reads.
-  int memory_read_pulses [NUM_GROUPS][4];
-  int memory_write_pulses [NUM_GROUPS][4];
-  int memory_writes [NUM_GROUPS][4];
-  int lane_bases [NUM_GROUPS][5];
-  int command_merges [NUM_GROUPS];
-  int lane_write_cycles [NUM_GROUPS];
-
-  for (genvar g = 0; g < NUM_GROUPS; g++) begin : g_probe
-    for (genvar m = 0; m < 4; m++) begin : g_memory
-      initial begin
-        memory_read_pulses[g][m] = 0;
-        memory_write_pulses[g][m] = 0;
-        memory_writes[g][m] = 0;
-      end
-
-      always @(posedge dut.g_group[g].u_counter.g_ram[m].u_ram.read_clk) begin
-        memory_read_pulses[g][m]++;
-      end
-
-      always @(posedge dut.g_group[g].u_counter.g_ram[m].u_ram.write_clk) begin
-        memory_write_pulses[g][m]++;
-        if (dut.g_group[g].u_counter.g_ram[m].u_ram.write_enable === 1'b1) begin
-          memory_writes[g][m]++;
-        end
-      end
-    end
-
-    initial begin
-      for (int i = 0; i < 5; i++) begin
-        lane_bases[g][i] = 0;
-      end
-      command_merges[g] = 0;
-      lane_write_cycles[g] = 0;
-    end
-
-    always @(negedge clk) begin
-      if (dut.g_group[g].u_counter.k_read_valid === 1'b1) begin
-        case (dut.g_group[g].u_counter.k_read_source[0])
-          4'b0001: lane_bases[g][0]++;
-          4'b0010: lane_bases[g][1]++;
-          4'b0100: lane_bases[g][2]++;
-          4'b1000: lane_bases[g][3]++;
-          4'b0000: lane_bases[g][4]++;
-          default: ;
-        endcase
-      end
-      if (dut.g_group[g].u_counter.cmd_merge === 1'b1) begin
-        command_merges[g]++;
-      end
-      if (dut.g_group[g].u_counter.k_write_valid === 1'b1 || dut.g_group[g].u_counter.o_write_valid === 1'b1) begin
-        lane_write_cycles[g]++;
-      end
-    end
-  end
+  // No port shows the memory clocks, so a probe on every macro counts its clock edges and writes.
+  bind fakeregfile_128x64 acl_tb_memory_probe u_probe (
+    .rclk   (rclk),
+    .wclk   (wclk),
+    .wen_in (wen_in)
+  );
 
   // Resets
 
@@ -1397,7 +1439,11 @@ module acl_tb;
         counter_cleared[g][c] = '0;
         counter_base[g][c] = '0;
         counter_key_hits[g][c] = 0;
+        counter_last_hit[g][c] = -1;
       end
+    end
+    for (int i = 0; i < 4; i++) begin
+      hit_spacing[i] = 0;
     end
     for (int s = 0; s < NUM_SLICES; s++) begin
       for (int b = 0; b < BUCKETS; b++) begin
@@ -1425,6 +1471,19 @@ module acl_tb;
     aborted_expected = 1'b0;
     wait_core_reset_seen("power-up");
     check_status_quiet("after power-up");
+
+    // Check that one probe sits on every counter memory
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      for (int m = 0; m < 4; m++) begin
+        if (memory_probes[g][m] != 1) begin
+          mismatch($sformatf("bench: counter memory %0d.%0d has %0d clock probes", g, m, memory_probes[g][m]));
+        end
+      end
+    end
+    if (lost_probes != 0) begin
+      mismatch($sformatf("bench: %0d clock probes found no counter memory in their names, one is %s", lost_probes,
+                         lost_probe_name));
+    end
     $display("  power-up done at %0.1f ns", $realtime);
   endtask
 
@@ -2673,20 +2732,21 @@ module acl_tb;
   endtask
 
   // Hit two counters of one memory in a fixed order with gaps of idle cycles or misses
-  // A gap of 0 takes the base from lane K's write-data register, 1 from its write stage and 2 or 3 from the memory.
+  // Hits on one counter 1 cycle apart take lane K's base from its write-data register, 2 apart from its write stage
+  // and 3 or more apart from the memory.
   task automatic gap_trials(int first, int second);
     int order [7];
     int g;
     int memory;
-    int bases [5];
+    int spacing [4];
     g = int'(rules[first].group);
     memory = int'(rules[first].index) / 128;
     if (rules[second].group != rules[first].group || int'(rules[second].index) / 128 != memory) begin
       mismatch("bench: the gap trials need two counters of one memory");
     end
     order = '{0, 0, 1, 0, 1, 1, 0};
-    for (int i = 0; i < 5; i++) begin
-      bases[i] = lane_bases[g][i];
+    for (int i = 1; i < 4; i++) begin
+      spacing[i] = hit_spacing[i];
     end
 
     for (int gap = 0; gap < 4; gap++) begin
@@ -2739,13 +2799,13 @@ module acl_tb;
         end
       end
     end
-    for (int i = 0; i < 5; i++) begin
-      bases[i] = lane_bases[g][i] - bases[i];
+    for (int i = 1; i < 4; i++) begin
+      spacing[i] = hit_spacing[i] - spacing[i];
     end
-    $display("  gap trials on memory %0d.%0d: bases from K write %0d, K written %0d, memory %0d",
-             g, memory, bases[0], bases[2], bases[4]);
-    if (bases[0] == 0 || bases[2] == 0 || bases[4] == 0) begin
-      mismatch("bench: the gap trials missed a base of lane K");
+    $display("  gap trials on memory %0d.%0d: hits on one counter 1 cycle apart %0d times, 2 apart %0d, 3 or more %0d",
+             g, memory, spacing[1], spacing[2], spacing[3]);
+    if (spacing[1] == 0 || spacing[2] == 0 || spacing[3] == 0) begin
+      mismatch("bench: the gap trials missed a spacing of hits on one counter");
     end
   endtask
 
@@ -2754,14 +2814,8 @@ module acl_tb;
   task automatic clear_trials(int target);
     int g;
     int c;
-    int merges;
-    int from_o_write;
-    int from_o_written;
     g = int'(rules[target].group);
     c = int'(rules[target].index);
-    merges = command_merges[g];
-    from_o_write = lane_bases[g][1];
-    from_o_written = lane_bases[g][3];
 
     for (int gap = 0; gap < 4; gap++) begin
       logic [63:0] value;
@@ -2799,14 +2853,6 @@ module acl_tb;
         mismatch($sformatf("clears against hits with gaps of %0d: returned %h plus final %h, hits %h",
                            gap, returned, value, hits));
       end
-    end
-    merges = command_merges[g] - merges;
-    from_o_write = lane_bases[g][1] - from_o_write;
-    from_o_written = lane_bases[g][3] - from_o_written;
-    $display("  clear trials on counter %0d.%0d: %0d commands merged with a hit, bases from O write %0d, O written %0d",
-             g, c, merges, from_o_write, from_o_written);
-    if (merges == 0 || from_o_write == 0 || from_o_written == 0) begin
-      mismatch("bench: the clear trials missed a merge or a base from lane O");
     end
   endtask
 
@@ -3499,7 +3545,7 @@ module acl_tb;
       int reads [NUM_GROUPS][4];
       int writes [NUM_GROUPS][4];
       int written [NUM_GROUPS][4];
-      int attempts;
+      int hits;
       longint first_edge;
       int edges;
       hit = rules[4];
@@ -3509,9 +3555,8 @@ module acl_tb;
       @(negedge clk);
       scan_en = 1'b1;
       first_edge = clk_cycle;
-      attempts = 0;
+      hits = counter_key_hits[hit.group][hit.index];
       for (int g = 0; g < NUM_GROUPS; g++) begin
-        attempts -= lane_write_cycles[g];
         for (int m = 0; m < 4; m++) begin
           reads[g][m] = memory_read_pulses[g][m];
           writes[g][m] = memory_write_pulses[g][m];
@@ -3527,8 +3572,8 @@ module acl_tb;
       // Every edge of the window clocks both ports of every memory, and none writes
       @(negedge clk);
       edges = int'(clk_cycle - first_edge);
+      hits = counter_key_hits[hit.group][hit.index] - hits;
       for (int g = 0; g < NUM_GROUPS; g++) begin
-        attempts += lane_write_cycles[g];
         for (int m = 0; m < 4; m++) begin
           reads[g][m] = memory_read_pulses[g][m] - reads[g][m];
           writes[g][m] = memory_write_pulses[g][m] - writes[g][m];
@@ -3542,10 +3587,10 @@ module acl_tb;
           end
         end
       end
-      if (attempts == 0) begin
-        mismatch("bench: no counter lane tried to write during the shift");
+      if (hits == 0) begin
+        mismatch("bench: no hit reached the counters during the shift");
       end
-      $display("  shift of %0d edges with %0d lane write cycles held off", edges, attempts);
+      $display("  shift of %0d edges with %0d hits on counter %0d.%0d held off", edges, hits, hit.group, hit.index);
       scan_en = 1'b0;
       @(negedge clk);
       scan_mode = 1'b0;
