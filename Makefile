@@ -87,7 +87,8 @@ acl_top_GRT_INPUTS = flow/top/route.mk flow/top/route_layers.tcl
 acl_top_ROUTE_INPUTS = flow/top/route.mk flow/top/key_inputs.tcl tools/hooks/top_route_repair.tcl
 acl_top_FINAL_INPUTS = flow/top/route.mk flow/top/supply_rc.tcl $(acl_top_ECO_SCRIPT) flow/top/mesh.tcl
 acl_top_ECO_SCRIPT = flow/top/eco.tcl
-acl_top_ECO_ARGS = ECO_SETUP_MARGIN=1 ECO_HOLD_MARGIN=1 ECO_MESH_PITCH=7.2
+acl_top_ECO_ARGS = ECO_SETUP_MARGIN=1 ECO_HOLD_MARGIN=1 ECO_MESH_PITCH=7.2 ECO_MESH_SPINE_MARGIN=10 \
+    ECO_PORT_CLOCK_PATTERN='u_input.stage_*' ECO_PORT_SETUP_MARGIN=10 ECO_PORT_HOLD_MARGIN=6
 acl_top_REPORT_SCRIPT = flow/top/report.tcl
 acl_top_PICTURE_SCRIPT = flow/top/picture.tcl
 

@@ -137,7 +137,10 @@ stage-15 winners and lies outside the result path.
 
 Writes share the key path. The management unit waits for a cycle in which
 ``key_valid`` is sampled 0 and loads the write into stage 1 with its operation
-valid bit. A mask or displacement write loads the slice's register at the end
+valid bit. Stage 1 takes the key and metadata at every edge, straight from their
+ports, and the write data in a register of its own, and the slot's operation
+bit selects between them after the registers. Its valid bits qualify them, as
+in every later stage. A mask or displacement write loads the slice's register at the end
 of the cycle in which it sits in S1. An entry write drives the memories from the
 S3 register, in the slot a key would use to read them.
 
@@ -273,8 +276,11 @@ Clocking
 The core clock enters at the bottom-left corner, at the tap that the pipeline
 shares with the parser. It runs along the bottom strip to the spine, up the
 spine to its centre, and from there through a balanced tree to one tap per
-level. Each tap feeds the clock pins of both slices of its level, which lie at
-the same height, and that level's spine registers. The path to a level-3 slice
+level. Each level has two taps side by side: one drives the clock pins of both
+slices of the level, which lie at the same height, and the other the tree of
+that level's spine registers. The counter memories are clocked through their
+own clock gates, hung on level 3's tap by one buffer for each column of
+memories, so that they see the clock ahead of the registers. The path to a level-3 slice
 pin is about 0.92 mm. The trunk is built by script from SLVT clock inverters of
 the CKINVDCx16 class about 125 um apart, on double-width M7 (M6 in the strip).
 The slice's clock root and its run to the pin channels are SLVT as well. An RVT
@@ -331,7 +337,10 @@ Power
 
 Slices use M1 and M2 rails and M5 and M6 straps, with their supply pins on M6.
 The top adds M7 straps over the slices' M6 pins and an M8 and M9 mesh, with bumps
-on M9 as the sources for sign-off. The drops of the two levels add, so the 3%
+on M9 as the sources for sign-off. The mesh is laid at 21.6 um and filled in to
+7.2 um after routing, over the slices, the channels and the counter block. The
+spine above and below the counter block keeps M8 at 21.6 um, so that no added
+strap crosses the clock trunk's M7 wires there. The drops of the two levels add, so the 3%
 static IR-drop limit per rail is split as 2.0% for the top and 1.0% for the
 slice. Each ``fakeram_256x128`` is taken as 3 mW (36 mW per slice) and each
 ``fakeregfile_128x64`` as 2 mW (32 mW in the top). Cell power will be taken from
@@ -407,7 +416,9 @@ Clock gates are the ``ICGx1_ASAP7_75t_R`` cell behind the wrapper
 ``acl_clock_gate``, with the test enable on ``scan_en``. They gate the key and
 metadata pipeline registers and the slice S1 to S3 registers by the stage's key
 valid or operation valid, and the slice read data register by key valid alone.
-The ``res_*`` register is not gated.
+Each counter memory's read and write clocks have a gate each, opened by that
+port's enable. The stage-1 key and metadata registers and the ``res_*``
+register are not gated.
 
 
 Rule placement
@@ -444,7 +455,11 @@ The RTL is frozen. The first full pass through layout and sign-off at both
 levels called for one last change: the counter groups keep four copies of their
 read selects, so that no select drives all 64 bits of the add path (top-r8). A
 later change to the RTL needs a reason from a report, a review or a failing
-test, and its commit names that reason. Changes to the testbench, the
+test, and its commit names that reason. Two such changes followed from the
+sign-off reports of top-r18 and top-r17: stage 1 takes the key and metadata with
+no enable and no select, which the key input ports' setup and hold window
+needed, and each counter memory port is clocked only in the cycles that use
+it, which the counter block's IR drop needed. Changes to the testbench, the
 constraints' comments and the layout scripts are not RTL changes. From the
 freeze on, CI also runs the sign-off command's coverage check (90% of lines and
 branches, 100% of both at the freeze) and proves the last netlists of its flow

@@ -112,8 +112,104 @@ proc trade_endpoint {pin kind order} {
     return $swaps
 }
 
-# Setup misses at SS: faster flavours, while hold at FF keeps its margin
+# Worst slack of the paths that start at a set of cells, at one corner
+proc launch_slack {cells kind corner} {
+    set delay [expr {$kind eq "setup" ? "max" : "min"}]
+    set paths [find_timing_paths -from $cells -path_delay $delay -corner $corner -group_path_count 1]
+    if {![llength $paths]} {
+        return 1000.0
+    }
+    return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+}
+
+# Delay the clock of port registers whose window leaves hold to spare
+# A key input register that misses setup at SS with hold to spare at FF takes its clock later. The leaf clock buffers
+# that drive such registers step to slower flavours, which delay the clock about twice as much at SS as at FF. A step
+# is kept only if the registers' setup improves, every load's hold at FF keeps its margin, and the paths that the
+# loads launch keep theirs.
+proc delay_port_clocks {pattern setup_margin hold_margin} {
+    set block [ord::get_db_block]
+    set drivers {}
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$clock getNet] getITerms] {
+            if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+                dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+            }
+        }
+    }
+    set swaps {}
+    dict for {name driver} $drivers {
+        set net "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        set loads {}
+        set port_loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            lappend loads [$load getName]
+            if {[string match $pattern [$load getName]] && [[$load getMaster] isSequential]} {
+                lappend port_loads [$load getName]
+            }
+        }
+        if {![llength $port_loads]} {
+            continue
+        }
+
+        # Judge setup on the port registers, and hold and the launched paths on every load of the buffer
+        set cells [get_cells $loads]
+        set port_pins [get_pins -of_objects [get_cells $port_loads] -filter "direction == input && name == D"]
+        set data_pins [get_pins -quiet -of_objects $cells -filter "direction == input && name != CLK"]
+        foreach flavour {L R} {
+            set setup [tcl::mathfunc::min {*}[lmap pin $port_pins {endpoint_slack $pin setup slow}]]
+            if {$setup >= $setup_margin} {
+                break
+            }
+            set twin [flavour_twin [$driver getMaster] $flavour]
+            if {$twin eq "NULL"} {
+                continue
+            }
+            set before [$driver getMaster]
+            $driver swapMaster $twin
+            set after_setup [tcl::mathfunc::min {*}[lmap pin $port_pins {endpoint_slack $pin setup slow}]]
+            set after_hold [tcl::mathfunc::min {*}[lmap pin $data_pins {endpoint_slack $pin hold fast}]]
+            set launch_setup [launch_slack $cells setup slow]
+            set launch_hold [launch_slack $cells hold fast]
+            puts [format "eco: %s %s, %d of %d loads port registers, setup %.1f to %.1f ps, hold %.1f ps,\
+                launched setup %.1f ps and hold %.1f ps" $name [$twin getName] [llength $port_loads] [llength $loads] \
+                $setup $after_setup $after_hold $launch_setup $launch_hold]
+            if {$after_setup > $setup && $after_hold >= $hold_margin &&
+                $launch_setup >= $::setup_target && $launch_hold >= $::hold_target} {
+                lappend swaps "$name [$before getName] [$twin getName]"
+            } else {
+                $driver swapMaster $before
+                break
+            }
+        }
+    }
+    return $swaps
+}
+
 set swaps {}
+if {[info exists ::env(ECO_PORT_CLOCK_PATTERN)] && $::env(ECO_PORT_CLOCK_PATTERN) ne ""} {
+    set swaps [delay_port_clocks $::env(ECO_PORT_CLOCK_PATTERN) $::env(ECO_PORT_SETUP_MARGIN) \
+        $::env(ECO_PORT_HOLD_MARGIN)]
+    puts "eco: [llength $swaps] clock buffers of $::env(ECO_PORT_CLOCK_PATTERN) stepped to a slower flavour"
+}
+
+# Setup misses at SS: faster flavours, while hold at FF keeps its margin
 set failing [find_timing_paths -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1 \
     -slack_max $setup_target]
 puts "eco: [llength $failing] endpoints below $setup_target ps of setup at SS"
