@@ -2,93 +2,11 @@
 
 `timescale 1ns/1ps
 
-// Counter memory probe counts
-package acl_tb_probes;
-
-  import acl_tb_model::*;
-
-  int    memory_probes [NUM_GROUPS][4];
-  int    memory_read_pulses [NUM_GROUPS][4];
-  int    memory_write_pulses [NUM_GROUPS][4];
-  int    memory_writes [NUM_GROUPS][4];
-  int    lost_probes = 0;
-  string lost_probe_name = "";
-
-  // Read the decimal index that follows label in path, or -1
-  function automatic int index_after(string path, string label);
-    for (int i = 0; i + label.len() < path.len(); i++) begin
-      if (path.substr(i, i + label.len() - 1) == label) begin
-        int value;
-        int j;
-        j = i + label.len();
-        if (path.getc(j) < "0" || path.getc(j) > "9") begin
-          return -1;
-        end
-        value = 0;
-        while (j < path.len() && path.getc(j) >= "0" && path.getc(j) <= "9") begin
-          value = value * 10 + int'(path.getc(j) - "0");
-          j++;
-        end
-        return value;
-      end
-    end
-    return -1;
-  endfunction
-
-endpackage
-
-// Counter memory probe, bound into every register file macro
-// The macro is the only scope of the counter memory left in the flat netlists, where its instance name still holds
-// g_group[G] and g_ram[M], so the probe finds its memory from its own name.
-module acl_tb_memory_probe (
-  input logic rclk,
-  input logic wclk,
-  input logic wen_in
-);
-
-  import acl_tb_model::*;
-  import acl_tb_probes::*;
-
-  int group = -1;
-  int memory = -1;
-  bit placed = 1'b0;
-
-  initial begin : place
-    string path;
-    path = $sformatf("%m");
-    group = index_after(path, "g_group[");
-    memory = index_after(path, "g_ram[");
-    placed = group >= 0 && group < NUM_GROUPS && memory >= 0 && memory < 4;
-    if (placed) begin
-      memory_probes[group][memory]++;
-    end else begin
-      lost_probes++;
-      lost_probe_name = path;
-    end
-  end
-
-  always @(posedge rclk) begin
-    if (placed) begin
-      memory_read_pulses[group][memory]++;
-    end
-  end
-
-  always @(posedge wclk) begin
-    if (placed) begin
-      memory_write_pulses[group][memory]++;
-      if (wen_in === 1'b1) begin
-        memory_writes[group][memory]++;
-      end
-    end
-  end
-
-endmodule
-
 module acl_tb;
 
   import acl_tb_model::*;
   import acl_tb_stimulus::*;
-  import acl_tb_probes::*;
+  import acl_memory_counts::*;
 
   // Register map
   localparam logic [11:0] ADDR_MASK   = 12'h000;
@@ -588,14 +506,6 @@ module acl_tb;
       mismatch("results still outstanding after the drain");
     end
   endtask
-
-  // Counter memory probes
-  // No port shows the memory clocks, so a probe on every macro counts its clock edges and writes.
-  bind fakeregfile_128x64 acl_tb_memory_probe u_probe (
-    .rclk   (rclk),
-    .wclk   (wclk),
-    .wen_in (wen_in)
-  );
 
   // Resets
 
@@ -1476,12 +1386,12 @@ module acl_tb;
     for (int g = 0; g < NUM_GROUPS; g++) begin
       for (int m = 0; m < 4; m++) begin
         if (memory_probes[g][m] != 1) begin
-          mismatch($sformatf("bench: counter memory %0d.%0d has %0d clock probes", g, m, memory_probes[g][m]));
+          mismatch($sformatf("bench: counter memory %0d.%0d has %0d clock counts", g, m, memory_probes[g][m]));
         end
       end
     end
     if (lost_probes != 0) begin
-      mismatch($sformatf("bench: %0d clock probes found no counter memory in their names, one is %s", lost_probes,
+      mismatch($sformatf("bench: %0d register files found no counter memory in their names, one is %s", lost_probes,
                          lost_probe_name));
     end
     $display("  power-up done at %0.1f ns", $realtime);
