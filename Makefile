@@ -81,8 +81,8 @@ acl_top_FLOORPLAN_INPUTS = $(acl_top_CONFIG) $(addprefix flow/top/,plan.tcl outl
     flow/slice/scan_swap.tcl $(addprefix $(TOP_SLICE_DIR)/,acl_slice.lef acl_slice_slow.lib acl_slice_fast.lib)
 acl_top_PLACE_INPUTS = $(acl_top_CONFIG) $(addprefix flow/top/,plan.tcl port_registers.tcl scan_stitch.tcl place_repair.tcl \
     flop_flavour.tcl port_buffers.tcl)
-acl_top_CTS_INPUTS = $(addprefix flow/top/,cts.mk clock_trunk.tcl after_cts.tcl flop_flavour.tcl port_buffers.tcl key_inputs.tcl) \
-    tools/hooks/top_clock_trunk.tcl
+acl_top_CTS_INPUTS = $(addprefix flow/top/,cts.mk clock_trunk.tcl after_cts.tcl clock_means.tcl flop_flavour.tcl \
+    port_buffers.tcl key_inputs.tcl) tools/hooks/top_clock_trunk.tcl $(REPORT_SLICE_TIMING)
 acl_top_GRT_INPUTS = flow/top/route.mk flow/top/route_layers.tcl
 acl_top_ROUTE_INPUTS = flow/top/route.mk flow/top/key_inputs.tcl tools/hooks/top_route_repair.tcl
 acl_top_FINAL_INPUTS = flow/top/route.mk flow/top/supply_rc.tcl $(acl_top_ECO_SCRIPT) flow/top/mesh.tcl
@@ -93,7 +93,7 @@ acl_top_REPORT_SCRIPT = flow/top/report.tcl
 acl_top_PICTURE_SCRIPT = flow/top/picture.tcl
 
 # The top's report sets its spine registers against the slices' own register mean
-export REPORT_SLICE_TIMING = build/acl_slice/reports/6_final_timing.txt
+export REPORT_SLICE_TIMING = $(abspath build/acl_slice/reports/6_final_timing.txt)
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-picture top-check \
     top-check-case

@@ -278,13 +278,16 @@ shares with the parser. It runs along the bottom strip to the spine, up the
 spine to its centre, and from there through a balanced tree to one tap per
 level. Each level has two taps side by side: one drives the clock pins of both
 slices of the level, which lie at the same height, and the other the tree of
-that level's spine registers. The counter memories are clocked through their
-own clock gates, hung on level 3's tap by one buffer for each column of
-memories, so that they see the clock ahead of the registers. The path to a level-3 slice
-pin is about 0.92 mm. The trunk is built by script from SLVT clock inverters of
-the CKINVDCx16 class about 125 um apart, on double-width M7 (M6 in the strip).
-The slice's clock root and its run to the pin channels are SLVT as well. An RVT
-trunk would take about 0.49 ns to the far pin and miss the insertion limit.
+that level's spine registers. After the trees are built, buffers are added one
+at a time between each spine tap and its tree until the level's spine registers
+sit at the mean of its slices' registers at SS. The counter memories are clocked
+through their own clock gates, hung on level 3's tap by one buffer for each
+column of memories, so that they see the clock ahead of the registers. The path
+to a level-3 slice pin is about 0.92 mm. The trunk is built by script from SLVT
+clock inverters of the CKINVDCx16 class about 125 um apart, on double-width M7
+(M6 in the strip). The slice's clock root and its run to the pin channels are
+SLVT as well. An RVT trunk would take about 0.49 ns to the far pin and miss the
+insertion limit.
 
 The delay that holds the spine registers at their level's slice mean is built
 from wire and buffers in the same proportion as the slice tree, so that the two

@@ -60,6 +60,73 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
+# Hold each level's spine registers at the mean of its slices' registers
+# The slice pins hang on taps of their own, so no tree balances the spine registers against the registers inside the
+# slices. Buffers between each spine tap and its tree add the difference at SS, one at a time while each brings the
+# two means closer.
+source [file join [file dirname [info script]] clock_means.tcl]
+set inside [slice_register_mean slow]
+if {$inside eq ""} {
+    error "after_cts: no slice register mean at SS in $::env(REPORT_SLICE_TIMING)"
+}
+
+# Sample every eighth core register by the level it sits beside, as the clock trunk hung them
+set level_bounds {}
+foreach inst [$block getInsts] {
+    if {[regexp {^g_slice\\?\[(\d+)\\?\]\.u_slice$} [$inst getName] -> index]} {
+        set box [$inst getBBox]
+        dict set level_bounds [expr {$index / 2}] [list [$box yMin] [$box yMax]]
+    }
+}
+set samples {}
+set counted 0
+foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in {acl_slice fakeregfile_128x64}} {
+        continue
+    }
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks] || [get_full_name [lindex $clocks 0]] ne "clk" || [incr counted] % 8} {
+        continue
+    }
+    set box [[$block findInst [get_full_name $cell]] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set distance 1e18
+    dict for {level bounds} $level_bounds {
+        lassign $bounds low high
+        set away [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+        if {$away < $distance} {
+            set distance $away
+            set nearest $level
+        }
+    }
+    dict lappend samples $nearest $pin
+}
+
+set step $::env(TOP_TAP_DELAY_GUESS)
+dict for {level tap_net} $::trunk_taps {
+    set slice_net [get_nets [[dict get $::trunk_slice_taps $level] getName]]
+    set slice_mean [clock_mean [get_pins -of_objects $slice_net -filter "direction == input"] slow clk]
+    set offset [expr {[clock_mean [dict get $samples $level] slow clk] - $slice_mean - $inside}]
+    set before $offset
+    lassign [[$block findInst "clk_tap_$level"] getLocation] tap_x tap_y
+    set added 0
+    while {$offset < -$step / 2 && $added < $::env(TOP_TAP_DELAY_MAX)} {
+        set loads [get_pins -of_objects [get_nets [$tap_net getName]] -filter "direction == input"]
+        insert_buffer -buffer_cell $::env(TOP_TAP_DELAY_CELL) -load_pins $loads \
+            -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]] \
+            -buffer_name clk_tap_delay_$level -net_name clk_tap_delay_$level
+        estimate_parasitics -placement
+        set shifted [expr {[clock_mean [dict get $samples $level] slow clk] - $slice_mean - $inside}]
+        set step [expr {$shifted - $offset}]
+        set offset $shifted
+        incr added
+    }
+    puts [format "Clock tree: level %d spine registers %+.1f ps from the slice registers at SS, %+.1f ps after %d buffers" \
+        $level $before $offset $added]
+}
+
 # Repair setup and hold at both corners
 repair_timing_helper
 

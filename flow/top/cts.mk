@@ -12,6 +12,11 @@ export TOP_TREE_ARGS = -max_skew 20 -sink_clustering_size 30 -sink_clustering_ma
 export TOP_MACRO_CLOCK_BUFFER = BUFx24_ASAP7_75t_SL
 export TOP_COUNTER_GATE_CELL = ICGx4_ASAP7_75t_SL
 
+# Delay between each level's spine tap and its tree, which holds the spine registers at the slices' register mean
+export TOP_TAP_DELAY_CELL = BUFx12f_ASAP7_75t_SL
+export TOP_TAP_DELAY_GUESS = 15
+export TOP_TAP_DELAY_MAX = 5
+
 # Repair against the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/after_cts.tcl

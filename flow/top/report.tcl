@@ -97,15 +97,7 @@ foreach corner {slow fast} {
     slack_line hold $corner
 }
 
-# Clock arrival at a pin, early and late, less the source latency
-proc arrival_range {pin corner clock} {
-    set source_latency [get_property [get_ports $clock] arrival_max_rise]
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        return {}
-    }
-    return [list [expr {$early - $source_latency}] [expr {$late - $source_latency}]]
-}
+source [file join [file dirname [info script]] clock_means.tcl]
 
 # Print early, late and mean arrival over a set of pins
 proc clock_line {label pins corner clock} {
@@ -130,18 +122,6 @@ proc clock_line {label pins corner clock} {
     puts [format "clock %s %s: %d pins, insertion %.1f to %.1f ps, mean %.1f ps, means within %.1f ps" $corner $label \
         [llength $means] $early $late $mean [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
     return $mean
-}
-
-# Read the slices' own register mean from their final report
-proc slice_register_mean {corner} {
-    if {![info exists ::env(REPORT_SLICE_TIMING)] || ![file exists $::env(REPORT_SLICE_TIMING)]} {
-        return ""
-    }
-    set text [read [open $::env(REPORT_SLICE_TIMING)]]
-    if {[regexp "clock $corner registers: \[^\n\]* mean (\[-0-9.\]+) ps" $text -> mean]} {
-        return $mean
-    }
-    return ""
 }
 
 if {$::env(REPORT_PROPAGATED)} {
