@@ -362,17 +362,31 @@ the mutated copy and on the gate netlists.
      - ``scan_en`` holds both gates of every memory open. ``scan_mode`` holds
        every write enable at 0, so the clocked write port writes nothing.
        Reads may run and change nothing. ``scan_en`` falls while ``clk`` is
-       low, and from the next edge the enables gate the clocks again.
+       low, and from the next edge the enables gate the clocks again. In the
+       netlists the shift moves every flip-flop of both clock domains along
+       its chain, the slices' mask and displacement registers included.
+       ``scan_mode`` does not reach the slices, whose shifted write registers
+       can also write their entry memories. To return to function you must
+       assert ``rst_n`` while ``scan_mode`` is still 1, long enough for the
+       reset synchronizer, apply a fabric reset and write the slices'
+       configuration again.
      - fine
-     - Run errors, new: 38 edges with ``scan_en`` and ``scan_mode`` at 1 and
-       hits in flight. Every memory clocks both ports at every edge, no macro
-       write is made although hits reach the counters, and afterwards no
-       memory clocks in 20 idle cycles, the counter holds and two hits count.
-       Faults: write gate test pin tied low, write enable without
-       ``scan_mode``, read gate test pin tied high.
+     - Run errors: 42 edges with ``scan_en`` and ``scan_mode`` at 1 and keys
+       on the ports, whose results are not checked. Every memory clocks both
+       ports at every edge and no macro write is made. After both resets no
+       memory clocks in 20 idle cycles and the counter that the keys hit
+       reads back unchanged. Hits after the shift are not checked, because
+       the slices are not configured again. Faults: write gate test pin tied
+       low, write enable without ``scan_mode``, read gate test pin tied high.
 
-No case showed a fault. The testbench cannot see the following, which sign-off
-must cover:
+No case showed a fault in the two changes. The scan shift case showed a
+weakness of the slice, outside them: ``scan_mode`` does not reach the slices, and
+a slice's S3 write registers (``s3_enable``, ``s3_write``) drive its entry
+memories' write enables directly, so a shift that moves those registers can
+write the entry memories. This was traced through the RTL and not simulated,
+since the gate simulation of the top takes the slices as RTL. It is listed open,
+and a fix needs a change of the signed-off slice. The testbench cannot see the
+following, which sign-off must cover:
 
 * The read enable now also feeds a clock gate enable, which is timed against
   the clock at the gate, ahead of the macro pin. Its path starts at the stage-15

@@ -3447,7 +3447,7 @@ module acl_tb;
       drain();
     end
 
-    // Shift with hits in flight, then return to functional mode
+    // Shift with keys on the ports, then reset both sides
     $display("  scan shift opens the counter memory clocks and writes nothing");
     begin
       rule_t hit;
@@ -3455,7 +3455,6 @@ module acl_tb;
       int reads [NUM_GROUPS][4];
       int writes [NUM_GROUPS][4];
       int written [NUM_GROUPS][4];
-      int hits;
       longint first_edge;
       int edges;
       hit = rules[4];
@@ -3463,9 +3462,11 @@ module acl_tb;
       kept = counter[hit.group][hit.index];
       scan_mode = 1'b1;
       @(negedge clk);
+
+      // The chains scramble every flip-flop of a netlist, so no result of the window is judged
+      scoreboard_on = 1'b0;
       scan_en = 1'b1;
       first_edge = clk_cycle;
-      hits = counter_key_hits[hit.group][hit.index];
       for (int g = 0; g < NUM_GROUPS; g++) begin
         for (int m = 0; m < 4; m++) begin
           reads[g][m] = memory_read_pulses[g][m];
@@ -3477,12 +3478,13 @@ module acl_tb;
         push_key(values_with(2, hit.key), rand_length());
         push_idle(k);
       end
-      drain();
+      while (drive_queue.size() > 0) begin
+        @(negedge clk);
+      end
+      repeat (LATENCY + 4) @(negedge clk);
 
       // Every edge of the window clocks both ports of every memory, and none writes
-      @(negedge clk);
       edges = int'(clk_cycle - first_edge);
-      hits = counter_key_hits[hit.group][hit.index] - hits;
       for (int g = 0; g < NUM_GROUPS; g++) begin
         for (int m = 0; m < 4; m++) begin
           reads[g][m] = memory_read_pulses[g][m] - reads[g][m];
@@ -3497,17 +3499,32 @@ module acl_tb;
           end
         end
       end
-      if (hits == 0) begin
-        mismatch("bench: no hit reached the counters during the shift");
-      end
-      $display("  shift of %0d edges with %0d hits on counter %0d.%0d held off", edges, hits, hit.group, hit.index);
+      $display("  shift of %0d edges with keys of counter %0d.%0d on the ports", edges, hit.group, hit.index);
       scan_en = 1'b0;
-      @(negedge clk);
+
+      // Reset the core with scan_mode still holding the memory writes off
+      core_reset_assert();
+      repeat (6) @(negedge clk);
       scan_mode = 1'b0;
+
+      // Reset the fabric side once the core-in-reset flag has crossed, which also clears the aborted flag
+      repeat (4) @(negedge hclk);
+      fabric_reset(4);
+      core_reset_release();
+      wait_core_reset_seen("scan shift reset");
+
+      // Forget the results and the staging registers of the window
+      expect_queue.delete();
+      for (int i = 0; i < 64; i++) begin
+        shadow_known[i] = 1'b0;
+      end
+      aborted_known = 1'b1;
+      aborted_expected = 1'b0;
       counter[hit.group][hit.index] = kept;
       counter_alt[hit.group][hit.index] = kept;
+      scoreboard_on = 1'b1;
 
-      // Back in functional mode the clocks stop while idle and hits count again
+      // Back in functional mode the clocks stop while idle and the counter holds
       for (int g = 0; g < NUM_GROUPS; g++) begin
         for (int m = 0; m < 4; m++) begin
           reads[g][m] = memory_read_pulses[g][m];
@@ -3525,15 +3542,6 @@ module acl_tb;
       read_counter(hit.group, hit.index, 1'b0, value);
       if (value !== kept) begin
         mismatch($sformatf("after the shift: counter %0d.%0d reads %h, kept %h", hit.group, hit.index, value, kept));
-      end
-      push_key(values_with(2, hit.key), 16'd1000);
-      push_idle(2);
-      push_key(values_with(2, hit.key), 16'd24);
-      drain();
-      read_counter(hit.group, hit.index, 1'b0, value);
-      if (value !== counter_add(kept, 24'd2, 40'd1024)) begin
-        mismatch($sformatf("after the shift: two hits took counter %0d.%0d from %h to %h", hit.group, hit.index,
-                           kept, value));
       end
     end
 
