@@ -78,6 +78,10 @@ proc densify_supply_mesh {pitch {keep_outs {}}} {
             }
             if {[dict exists $keep_outs $layer]} {
                 set new [clip_straps $new [dict get $keep_outs $layer] $horizontal]
+
+                # Drop a cut piece that crosses no strap of the net on M7 or M9, which would be left unconnected
+                set others [concat [dict get $straps M7] [dict get $straps M9]]
+                set new [lmap box $new {expr {[overlaps_any $box $others] ? $box : [continue]}}]
             }
             foreach box $new {
                 odb::dbSBox_create $swire [$tech findLayer $layer] {*}$box STRIPE
@@ -114,6 +118,18 @@ proc densify_supply_mesh {pitch {keep_outs {}}} {
         }
     }
     puts "Supply mesh: $added_straps M8 and M9 straps and $added_vias via arrays added at a $pitch um pitch"
+}
+
+# Whether a box overlaps any box of a list, all in database units
+proc overlaps_any {box boxes} {
+    lassign $box x0 y0 x1 y1
+    foreach other $boxes {
+        lassign $other a0 b0 a1 b1
+        if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Cut the parts of new straps that run through any keep-out box, in database units
