@@ -448,8 +448,8 @@ Clock
 Drive ``clk`` from the clock tap that the block shares with the parser. The pin
 is on M6 at the bottom-left corner. Inside the block a trunk of SLVT clock
 inverters runs along the bottom strip to the spine and up to a balanced split
-with one tap per level, which feeds both slices of the level and its spine
-registers.
+with two taps per level, one for both slices of the level and one for the tree
+of its spine registers, which buffers hold at the slices' register mean.
 
 The block needs the following from the pin to its registers, over every
 register of both levels. Insertion is taken at SS with derates and the port's
@@ -462,23 +462,23 @@ removed).
 
    * - Item
      - Limit
-     - Measured, flat timing of top-r18 over slice-r3
+     - Measured, flat timing of top-r21 over slice-r3
    * - Insertion
      - at most 650 ps
-     - 466 to 656 ps at SS, 363 to 507 ps at FF
+     - 459 to 620 ps at SS, 357 to 494 ps at FF
    * - Skew
      - at most 120 ps
-     - 137.2 ps at SS, 104.3 ps at FF
+     - 102.5 ps at SS, 92.2 ps at FF
 
-Both miss at SS in top-r18, which is why the block is not signed off for its
-clock. top-r8 read 445 to 605 ps and 119.6 ps.
+Both are met in top-r21. top-r18 read 466 to 656 ps and 137.2 ps at SS, and
+top-r8 445 to 605 ps and 119.6 ps.
 
 The budgets on ``key_*`` and ``res_*`` count from the mean clock arrival at the
 block's registers, which is how the sign-off timer measures them. The parser
 must launch ``key_*`` and the admission stage must capture ``res_*`` from the
 shared tap, with an insertion delay that matches the block's mean arrival within
-the skew budget. The table gives the mean over the top's 8,288 ``clk``
-registers, from the ``clk`` pin, in the flat timing of top-r18 over slice-r3
+the skew budget. The table gives the mean over the top's 8,608 ``clk``
+registers, from the ``clk`` pin, in the flat timing of top-r21 over slice-r3
 (``make flat-timing``), without derates. The slices' own registers arrive at
 0.51 to 0.54 ns at SS, which the top's budgets do not count.
 
@@ -489,9 +489,9 @@ registers, from the ``clk`` pin, in the flat timing of top-r18 over slice-r3
    * - Corner
      - Mean ``clk`` arrival at the block's registers (ns)
    * - SS, 0.63 V, 100 C
-     - 0.519
+     - 0.504
    * - FF (fast corner)
-     - 0.413
+     - 0.407
 
 The earliest and latest arrival at the key input registers
 (``u_input.stage_*``) and at the result registers (``u_output.*``) are not
@@ -593,9 +593,11 @@ its own rail, three of them a pad.
 
 The ``VSS`` array is offset by (10.8, 21.6) um from the ``VDD`` array, so no two
 bumps are closer than 24 um. The M8 and M9 straps are 1.6 um wide at a 7.2 um
-pitch per rail, as in top-r17 and top-r18. The power grid lays them at 21.6 um, and
-the final stage fills in the straps between, since they carry no signals (in
-top-r8 the mesh stayed at 21.6 um).
+pitch per rail, except M8 in the spine above and below the counter block, which
+keeps 21.6 um over the clock trunk (top-r20 and later; every strap at 7.2 um in
+top-r17 and top-r18). The power grid lays them at 21.6 um, and the final stage
+fills in the straps between, since they carry no signals (in top-r8 the mesh
+stayed at 21.6 um).
 ``scripts/bumps.py`` generates the sign-off's feed points from this array
 (``signoff/acl_top.bumps.toml``, one point every 4 um along each strap under a
 pad), and ``make check-bumps`` checks that every point lies on an M9 strap of
@@ -620,11 +622,11 @@ typical corner.
      - Power
      - Run
    * - Whole block
-     - 910 mW
-     - top-r8, whole sign-off
+     - 792 mW
+     - top-r21, whole sign-off
    * - Of it, in macros
-     - 892 mW
-     - top-r8, whole sign-off
+     - 772 mW
+     - top-r21, whole sign-off
    * - One slice
      - 92.09 mW
      - slice-r3, whole sign-off
@@ -666,14 +668,22 @@ split into 1.0% for the slice and 2.0% for the top.
      - 4.37%
      - 3.49%
      - top-r17, sign-off layout group
+   * - Top, as above with M8 kept at 21.6 um over the spine's trunk and each
+       counter SRAM port clocked only when used
+     - 2.45%
+     - not solved
+     - top-r21, whole sign-off
 
-In every top run the worst drop is in the counter block: at the clock buffers
-that drive the counter SRAMs' columns in its pin channels (at x 213 and 236 um,
-y 717 um) and at the SRAMs themselves. Outside the counter block the top drops
-less than 1% on the filled mesh. Sign-off counts each counter SRAM at 9.7 mW,
-7.7 mW from its Liberty view and the 2 mW estimate on top, and the thin M5
-straps over the SRAMs carry that current. The top's drop is over its 2.0% share,
-so the block is not signed off for IR drop.
+Up to top-r17 the worst drop was in the counter block, at the clock buffers
+that drive the counter SRAMs' columns in its pin channels and at the SRAMs
+themselves. Sign-off counts each counter SRAM at its Liberty power, which
+charges every clock edge, plus the 2 mW estimate. Since each SRAM port is
+clocked only in the cycles that use it, the counter block drops about 1.1%, and
+the top's worst point is at the VDD pin points of the east slices (2.45% in
+top-r21), where sign-off takes in each slice's own power. VSS was not solved in
+that run, because two M8 pieces of the mesh were left unconnected; top-r22
+drops them, and its drop was not measured. The top's drop is over its 2.0% share, so
+the block is not signed off for IR drop.
 
 
 Resets

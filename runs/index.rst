@@ -274,3 +274,33 @@ The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
      - 0
      - 7,398
      - :doc:`top-r18`
+   * - top-r19
+     - acl_top
+     - GDS, timing group (stopped)
+     - -1.8 (sign-off -1.4)
+     - -9.6
+     - +9.1 (sign-off +15.9)
+     - 10
+     - 0
+     - 7,173
+     - :doc:`top-r21`
+   * - top-r20
+     - acl_top
+     - GDS, flat timing
+     - +6.7
+     - 0
+     - +8.5
+     - 10
+     - 0
+     - 7,173
+     - :doc:`top-r21`
+   * - top-r21
+     - acl_top
+     - GDS, whole sign-off run
+     - +2.0 (sign-off -8.4)
+     - 0
+     - +7.8 (sign-off +5.5)
+     - 23
+     - 0
+     - 7,559
+     - :doc:`top-r21`

@@ -10,23 +10,34 @@ and bytes per rule in sixteen 128x64 counter SRAMs. A 32-bit AHB-Lite port on a
 and clears the counters. The slices sit in two mirrored columns of four around
 a spine that holds the top level's logic and counters.
 
-![Routed top level (acl_top), run top-r18](runs/acl_top_route.png)
+![Routed top level (acl_top), run top-r21](runs/acl_top_route.png)
 
 The design is **not signed off**. The slice is: its whole sign-off run in both
-modes gives SIGNOFF PASS at `acl_slice` (slice-r3). The top is not. Both levels
-are routed to GDS with no router violations. The layout of record is top-r18
-over slice-r3: the top is fed from bumps on M9, its supply mesh is filled in to
-7.2 um after routing, and an ECO step trades cell flavours on its last timing
-misses (run record *top-r13 to top-r18: closing the top by class*). The top
-still misses setup by 7.7 ps at SS on its key input registers, and its static IR
-drop is 4.37% against its 2.0% share, at the counter block. Its result
-registers' clock skew at SS (39.5 ps against 35.5 ps in sign-off) and its flat
-clock skew (137.2 ps) and insertion (656.1 ps) are over their limits. No whole
-run of the top was made for top-r18: its timing group and LVS were run on
-top-r18, and its layout group on top-r17, which has the same supply grid. DRC
-was not run to its end on top-r18. Every miss stands in `signoff/pending`. The
-RTL is frozen: a later RTL change needs a reason from a report, a review or a
-failing test.
+modes gives SIGNOFF PASS at `acl_slice` (slice-r3). The top is not. The layout
+of record is top-r21 over slice-r3 (run record *top-r19 to top-r21: second
+closure round*). Two RTL changes came from sign-off reports: stage 1 takes the
+key and metadata with no enable and no select, and each counter memory port has
+its own clock gate. Each level's slice pins have a tap of their own, with the
+spine registers held at the slices' register mean, the supply mesh is filled in
+except over the clock trunk, and the final ECO delays the key input registers'
+clocks. Both levels are routed to GDS with no router violations.
+
+The whole sign-off run of top-r21 (commit ef52138) gives SIGNOFF FAIL at `acl_top`: 24 checks pass, and slack, gatesim, grid, ir
+and levels fail. Setup
+misses by 8.4 ps at SS on two paths from `key_valid` into the management unit;
+the key input registers meet setup and hold, the port registers' clock skew is
+met, and DRC and LVS pass. gatesim failed on a testbench case that held the
+routed netlist in scan shift; the case was changed after the run and passes on
+both netlists from every start. grid failed on two unconnected M8 pieces that
+the regional mesh cut at the top edge; the mesh now drops such pieces, and the
+grid check passes on the rebuilt final stage (top-r22). The static
+IR drop on VDD is 2.45% against the top's 2.0% share, now worst at the east
+slices' supply pins and no longer at the counter block (4.37% in top-r17), and
+VSS could not be solved on the unconnected grid. levels failed because the
+slice's whole run predates the top's RTL changes; the run record gives the
+slice's whole run made again after it. Every
+miss stands in `signoff/pending`. The RTL is frozen: a later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets
 
@@ -36,20 +47,20 @@ SRAMs' typical-only timing views or their power estimates is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 709 ps | slice: setup +1.7 ps, hold +11.2 ps at FF (sign-off); top: setup -7.7 ps at SS on the key input registers (160 endpoints), hold +5.1 ps at FF (sign-off timing group) | slice-r3, top-r18 |
-| Throughput | 1 key per cycle | 1.000 lookups per cycle (sign-off bench) | slice-r3, top-r8 |
-| Key in to result out | 17 cycles, fixed | 17 (sign-off bench) | slice-r3, top-r8 |
+| Core clock at SS, 0.63 V, 100 C | 709 ps | slice: setup +1.7 ps, hold +11.2 ps at FF (sign-off); top: setup -8.4 ps at SS on 2 paths from `key_valid` into the management unit, hold +5.5 ps at FF (sign-off whole run) | slice-r3, top-r21 |
+| Throughput | 1 key per cycle | 1.000 lookups per cycle (sign-off bench) | slice-r3, top-r21 |
+| Key in to result out | 17 cycles, fixed | 17 (sign-off bench) | slice-r3, top-r21 |
 | Rules per slice | 1,024 | 99.07% placed by the loader over seeds 1 to 10 | model loader |
-| Clock insertion | at most 650 ps | 466 to 656 ps at SS over every register of both levels (flat timing) | top-r18 |
-| Clock skew | at most 120 ps | 137.2 ps at SS, 104.3 ps at FF over every register of both levels (flat timing) | top-r18 |
-| SLVT share | at most 32% of cells | slice 2.9%, top 15.0%, whole chip 5.4% (`make check-slvt`) | slice-r3, top-r18 |
-| Outline | slice at most 35,000 um2, top at most 361,000 um2 | slice 34,908 um2, top 359,744 um2 (sign-off) | slice-r3, top-r18 |
+| Clock insertion | at most 650 ps | 459 to 620 ps at SS over every register of both levels (flat timing) | top-r21 |
+| Clock skew | at most 120 ps | 102.5 ps at SS, 92.2 ps at FF over every register of both levels (flat timing); port registers within their 35.5 ps (sign-off clocks) | top-r21 |
+| SLVT share | at most 32% of cells | slice 2.9%, top 16.9%, whole chip 5.8% (`make check-slvt`) | slice-r3, top-r21 |
+| Outline | slice at most 35,000 um2, top at most 361,000 um2 | slice 34,908 um2, top 359,744 um2 (sign-off) | slice-r3, top-r21 |
 | Slice utilization | 62% | 62.6% placed, 63.5% routed (`make check-slice-layout`) | slice-r3 |
-| Channels between slices | at most 12 um | 11.57 um (`make check-slice-layout`) | top-r18 |
-| Static IR drop per rail | 3% over both levels (slice 1.0%, top 2.0%) | slice 0.37% VDD, 0.34% VSS; top 4.37% VDD, 3.49% VSS, fed from the M9 bumps, worst at the counter block (sign-off layout group; estimates from the SRAMs' power figures) | slice-r3, top-r17 |
-| DRC and LVS | clean | slice: DRC and LVS pass (sign-off, 73 of 361 windows); top: LVS pass in top-r18 (sign-off decks group); DRC passed in top-r8 (736 of 3,680 windows) and was not run to its end on top-r18, whose decks run was stopped after 110 of its 736 windows for time | slice-r3, top-r8, top-r18 |
-| Coverage | 90% of lines and branches | 100% and 100% (sign-off) | top-r8 |
-| Mutants | 85% of 30, 70% of 20 in control | top: 28 of 30, 20 of 20 (sign-off mutants check, the two survivors argued equivalent in the review); slice: 28 of 30, 18 of 20 (sign-off, whole run) | top-r18, slice-r3 |
+| Channels between slices | at most 12 um | 11.57 um (`make check-slice-layout`) | top-r21 |
+| Static IR drop per rail | 3% over both levels (slice 1.0%, top 2.0%) | slice 0.37% VDD, 0.34% VSS; top 2.45% VDD, worst at the east slices' supply pins (sign-off whole run, fed from the M9 bumps; estimates from the SRAMs' power figures); VSS not solved on the unconnected grid of that run | slice-r3, top-r21 |
+| DRC and LVS | clean | slice: DRC and LVS pass (sign-off, 73 of 361 windows); top: DRC (736 of 3,680 windows) and LVS pass (sign-off whole run) | slice-r3, top-r21 |
+| Coverage | 90% of lines and branches | 100% and 100% (sign-off) | top-r21 |
+| Mutants | 85% of 30, 70% of 20 in control | top: 29 of 30, 20 of 20 (sign-off whole run; the survivor argued equivalent in the review); slice: 28 of 30, 18 of 20 (sign-off, whole run) | top-r21, slice-r3 |
 
 ## Using the repository
 
