@@ -384,11 +384,12 @@ of lines and branches) and mutants (29 of 30, 20 of 20) pass. Each failed item:
    * - levels
      - the slice's whole run of slice-r3 says PASS, but the top's RTL changed
        since it (four files of the spine)
-     - the slice's whole run was made again on the current RTL after the
-       top's; see below
+     - open: the slice's whole run must be made again on the current RTL
+       (see below)
 
 The run's figures are in ``runs/signoff.csv``.
 
 The slice's whole run on the current RTL (``signoff run signoff/acl_slice.toml
--j 14 --record``, started at 04:20 after the top's) had not ended when this
-record was written.
+-j 14 --record``, started at 04:20 after the top's) was stopped after its first
+checks, to give the cores to a clean-clone run of ``make ci`` before the session
+ended. levels stays failed until the slice's whole run is made again.

@@ -22,22 +22,23 @@ spine registers held at the slices' register mean, the supply mesh is filled in
 except over the clock trunk, and the final ECO delays the key input registers'
 clocks. Both levels are routed to GDS with no router violations.
 
-The whole sign-off run of top-r21 (commit ef52138) gives SIGNOFF FAIL at `acl_top`: 24 checks pass, and slack, gatesim, grid, ir
-and levels fail. Setup
+The whole sign-off run of top-r21 (commit ef52138) gives SIGNOFF FAIL at
+`acl_top`: 24 checks pass, and slack, gatesim, grid, ir and levels fail. Setup
 misses by 8.4 ps at SS on two paths from `key_valid` into the management unit;
 the key input registers meet setup and hold, the port registers' clock skew is
 met, and DRC and LVS pass. gatesim failed on a testbench case that held the
-routed netlist in scan shift; the case was changed after the run and passes on
-both netlists from every start. grid failed on two unconnected M8 pieces that
-the regional mesh cut at the top edge; the mesh now drops such pieces, and the
-grid check passes on the rebuilt final stage (top-r22). The static
-IR drop on VDD is 2.45% against the top's 2.0% share, now worst at the east
-slices' supply pins and no longer at the counter block (4.37% in top-r17), and
-VSS could not be solved on the unconnected grid. levels failed because the
-slice's whole run predates the top's RTL changes; the run record gives the
-slice's whole run made again after it. Every
-miss stands in `signoff/pending`. The RTL is frozen: a later RTL change needs a
-reason from a report, a review or a failing test.
+routed netlist in scan shift; the case was changed after the run, and the errors
+run then passes on both netlists from every start, built with sign-off's own
+commands (no sign-off gatesim run was made on it). grid failed on two
+unconnected M8 pieces that the regional mesh cut at the top edge; the mesh now
+drops such pieces, and the grid check passes on the final stage rebuilt from
+top-r21's routed database (top-r22), which is what the flow on main builds. The
+static IR drop on VDD is 2.45% against the top's 2.0% share, now worst at the
+east slices' supply pins and no longer at the counter block (4.37% in top-r17),
+and VSS could not be solved on the unconnected grid. levels failed because the
+slice's whole run predates the top's RTL changes, and it was not made again.
+Every miss stands in `signoff/pending`. The RTL is frozen: a later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets
 
