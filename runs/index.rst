@@ -304,3 +304,13 @@ The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
      - 0
      - 7,559
      - :doc:`top-r21`
+   * - top-r22
+     - acl_top
+     - final stage from top-r21's routing, grid check
+     - +2.1
+     - 0
+     - +7.5
+     - 23
+     - 0
+     - 7,559
+     - :doc:`top-r21`
