@@ -393,3 +393,7 @@ The slice's whole run on the current RTL (``signoff run signoff/acl_slice.toml
 -j 14 --record``, started at 04:20 after the top's) was stopped after its first
 checks, to give the cores to a clean-clone run of ``make ci`` before the session
 ended. levels stays failed until the slice's whole run is made again.
+
+A clean clone of commit ``fe39e8c`` (the flow of top-r22 and this record) ran
+``make ci`` in 25 minutes with every step passing, and its top netlist equals
+top-r22's.
