@@ -29,11 +29,14 @@ module acl_spine_input
 );
 
   logic                 op_clk;
+  logic                 take;
   logic [KEY_WIDTH-1:0] stage_key;
   logic [KEY_WIDTH-1:0] stage_wdata;
 
   // Take a pending write into a slot without a key
-  assign wr_taken = wr_pending & ~key_valid & ~core_rst;
+  // The management unit sees the take one cycle late, from stage_op, so key_valid drives nothing beyond this stage.
+  // wr_pending is still set in that cycle, and stage_op keeps the write from being taken a second time.
+  assign take = wr_pending & ~key_valid & ~stage_op;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -41,9 +44,11 @@ module acl_spine_input
       stage_op <= 1'b0;
     end else begin
       stage_valid <= key_valid;
-      stage_op <= wr_taken;
+      stage_op <= take;
     end
   end
+
+  assign wr_taken = stage_op & ~core_rst;
 
   // Key and metadata, taken every cycle with no enable and no select, so that each key_* input reaches its register
   // through its port buffer alone; stage_valid qualifies them, and no later stage takes them without it.
