@@ -70,6 +70,7 @@ module acl_slice_bank
     for (genvar p = 0; p < MACROS_PER_WAY; p++) begin : g_part
       acl_entry_ram u_ram (
         .clk(clk),
+        .scan_en(scan_en),
         .chip_enable(s3_enable[w]),
         .write_enable(s3_write[w]),
         .address(s3_row),
