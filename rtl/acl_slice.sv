@@ -63,16 +63,22 @@ module acl_slice
     end
   end
 
-  // Register the S1 input under its clock gate
+  // Register the S1 key every cycle
+  // A clock gate here would need in_valid | in_wr_en at its enable within the port budget, and the gate sits early in
+  // the tree, so the key register takes every edge instead. s1_valid and s1_op_valid qualify it.
+  always_ff @(posedge clk) begin
+    s1_key <= in_key;
+  end
+
+  // Register the write fields under their clock gate
   acl_clock_gate u_s1_gate (
     .clk(clk),
-    .enable(in_valid | in_wr_en),
+    .enable(in_wr_en),
     .test_enable(scan_en),
     .gated_clk(s1_clk)
   );
 
   always_ff @(posedge s1_clk) begin
-    s1_key <= in_key;
     s1_wr_kind <= in_wr_kind;
     s1_wr_row <= in_wr_row;
     s1_wr_way <= in_wr_way;
