@@ -49,6 +49,9 @@ module acl_mgmt_core #(
   logic         op_counter;
   logic         clear_parity;
 
+  localparam int WRITE_LANDING = 8;
+  logic [WRITE_LANDING-1:0] wr_landing;
+
   // Copy the command and its data in the first cycle of the request
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -125,7 +128,20 @@ module acl_mgmt_core #(
     cnt_pending <= ~core_rst & ((started & op_counter) | (cnt_pending & ~cnt_done));
   end
 
-  assign done = (wr_pending & wr_taken) | (cnt_pending & cnt_done) | (started & ~op_write & ~op_counter);
+  // Report a write once its slot has passed every stage that a core reset clears
+  // The farthest slices write their entry memories at the eighth edge after the take is seen here. A write reported
+  // any earlier could still be dropped by a core reset, and the reset flag need not reach the fabric before the
+  // acknowledge does.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      wr_landing <= '0;
+    end else begin
+      wr_landing <= {wr_landing[WRITE_LANDING-2:0], wr_pending & wr_taken};
+    end
+  end
+
+  assign done = (wr_landing[WRITE_LANDING-1] & ~core_rst) | (cnt_pending & cnt_done)
+      | (started & ~op_write & ~op_counter);
 
   // Keep the counter value for the fabric side. It has no reset because a
   // core reset right after the acknowledge must not change the value that the
