@@ -713,6 +713,11 @@ After each command, poll ``STATUS`` until busy reads 0 and check that aborted is
 0. Write commands need cycles without a key, so send no keys during bring-up or
 leave gaps between them.
 
+After scan test, run the whole sequence again with both resets applied as at
+power-up. Scan shift and capture change every register, and a capture cycle
+can write entry memories with pattern data (interface specification, section
+Test mode).
+
 
 Known limitations
 -----------------

@@ -487,7 +487,11 @@ Command lifecycle
    then passed to the core, which takes them in one step.
 #. The core runs the command. A mask, entry or displacement write waits for a
    cycle in which ``key_valid`` is sampled 0 and travels up the pipeline in
-   that key slot, so it does not complete while keys arrive in every cycle. A
+   that key slot, so it does not complete while keys arrive in every cycle.
+   The management unit learns of the take one cycle after the slot, from the
+   input stage's register, and the write is taken exactly once. The write is
+   reported eight cycles later, once the farthest slices have written their
+   entry memories, so that a core reset can no longer drop a reported write. A
    counter command runs at its group's counter unit in the first cycle in which
    the group's winner misses, uses another counter memory or names the same
    counter, and otherwise after four cycles (see Requests that meet).
@@ -665,8 +669,19 @@ Test mode
 
 In functional mode ``scan_en`` and ``scan_mode`` are 0. With ``scan_en`` = 1 the
 chains shift at up to 200 MHz on both clocks. ``scan_mode`` = 1 holds every
-counter memory write enable and every slice write enable low, so that scan
-capture never changes a memory.
+counter memory write enable and every slice write enable (``in_wr_en``) low,
+so that scan capture never writes a counter memory.
+
+Inside each slice, ``scan_en`` = 1 holds the entry memories' write enables low,
+because the slice's write registers sit in its chains and a shift passes
+arbitrary values through them. ``scan_mode`` does not reach the slices. Each
+capture edge (``scan_en`` = 0) whose shifted-in state holds a write can
+therefore write one row in each of up to four ways of every slice with pattern
+data, and a further capture edge can write again from the shifted-in earlier
+stages. This is acceptable because the tables are not kept through scan test.
+The shift has already replaced every register of the block, so after a test
+you must reset both clock domains and load every mask, displacement table and
+entry again, as at power-up.
 
 .. list-table::
    :header-rows: 1
@@ -745,7 +760,7 @@ all sampled and driven on the rising edge of ``clk``.
    * - ``scan_en``
      - 1
      - in
-     - Scan shift enable
+     - Scan shift enable. While it is 1, no entry memory is written
    * - ``scan_in``, ``scan_out``
      - 2 each
      - in, out
