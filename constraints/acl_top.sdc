@@ -98,6 +98,9 @@ if {![info exists ::env(TOP_CORE_REFERENCE)] && [info commands ::clock_arrival::
         }
     }
 }
+# Keep the reference registers for the layout flow's reports
+set ::port_references [dict create late $core_late early $core_early]
+
 if {$mode eq "shift"} {
     set key_in 1000
     set result_out 1000

@@ -31,8 +31,16 @@ read_spef -corner fast $::env(ECO_SPEF)
 # The flow's own SDC keeps the reference registers that were nearest the mean clock arrival when the tree was
 # built, and the routed tree has others.
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+proc read_constraints {} {
+    read_sdc $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
+    foreach {budget corner} {late slow early fast} {
+        set reference [dict get $::port_references $budget]
+        set pin [expr {[llength $reference] == 4 ? [get_full_name [lindex $reference 3]] : "none"}]
+        puts "eco: port budgets at $corner count from $pin"
+    }
+}
+read_constraints
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -207,6 +215,9 @@ if {[info exists ::env(ECO_PORT_CLOCK_PATTERN)] && $::env(ECO_PORT_CLOCK_PATTERN
     set swaps [delay_port_clocks $::env(ECO_PORT_CLOCK_PATTERN) $::env(ECO_PORT_SETUP_MARGIN) \
         $::env(ECO_PORT_HOLD_MARGIN)]
     puts "eco: [llength $swaps] clock buffers of $::env(ECO_PORT_CLOCK_PATTERN) stepped to a slower flavour"
+
+    # Read the constraints again, since the delayed clocks move the mean arrival that picks the reference registers
+    read_constraints
 }
 
 # Setup misses at SS: faster flavours, while hold at FF keeps its margin
@@ -217,6 +228,7 @@ foreach path $failing {
     set pin [get_property $path endpoint]
     lappend swaps {*}[trade_endpoint $pin setup {L SL}]
 }
+read_constraints
 
 # Hold misses at FF: slower flavours, while setup at SS keeps its margin
 set failing [find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 \
@@ -225,6 +237,193 @@ puts "eco: [llength $failing] endpoints below $hold_target ps of hold at FF"
 foreach path $failing {
     set pin [get_property $path endpoint]
     lappend swaps {*}[trade_endpoint $pin hold {L R}]
+}
+read_constraints
+
+# Slice input budgets
+# The slice views check hold at each input against the clock at the slice's own pin, which asks less than the 0 ps
+# that the slice's constraints give the pin from the mean clock arrival at the slice's registers. A level whose
+# slice pins take the clock late and whose broadcast registers clock early can pass the view's check and still miss
+# the budget, so every slice input in ECO_SLICE_INPUTS is held to the budget here, counted as the flat check counts it.
+if {[info exists ::env(ECO_SLICE_INPUTS)] && $::env(ECO_SLICE_INPUTS) ne ""} {
+    source [file join [file dirname [info script]] clock_means.tcl]
+
+    # Budget use of a slice input at its worst edge, from the mean clock arrival at the slice's registers
+    proc slice_input_used {pin kind} {
+        set delay [expr {$kind eq "setup" ? "max" : "min"}]
+        set corner [expr {$kind eq "setup" ? "slow" : "fast"}]
+        set reference [dict get $::slice_references [dict get $::slice_input_owner [get_full_name $pin]] $kind]
+        set used ""
+        foreach edge {-rise_to -fall_to} {
+            set path [lindex [find_timing_paths $edge $pin -path_delay $delay -corner $corner -group_path_count 1] 0]
+            if {$path eq ""} {
+                continue
+            }
+            set edge_used [expr {[get_property [lindex [get_property $path points] end] arrival] - $reference}]
+            if {$used eq "" || ($kind eq "setup" ? $edge_used > $used : $edge_used < $used)} {
+                set used $edge_used
+            }
+        }
+        return $used
+    }
+
+    # Worst setup slack at SS of a set of paths, and the worst setup use of the slice inputs among their ends
+    proc setup_ends {paths} {
+        set slack 1000.0
+        set used -1000.0
+        foreach path $paths {
+            set slack [expr {min($slack, [get_property $path slack])}]
+            set pin [get_property $path endpoint]
+            if {[dict exists $::slice_input_owner [get_full_name $pin]]} {
+                set used [expr {max($used, [slice_input_used $pin setup])}]
+            }
+        }
+        return [list $slack $used]
+    }
+
+    # Worst hold use at FF and setup use at SS of each slice's inputs
+    proc slice_input_summary {label} {
+        dict for {slice pins} $::slice_inputs {
+            set hold ""
+            set setup ""
+            foreach pin $pins {
+                set used [slice_input_used $pin hold]
+                if {$used ne "" && ($hold eq "" || $used < $hold)} {
+                    set hold $used
+                    set hold_pin [get_full_name $pin]
+                }
+                set used [slice_input_used $pin setup]
+                if {$used ne "" && ($setup eq "" || $used > $setup)} {
+                    set setup $used
+                    set setup_pin [get_full_name $pin]
+                }
+            }
+            puts [format "eco: %s inputs %s, hold use %.1f ps at FF at %s, setup use %.1f ps at SS at %s" $slice $label \
+                $hold $hold_pin $setup $setup_pin]
+        }
+    }
+
+    # Find each slice's inputs and its register mean at both corners
+    set inside_slow [slice_register_mean slow]
+    set inside_fast [slice_register_mean fast]
+    if {$inside_slow eq "" || $inside_fast eq ""} {
+        error "eco: no slice register mean in $::env(REPORT_SLICE_TIMING)"
+    }
+    set slice_inputs {}
+    set slice_input_owner {}
+    set slice_references {}
+    foreach slice [get_cells -filter "ref_name == acl_slice" *] {
+        set name [get_full_name $slice]
+        set clock_pin [get_pins -of_objects $slice -filter "lib_pin_name == clk"]
+        dict set slice_references $name hold [expr {[clock_mean $clock_pin fast clk] + $inside_fast}]
+        dict set slice_references $name setup [expr {[clock_mean $clock_pin slow clk] + $inside_slow}]
+        foreach pin [get_pins -of_objects $slice -filter "direction == input"] {
+            foreach pattern $::env(ECO_SLICE_INPUTS) {
+                if {[string match $pattern [get_property $pin lib_pin_name]]} {
+                    dict lappend slice_inputs $name $pin
+                    dict set slice_input_owner [get_full_name $pin] $name
+                    break
+                }
+            }
+        }
+    }
+    slice_input_summary before
+
+    # Delay each slice input short of its hold budget by slower flavours
+    # The cells of its branch step first, then the clock buffer of the register that launches it. A step is kept only
+    # if the input's hold use grows, every path through the stepped cell keeps its setup target and every slice input
+    # at their ends its setup budget at SS. A clock step must also leave hold at the buffer's registers its target.
+    set hold_floor $::env(ECO_SLICE_HOLD_MARGIN)
+    set setup_ceiling [expr {$::env(ECO_SLICE_SETUP_BUDGET) - $::env(ECO_SLICE_SETUP_MARGIN)}]
+    set short 0
+    dict for {slice pins} $slice_inputs {
+        foreach pin $pins {
+            set used [slice_input_used $pin hold]
+            if {$used eq "" || $used >= $hold_floor} {
+                continue
+            }
+
+            # Collect the branch's cells from the pin back, and the launching register's clock buffer
+            set path [lindex [find_timing_paths -to $pin -path_delay min -corner fast -group_path_count 1] 0]
+            set steps {}
+            foreach point [lreverse [get_property $path points]] {
+                set output [get_property $point pin]
+                if {[get_property $output direction] ne "output"} {
+                    continue
+                }
+                set inst [$block findInst [get_full_name [get_cells -of_objects $output]]]
+                if {$inst ne "NULL" && ![$inst isDoNotTouch] && ![[$inst getMaster] isSequential]} {
+                    lappend steps [list data $inst $output]
+                }
+            }
+            set register [$block findInst [get_full_name [get_cells -of_objects [get_property $path startpoint]]]]
+            set clock_net "NULL"
+            if {$register ne "NULL" && [[$register getMaster] isSequential] && [$register findITerm CLK] ne "NULL"} {
+                set clock_net [[$register findITerm CLK] getNet]
+            }
+            if {$clock_net ne "NULL"} {
+                set driver "NULL"
+                set leaf 1
+                foreach iterm [$clock_net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    } elseif {![[[$iterm getInst] getMaster] isSequential]} {
+                        set leaf 0
+                    }
+                }
+                if {$leaf && $driver ne "NULL" && ![$driver isDoNotTouch] && ![[$driver getMaster] isSequential]} {
+                    set registers [get_cells -of_objects [get_pins -of_objects [get_nets [$clock_net getName]] \
+                        -filter "direction == input"]]
+                    lappend steps [list clock $driver $registers]
+                }
+            }
+
+            foreach step $steps {
+                lassign $step kind inst objects
+                foreach flavour {L R} {
+                    if {$used >= $hold_floor} {
+                        break
+                    }
+                    set twin [flavour_twin [$inst getMaster] $flavour]
+                    if {$twin eq "NULL"} {
+                        continue
+                    }
+                    set before [$inst getMaster]
+                    $inst swapMaster $twin
+                    set after [slice_input_used $pin hold]
+                    set keep [expr {$after > $used}]
+                    if {$keep && $kind eq "data"} {
+                        set paths [find_timing_paths -through $objects -path_delay max -corner slow \
+                            -group_path_count 10000 -endpoint_path_count 1]
+                    } elseif {$keep} {
+                        set paths [find_timing_paths -from $objects -path_delay max -corner slow \
+                            -group_path_count 10000 -endpoint_path_count 1]
+                        set data_pins [get_pins -of_objects $objects -filter "direction == input && name != CLK"]
+                        set hold [tcl::mathfunc::min {*}[lmap data_pin $data_pins {endpoint_slack $data_pin hold fast}]]
+                        set keep [expr {$hold >= $::hold_target}]
+                    }
+                    if {$keep} {
+                        lassign [setup_ends $paths] setup_slack setup_used
+                        set keep [expr {$setup_slack >= $::setup_target && $setup_used <= $setup_ceiling}]
+                    }
+                    if {$keep} {
+                        lappend swaps "[$inst getName] [$before getName] [$twin getName]"
+                        puts [format "eco: %s %s for %s, hold use %.1f to %.1f ps at FF" [$inst getName] [$twin getName] \
+                            [get_full_name $pin] $used $after]
+                        set used $after
+                    } else {
+                        $inst swapMaster $before
+                    }
+                }
+            }
+            if {$used < $hold_floor} {
+                puts [format "eco: %s still uses %.1f ps of its hold budget at FF" [get_full_name $pin] $used]
+                incr short
+            }
+        }
+    }
+    puts "eco: $short slice inputs below $hold_floor ps of hold use at FF after the flavour steps"
+    slice_input_summary after
 }
 
 # Record the swaps and the slacks after them

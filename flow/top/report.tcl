@@ -44,6 +44,15 @@ if {$extracted} {
     set_propagated_clock [all_clocks]
 }
 
+# Name the port budgets' reference registers at each corner, which sign-off picks alike with one corner loaded
+if {[info exists ::port_references]} {
+    foreach {budget corner} {late slow early fast} {
+        set reference [dict get $::port_references $budget]
+        set pin [expr {[llength $reference] == 4 ? [get_full_name [lindex $reference 3]] : "none"}]
+        puts "reference $corner: $pin"
+    }
+}
+
 # Count cells, leaving out fill, taps and decaps
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
