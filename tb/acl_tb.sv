@@ -7,6 +7,7 @@ module acl_tb;
   import acl_tb_model::*;
   import acl_tb_stimulus::*;
   import acl_memory_counts::*;
+  import acl_entry_counts::*;
 
   // Register map
   localparam logic [11:0] ADDR_MASK   = 12'h000;
@@ -234,6 +235,18 @@ module acl_tb;
   int     pend_old_resolved_id = -1;
   bit     pend_frozen = 1'b0;
 
+  // Key slot of one pending write, which keys sampled before it must not see and keys after it must see
+  int     slot_pend_id = -1;
+  longint slot_cycle = -1;
+
+  // Entry memory writes since the last ledger check, per slice and way
+  // A completed entry write is expected once, an aborted one is optional until lookups show whether it landed.
+  int     ledger_base [8][WAYS][3];
+  int     ledger_unknown_base [8][WAYS][3];
+  int     ledger_expected [8][WAYS];
+  int     ledger_optional [8][WAYS];
+  int     ledger_writes_checked = 0;
+
   // Counter model state
   int          counter_state [NUM_GROUPS][COUNTERS];
   logic [63:0] counter_alt [NUM_GROUPS][COUNTERS];
@@ -344,6 +357,16 @@ module acl_tb;
       end
       return;
     end
+    if (item.two && item.pend_id == slot_pend_id && !(old_match && new_match)) begin
+      if (item.cycle < slot_cycle && !old_match) begin
+        mismatch($sformatf("key sampled at cycle %0d, before the write slot at %0d, sees the write", item.cycle,
+                           slot_cycle));
+      end
+      if (item.cycle > slot_cycle && !new_match) begin
+        mismatch($sformatf("key sampled at cycle %0d, after the write slot at %0d, misses the write", item.cycle,
+                           slot_cycle));
+      end
+    end
     if (item.two && !(old_match && new_match)) begin
       if (new_match) begin
         if (item.pend_id == pend_old_resolved_id) begin
@@ -352,6 +375,7 @@ module acl_tb;
         end
         pend_new_seen_id = item.pend_id;
         if (item.pend_id == pend_id && pending.active && pend_frozen) begin
+          ledger_resolve(1'b1);
           commit_pending();
           pend_frozen = 1'b0;
           $display("  aborted write %0d resolved: it landed", item.pend_id);
@@ -362,6 +386,7 @@ module acl_tb;
                              item.cycle));
         end
         if (item.pend_id == pend_id && pending.active && pend_frozen) begin
+          ledger_resolve(1'b0);
           pending = '0;
           pend_frozen = 1'b0;
           pend_old_resolved_id = item.pend_id;
@@ -998,6 +1023,7 @@ module acl_tb;
     aborted = status[1];
     value = '0;
     cmd_outstanding = 1'b0;
+    ledger_note(cmd_current, aborted);
     aborted_known = 1'b1;
     aborted_expected = aborted;
     if (!aborted) begin
@@ -1180,10 +1206,91 @@ module acl_tb;
     command(make_cmd(OP_CLEAR_PARITY, 0, 0, 0, 0, 0, 1'b0), unused);
   endtask
 
+  // Entry write ledger
+  function automatic void ledger_rebase();
+    ledger_base = entry_writes;
+    ledger_unknown_base = entry_unknown_writes;
+    for (int s = 0; s < 8; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        ledger_expected[s][w] = 0;
+        ledger_optional[s][w] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void ledger_note(logic [31:0] cmd, bit aborted);
+    int s;
+    int w;
+    s = int'(cmd[6:4]);
+    w = int'(cmd[17:16]);
+    if (cmd[2:0] != OP_WRITE_ENTRY || s >= NUM_SLICES) begin
+      return;
+    end
+    if (aborted) begin
+      ledger_optional[s][w]++;
+    end else begin
+      ledger_expected[s][w]++;
+    end
+  endfunction
+
+  // Settle an aborted entry write once lookups have shown whether it landed
+  function automatic void ledger_resolve(bit landed);
+    if (pending.op != OP_WRITE_ENTRY || ledger_optional[pending.slice][pending.way] == 0) begin
+      return;
+    end
+    ledger_optional[pending.slice][pending.way]--;
+    if (landed) begin
+      ledger_expected[pending.slice][pending.way]++;
+    end
+  endfunction
+
+  // Compare the entry memory writes since the last check with the ledger
+  // Each way's three memories must be written alike, never with an unknown enable, and as often as the entry writes
+  // that completed, plus at most the unresolved aborted ones. The wait lets a write that was taken just before busy
+  // fell reach the memories.
+  task automatic check_entry_writes(string where);
+    int total;
+    total = 0;
+    repeat (LATENCY + 8) @(negedge clk);
+    for (int s = 0; s < 8; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        int written [3];
+        int unknown;
+        unknown = 0;
+        for (int p = 0; p < 3; p++) begin
+          written[p] = entry_writes[s][w][p] - ledger_base[s][w][p];
+          unknown += entry_unknown_writes[s][w][p] - ledger_unknown_base[s][w][p];
+        end
+        if (written[0] != written[1] || written[0] != written[2]) begin
+          mismatch($sformatf("%s: slice %0d way %0d memories written %0d, %0d and %0d times, a torn write", where,
+                             s, w, written[0], written[1], written[2]));
+        end else if (written[0] < ledger_expected[s][w]
+                     || written[0] > ledger_expected[s][w] + ledger_optional[s][w]) begin
+          string range;
+          range = $sformatf("%0d", ledger_expected[s][w]);
+          if (ledger_optional[s][w] > 0) begin
+            range = $sformatf("%0d to %0d", ledger_expected[s][w], ledger_expected[s][w] + ledger_optional[s][w]);
+          end
+          mismatch($sformatf("%s: slice %0d way %0d written %0d times, expected %s", where, s, w, written[0], range));
+        end
+        if (unknown != 0) begin
+          mismatch($sformatf("%s: slice %0d way %0d memories clocked %0d times with an unknown write enable", where,
+                             s, w, unknown));
+        end
+        total += written[0];
+      end
+    end
+    ledger_writes_checked += total;
+    ledger_rebase();
+  endtask
+
   // Compare STATUS once the crossing has settled
   task automatic check_status_quiet(string where);
     logic [31:0] status;
     repeat (12) @(negedge hclk);
+    if (!cmd_outstanding) begin
+      check_entry_writes(where);
+    end
     read_status(status);
     if (status[0] !== 1'b0 || status[2] !== 1'b0) begin
       mismatch($sformatf("%s: STATUS %h shows busy or core in reset", where, status));
@@ -1375,6 +1482,7 @@ module acl_tb;
     repeat (6) @(negedge clk);
     scoreboard_on = 1'b1;
     repeat (12) @(negedge hclk);
+    ledger_rebase();
     hresetn = 1'b1;
     core_reset_release();
     aborted_known = 1'b1;
@@ -1393,6 +1501,17 @@ module acl_tb;
     if (lost_probes != 0) begin
       mismatch($sformatf("bench: %0d register files found no counter memory in their names, one is %s", lost_probes,
                          lost_probe_name));
+    end
+
+    // Check that one probe sits on every entry memory
+    foreach (entry_probes[s, w, p]) begin
+      if (entry_probes[s][w][p] != (s < NUM_SLICES ? 1 : 0)) begin
+        mismatch($sformatf("bench: entry memory %0d.%0d.%0d has %0d write counts", s, w, p, entry_probes[s][w][p]));
+      end
+    end
+    if (entry_lost_probes != 0) begin
+      mismatch($sformatf("bench: %0d entry memories found no slice, way and part in their names, one is %s",
+                         entry_lost_probes, entry_lost_probe_name));
     end
     $display("  power-up done at %0.1f ns", $realtime);
   endtask
@@ -1615,6 +1734,7 @@ module acl_tb;
         mismatch("entry write cut by the reset: lookups could not tell whether it landed");
         pending = '0;
       end
+      check_entry_writes($sformatf("entry write with a core reset %0d cycles after its slot", d));
     end
 
     // First key after a core reset, with a key of another group on the ports up to it
@@ -1676,6 +1796,184 @@ module acl_tb;
     end
     check_rule_counters("after the reset tests");
     check_status_quiet("after the reset tests");
+  endtask
+
+  // Write CMD with its staging words as back-to-back transfers, the first in the current fabric cycle
+  task automatic command_start_now(logic [31:0] cmd);
+    int last;
+    command_prepare(cmd);
+    ahb_list.push_back(write_xfer(ADDR_CMD, cmd));
+    last = ahb_list.size() - 1;
+    ahb_execute(1'b1);
+    if (ahb_resp_list[last] !== 1'b0) begin
+      mismatch($sformatf("command %h in the first cycle after the fabric reset got ERROR", cmd));
+      command_cancel(cmd);
+      return;
+    end
+    cmd_outstanding = 1'b1;
+    cmd_current = cmd;
+    aborted_known = 1'b1;
+    aborted_expected = 1'b0;
+  endtask
+
+  // Write a new action into the entry of rule index while keys fill every cycle but one
+  // Lookups of the entry sit on both sides of the free slot and in the cycle right after it. The write must take
+  // that slot, write its way once and leave every key whole. A fabric reset is put on the bus first when asked.
+  task automatic slot_write(int index, string where, bit after_fabric_reset);
+    rule_t next;
+    logic [31:0] cmd;
+    logic [31:0] status;
+    logic [63:0] value;
+    logic resp;
+    int polls;
+    bit aborted;
+    longint earlier_idle;
+    next = rules[index];
+    next.action = 32'(rand64());
+    cmd = make_cmd(OP_WRITE_ENTRY, next.slice, next.bucket, next.way, 0, 0, 1'b0);
+    filler_hit_percent = 30;
+    filler_traffic = 1'b1;
+    ahb_list.delete();
+    stage_entry(rule_entry(next));
+    if (after_fabric_reset) begin
+      fabric_reset(2);
+      command_start_now(cmd);
+    end else begin
+      command_start(cmd, resp);
+      if (resp !== 1'b0) begin
+        mismatch($sformatf("%s: entry write got ERROR", where));
+      end
+    end
+    slot_pend_id = pend_id;
+    slot_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+
+    // Open one slot once the write waits in the core
+    repeat (30) @(negedge clk);
+    @(posedge clk);
+    earlier_idle = last_idle_cycle;
+    for (int k = 0; k < 3; k++) begin
+      push_key(values_with(next.slice, next.key), rand_length());
+    end
+    push_idle(1);
+    for (int k = 0; k < 3; k++) begin
+      push_key(values_with(next.slice, next.key), rand_length());
+    end
+    while (drive_queue.size() > 0) begin
+      @(posedge clk);
+      if (last_idle_cycle != earlier_idle) begin
+        slot_cycle = last_idle_cycle;
+      end
+    end
+    wait_not_busy(status, polls);
+    command_finish(status, value, aborted);
+    if (aborted) begin
+      mismatch($sformatf("%s: entry write aborted", where));
+    end
+    filler_traffic = 1'b0;
+    drain();
+    slot_pend_id = -1;
+    rules[index] = next;
+    push_key(values_with(next.slice, next.key), 16'd64);
+    drain();
+    check_entry_writes(where);
+    $display("  %s: slot at edge %0d", where, slot_cycle);
+  endtask
+
+  // Entry writes taken after each reset, next to keys and back to back
+  task automatic take_trials();
+    logic [31:0] status;
+    logic [63:0] value;
+    logic resp;
+    int polls;
+    bit aborted;
+    int counted_before;
+    counted_before = ledger_writes_checked;
+
+    // Take the first free slot after a core reset, then after a fabric reset
+    $display("  entry write in the first free slot after each reset");
+    filler_hit_percent = 30;
+    filler_traffic = 1'b1;
+    repeat (20) @(negedge clk);
+    core_reset_pulse(3);
+    wait_core_reset_seen("write after a core reset");
+    slot_write(3, "first free slot after a core reset", 1'b0);
+    filler_traffic = 1'b1;
+    repeat (20) @(negedge clk);
+    slot_write(4, "first free slot after a fabric reset", 1'b1);
+
+    // With idle ports every cycle is free, so a write taken twice writes twice
+    $display("  entry writes back to back on idle ports");
+    core_reset_pulse(2);
+    wait_core_reset_seen("idle write after a core reset");
+    write_entry(rules[5].slice, rules[5].bucket, rules[5].way, rule_entry(rules[5]), 1'b0);
+    ahb_list.delete();
+    stage_entry(rule_entry(rules[6]));
+    fabric_reset(2);
+    command_start_now(make_cmd(OP_WRITE_ENTRY, rules[6].slice, rules[6].bucket, rules[6].way, 0, 0, 1'b0));
+    wait_not_busy(status, polls);
+    command_finish(status, value, aborted);
+    foreach (rules[k]) begin
+      rule_t rule;
+      rule = rules[k];
+      rule.action = 32'(rand64());
+      write_entry(rule.slice, rule.bucket, rule.way, rule_entry(rule), 1'b0);
+      rules[k] = rule;
+    end
+    foreach (rules[k]) begin
+      push_key(values_with(rules[k].slice, rules[k].key), rand_length());
+    end
+    drain();
+    check_entry_writes("entry writes back to back");
+
+    // Cut a write by each reset around its slot
+    $display("  entry write cut by each reset around its slot");
+    for (int d = 0; d < 8; d++) begin
+      rule_t next;
+      longint slot;
+      next = rules[7];
+      next.action = 32'(rand64());
+      filler_hit_percent = 0;
+      filler_traffic = 1'b1;
+      ahb_list.delete();
+      stage_entry(rule_entry(next));
+      command_start(make_cmd(OP_WRITE_ENTRY, next.slice, next.bucket, next.way, 0, 0, 1'b0), resp);
+      repeat (30) @(negedge clk);
+      @(posedge clk);
+      push_idle(1);
+      while (drive_queue.size() > 0) begin
+        @(posedge clk);
+      end
+      slot = last_idle_cycle;
+      if (d % 2 == 0) begin
+        repeat (d / 2) @(negedge clk);
+        core_reset_pulse(2);
+        wait_core_reset_seen("entry write cut by a core reset");
+      end else begin
+        repeat (d / 2) @(negedge hclk);
+        fabric_reset(1);
+      end
+      wait_not_busy(status, polls);
+      command_finish(status, value, aborted);
+      if (aborted && d % 2 == 1) begin
+        mismatch("entry write aborted by a fabric reset");
+      end
+      filler_traffic = 1'b0;
+      drain();
+      push_key(values_with(next.slice, rules[7].key), 16'd64);
+      drain();
+      if (pending.active) begin
+        mismatch("entry write cut by a reset: lookups could not tell whether it landed");
+        pending = '0;
+      end
+      if (!aborted) begin
+        rules[7] = next;
+      end else if (entry[next.slice][next.bucket][next.way] === rule_entry(next)) begin
+        rules[7] = next;
+      end
+      check_entry_writes($sformatf("entry write with a %s reset after its slot at edge %0d",
+                                   d % 2 == 0 ? "core" : "fabric", slot));
+    end
+    $display("  %0d entry memory writes counted against the commands", ledger_writes_checked - counted_before);
   endtask
 
   // Resets during the command handshake
@@ -1839,6 +2137,7 @@ module acl_tb;
       rules[2] = next;
       push_key(values_with(2, next.key), 16'd64);
       drain();
+      check_entry_writes($sformatf("entry write with a fabric reset %0d cycles after CMD", d));
     end
 
     // Write during a long core reset
@@ -1886,6 +2185,7 @@ module acl_tb;
     core_reset_release();
     wait_core_reset_seen("long core reset");
     read_counter(rules[r].group, rules[r].index, 1'b0, value);
+    take_trials();
     check_rule_counters("after the handshake tests");
     check_status_quiet("after the handshake tests");
   endtask

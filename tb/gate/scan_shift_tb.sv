@@ -4,6 +4,8 @@
 
 module scan_shift_tb;
 
+  import acl_entry_counts::*;
+
   localparam real HALF_PERIOD_NS = 2.5;
   localparam int PATTERN_BITS = 256;
 
@@ -42,11 +44,16 @@ module scan_shift_tb;
   );
 `else
   logic [219:0] out_cand;
+  logic         in_wr_en = 1'b0;
+  logic [7:0]   in_wr_row = '0;
+  logic [1:0]   in_wr_way = '0;
+  logic [319:0] in_key = '0;
+  logic [63:0]  in_wr_ext = '0;
 
   acl_slice dut (
     .clk(clk), .rst_n(rst_n),
-    .in_valid(1'b0), .in_key(320'd0), .in_wr_en(1'b0), .in_wr_kind(2'd0), .in_wr_row(8'd0), .in_wr_way(2'd0),
-    .in_wr_ext(64'd0), .out_cand(out_cand),
+    .in_valid(1'b0), .in_key(in_key), .in_wr_en(in_wr_en), .in_wr_kind(2'd0), .in_wr_row(in_wr_row),
+    .in_wr_way(in_wr_way), .in_wr_ext(in_wr_ext), .out_cand(out_cand),
     .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
   );
 `endif
@@ -94,6 +101,119 @@ module scan_shift_tb;
     end
   endtask
 
+  int snapshot [8][4][3];
+  int unknown_snapshot [8][4][3];
+
+  // Check that every entry memory model found its place, the 12 of each slice present
+  task automatic check_entry_probes();
+    int slices = 0;
+    for (int slice = 0; slice < 8; slice++) begin
+      int found = 0;
+      for (int w = 0; w < 4; w++) begin
+        for (int p = 0; p < 3; p++) begin
+          found += entry_probes[slice][w][p];
+        end
+      end
+      if (found == 0) begin
+        continue;
+      end
+      slices++;
+      for (int w = 0; w < 4; w++) begin
+        for (int p = 0; p < 3; p++) begin
+          if (entry_probes[slice][w][p] != 1) begin
+            $display("scan_shift_tb: slice %0d entry memory %0d.%0d found %0d times", slice, w, p,
+                     entry_probes[slice][w][p]);
+            errors++;
+          end
+        end
+      end
+    end
+    if (slices == 0 || entry_lost_probes != 0) begin
+      $display("scan_shift_tb: entry memories FAIL: %0d slices found, %0d models without a place, one is %s",
+               slices, entry_lost_probes, entry_lost_probe_name);
+      errors++;
+    end
+  endtask
+
+  // Take the write counts of every entry memory
+  task automatic take_snapshot();
+    snapshot = entry_writes;
+    unknown_snapshot = entry_unknown_writes;
+  endtask
+
+  // Compare the writes since the snapshot with the writes of one way, 0 to 3, or of no way (-1)
+  // Returns the number of memories that differ, and reports the first few.
+  function automatic int judge_writes(string window, int expected_way, int expected_count);
+    int differ = 0;
+    foreach (entry_writes[s, w, p]) begin
+      automatic int writes = entry_writes[s][w][p] - snapshot[s][w][p];
+      automatic int unknown = entry_unknown_writes[s][w][p] - unknown_snapshot[s][w][p];
+      automatic int expected = (s == 0 && w == expected_way) ? expected_count : 0;
+      if (writes != expected || unknown != 0) begin
+        if (differ < 4) begin
+          $display("scan_shift_tb: %s: slice %0d entry memory %0d.%0d has %0d writes and %0d unknown, expected %0d",
+                   window, s, w, p, writes, unknown, expected);
+        end
+        differ++;
+      end
+    end
+    return differ;
+  endfunction
+
+`ifdef ACL_SLICE_RTL
+  // Put an entry write on the slice ports for one cycle and wait until its S3 registers hold it
+  // A write sampled at edge t writes the memories at edge t+3, so this returns between edges t+2 and t+3.
+  task automatic write_to_s3(int way, logic [7:0] row);
+    @(negedge clk);
+    in_wr_en = 1'b1;
+    in_wr_way = 2'(way);
+    in_wr_row = row;
+    in_key = {10{row, 8'(way), 16'hA5C3}};
+    in_wr_ext = {2{row, 8'(way), 16'h3C5A}};
+    @(negedge clk);
+    in_wr_en = 1'b0;
+    repeat (2) @(negedge clk);
+  endtask
+
+  // Write each way once in capture and once under scan_en, with no chain to shift
+  initial begin
+    automatic int failed = 0;
+    scan_en = 1'b0;
+    repeat (4) @(negedge clk);
+    check_entry_probes();
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+
+    // Write in capture, which must write the way's three memories at edge t+3 alone
+    for (int way = 0; way < 4; way++) begin
+      write_to_s3(way, 8'(16 * way + 5));
+      take_snapshot();
+      @(negedge clk);
+      failed += judge_writes($sformatf("capture write of way %0d", way), way, 1);
+      take_snapshot();
+      repeat (4) @(negedge clk);
+      failed += judge_writes($sformatf("after the capture write of way %0d", way), -1, 0);
+    end
+
+    // Raise scan_en while the S3 registers hold the write, which must then write nothing
+    for (int way = 0; way < 4; way++) begin
+      write_to_s3(way, 8'(16 * way + 9));
+      take_snapshot();
+      scan_en = 1'b1;
+      repeat (8) @(negedge clk);
+      scan_en = 1'b0;
+      repeat (4) @(negedge clk);
+      failed += judge_writes($sformatf("shift with the write of way %0d in S3", way), -1, 0);
+    end
+
+    if (failed != 0 || errors != 0) begin
+      $error("scan_shift_tb: FAIL: %0d entry memories written wrongly by the slice RTL", failed);
+    end else begin
+      $display("scan_shift_tb: PASS, each capture write wrote its way once and no shift wrote a memory");
+    end
+    $finish;
+  end
+`else
   initial begin
     automatic int seed = 1;
     automatic int cycles = 0;
@@ -144,6 +264,20 @@ module scan_shift_tb;
       end
     end
 
+    // Judge the entry memories, which saw the pattern pass through their write registers at every edge
+    check_entry_probes();
+    if (entry_write_total() != 0) begin
+      foreach (snapshot[s, w, p]) begin
+        snapshot[s][w][p] = 0;
+        unknown_snapshot[s][w][p] = 0;
+      end
+      $display("scan_shift_tb: entry memories FAIL: %0d of them written in shift",
+               judge_writes("shift", -1, 0));
+      errors++;
+    end else begin
+      $display("scan_shift_tb: entry memories pass: no write in %0d shift cycles", cycles);
+    end
+
     // Judge each chain
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (matched[chain] == PATTERN_BITS && early[chain] == 0) begin
@@ -156,11 +290,12 @@ module scan_shift_tb;
       end
     end
     if (errors) begin
-      $error("scan_shift_tb: %0d of %0d chains failed", errors, CHAINS);
+      $error("scan_shift_tb: FAIL, %0d failures in the chains and the entry memories", errors);
     end else begin
-      $display("scan_shift_tb: PASS, %0d chains", CHAINS);
+      $display("scan_shift_tb: PASS, %0d chains and no entry memory write", CHAINS);
     end
     $finish;
   end
+`endif
 
 endmodule
