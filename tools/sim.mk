@@ -30,6 +30,14 @@ $(SIM_DIR)/cells/asap7_cells_%.v: tools/sim.mk
 trace_chains = mkdir -p $(1) && set -o pipefail && $(PYTHON) tb/gate/scan_chains.py --netlist $(2) --top $(3) --cells $(SIM_CELL_DIR) \
     --plusargs $(1)/chains.f --json $(1)/chains.json $(4) | tee $(1)/chains.log
 
+# Run the shift testbench on the slice RTL, which writes each way and raises scan_en with the write in S3
+# $(1) folder, $(2) design files
+scan_write = mkdir -p $(1) && printf '%s\n' tb/gate/scan_shift_tb.sv $(2) $(SIM_MACROS) $(SIM_CELLS) > $(1)/files.f && \
+    start=$$(date +%s) && \
+    $(POPPY_RUN) -f $(1)/files.f --top scan_shift_tb +define+ACL_SLICE_RTL > $(1)/sim.log 2>&1; status=$$?; \
+    grep "^scan_shift_tb" $(1)/sim.log; grep -A1 "^ERROR" $(1)/sim.log; \
+    echo "$(1): simulator exit $$status, $$(( $$(date +%s) - start )) s"; exit $$status
+
 # Run the shift testbench
 # $(1) folder, $(2) netlist files, $(3) chain plusargs, $(4) more options
 scan_shift = printf '%s\n' tb/gate/scan_shift_tb.sv $(2) $(SIM_MACROS) $(SIM_CELLS) > $(1)/files.f && \
@@ -46,16 +54,21 @@ scan-sim-slice: $(SIM_CELLS)
 	@echo "scan shift: slice netlist $(SIM_SLICE_NETLIST)"
 	@$(call trace_chains,$(SIM_DIR)/slice,$(SIM_SLICE_NETLIST),acl_slice)
 	@$(call scan_shift,$(SIM_DIR)/slice,$(SIM_SLICE_NETLIST),$(SIM_DIR)/slice/chains.f)
+	@echo "scan write: slice RTL"
+	@$(call scan_write,$(SIM_DIR)/slice_rtl,$(SIM_RTL))
 
 scan-sim-top: $(SIM_CELLS)
 	@echo "scan shift: top netlist $(SIM_TOP_NETLIST) with the slice netlist $(SIM_SLICE_NETLIST)"
 	@$(call trace_chains,$(SIM_DIR)/top,$(SIM_TOP_NETLIST),acl_top,--block acl_slice=$(SIM_SLICE_NETLIST))
 	@$(call scan_shift,$(SIM_DIR)/top,$(SIM_TOP_NETLIST) $(SIM_SLICE_NETLIST),$(SIM_DIR)/top/chains.f,+define+ACL_TOP)
 
-# The shift check must fail on a broken chain and on a wrong polarity
+# The shift check must fail on a broken chain, on a wrong polarity and on an entry memory written in shift
 # The slice netlist is copied with the scan input of the middle flop of chain 0 tied low. The tracer must
 # refuse the copy, and the simulation of the copy against the good chain list must fail on chain 0 alone.
-# The good netlist must also fail when chain 0 is expected with the other polarity.
+# The good netlist must also fail when chain 0 is expected with the other polarity, and the slice RTL must fail
+# when its entry memory wrapper passes the write enable through in shift.
+SIM_WRITE_CASE_RTL = $(patsubst rtl/acl_entry_ram.sv,$(SIM_DIR)/case_scan_write/acl_entry_ram.sv,$(SIM_RTL))
+
 scan-sim-case: $(SIM_CELLS)
 	@echo "scan shift cases: slice netlist $(SIM_SLICE_NETLIST)"
 	@$(call trace_chains,$(SIM_DIR)/case_good,$(SIM_SLICE_NETLIST),acl_slice) > /dev/null
@@ -75,6 +88,14 @@ scan-sim-case: $(SIM_CELLS)
 	    echo "wrong polarity: $$(grep -o '+chain0_inverting=.' $(SIM_DIR)/case_polarity/chains.f)"
 	@! ( $(call scan_shift,$(SIM_DIR)/case_polarity,$(SIM_SLICE_NETLIST),$(SIM_DIR)/case_polarity/chains.f) )
 	@grep -q "chain 0 FAIL" $(SIM_DIR)/case_polarity/sim.log && grep -q "chain 1 pass" $(SIM_DIR)/case_polarity/sim.log
+	@mkdir -p $(SIM_DIR)/case_scan_write && \
+	    sed 's/\.we_in(write_enable & ~scan_en)/.we_in(write_enable)/' rtl/acl_entry_ram.sv \
+	    > $(SIM_DIR)/case_scan_write/acl_entry_ram.sv && \
+	    ! cmp -s rtl/acl_entry_ram.sv $(SIM_DIR)/case_scan_write/acl_entry_ram.sv && \
+	    echo "scan write: slice RTL with the entry memory write enable not held in shift"
+	@! ( $(call scan_write,$(SIM_DIR)/case_scan_write,$(SIM_WRITE_CASE_RTL)) )
+	@grep -q "with the write of way 0 in S3: slice 0 entry memory 0.0 has 1 writes" $(SIM_DIR)/case_scan_write/sim.log \
+	    && grep -q "scan_shift_tb: FAIL" $(SIM_DIR)/case_scan_write/sim.log
 	@echo "scan shift cases: each failed as expected"
 
 # Run the power-up reset testbench
