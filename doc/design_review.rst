@@ -401,3 +401,154 @@ following, which sign-off must cover:
 The counter memory clock probes also change the argument for mutant 30 above.
 A memory whose read enable is stuck on now clocks in idle cycles, which fails
 the errors run.
+
+
+Review of the write take and the slice scan write
+-------------------------------------------------
+
+Two more RTL changes came from sign-off and the review above. The input stage
+now decides a write's take from its own registered state, and the management
+unit sees the take one cycle later through ``stage_op``, so ``key_valid`` drives
+nothing beyond stage 1 (the whole run of top-r21 failed setup by 8.4 ps on the
+path from ``key_valid`` to ``wr_pending``, 213 um away). Each slice's entry
+memory wrapper now holds its write enable low while ``scan_en`` is 1. Each case
+below was worked through the RTL against the interface specification, cycle by
+cycle, with directed simulations of the changed and the frozen RTL. T is the
+cycle in which ``wr_pending`` is 1 and ``key_valid`` is sampled 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 8 46
+
+   * - Case
+     - What the RTL does
+     - Finding
+     - Covered by
+   * - First write after each reset
+     - The take comes in the first cycle with ``wr_pending`` at 1 and no key.
+       ``stage_op`` is 1 in the next cycle, and the way's three memories are
+       written once with all parts new. After either reset ``stage_op`` and
+       ``wr_pending`` are 0, so nothing from before the reset is taken. A
+       command in the first ``hclk`` cycle after ``hresetn`` rises runs.
+     - fine
+     - Run handshake, new: a write behind full-rate keys with one free slot
+       after a core reset, and one sent in the first fabric cycle after
+       ``hresetn`` rises. The write ledger requires each completed entry write
+       to write its way's three memories exactly once.
+   * - A key in the cycle after a take
+     - While keys arrive in every cycle the take waits. Slot T is taken and
+       the key at T+1 is accepted. ``stage_op`` blocks a second take in T+1,
+       when ``wr_pending`` is still 1. Keys before T see the old entry and
+       keys after it the new one.
+     - fine
+     - Run handshake, new: lookups of the written entry on both sides of the
+       slot and in the cycle after it, checked against the slot. Faults: take
+       without the ``stage_op`` block (a way written 20 times for 10, caught
+       on idle ports only, since a key in T+1 also blocks it), take without
+       ``key_valid`` (25 wrong results).
+   * - Back-to-back AHB writes
+     - A ``CMD`` in the previous command's data phase and a staging write
+       while busy get ERROR. A ``CMD`` written as soon as busy reads 0 runs.
+     - fine
+     - Run handshake, new: back-to-back commands on idle ports, also right
+       after each reset.
+   * - Core reset in mid-write
+     - A reset up to T leaves the row old (aborted 1). A reset at T+1 clears
+       ``stage_op``'s take before it is reported, and the broadcast register,
+       so the write is dropped (aborted 1). From T+6 on the write lands whole.
+       No row is ever torn.
+     - fine
+     - Run handshake, new: core and fabric resets 0 to 3 cycles after the
+       slot. Runs resets and errors, existing: the reset sweeps around an entry
+       write, now with the ledger after each trial.
+   * - Write reported, then dropped by a core reset
+     - Before the change below, done came at T+1 while a core reset at T+3 to
+       T+5 (T+6 for slices 6 and 7) could still drop the write. The reset flag
+       and the acknowledge then race to the fabric. In RTL the flag wins, but a
+       flag synchronizer that resolves one cycle late lets busy fall with
+       aborted at 0 for a write that never landed (shown with a one-flop
+       slower flag synchronizer, in the frozen RTL as well).
+     - fault, fixed
+     - done for a write now waits eight cycles after the take, until the
+       farthest slices have written, and a core reset before that clears it.
+       The ledger checks each completed write after every reset trial.
+   * - Fabric reset in mid-write
+     - The command completes, busy stays 1 until it does, aborted is 0 and
+       the row is new. The core side is untouched.
+     - fine
+     - Run resets, existing fabric reset sweep, with the ledger.
+   * - Write registers in the cycle after a take
+     - The write clock gate is still open in T+1, so ``stage_wdata`` and the
+       fields load again with the same values at the edge that ends T+1. The
+       level-0 broadcast register samples them at that edge, so nothing
+       downstream sees the reload.
+     - fine
+     - Runs gating and handshake, existing.
+   * - Scan shift with loaded write registers
+     - ``scan_en`` holds each entry memory's write enable low, so a shift
+       writes no memory (the frozen RTL made 15 writes over 6 edges). The
+       top's slice write enables and the counter memories' write enables are
+       held by ``scan_mode``.
+     - fine
+     - Shift bench: no entry memory write in 3,472 shift cycles on the slice
+       netlist and on the top netlist, and on the slice RTL no write with
+       ``scan_en`` raised while S3 holds a write. Faults: the slice-r3 netlist
+       (12 memories written in shift), the slice RTL without the write hold
+       (one write on each of 12 memories, also a case of ``make scan-sim-case``).
+   * - Scan capture with loaded write registers
+     - ``scan_mode`` does not reach the slices, so a capture edge whose
+       shifted-in S3 state holds a write writes one row in each of up to four
+       ways of a slice (12 writes), and a further capture edge can write again
+       from the shifted-in S2 state.
+     - specification fixed
+     - The specification (Test mode) states it and why it is acceptable, and
+       the integration notes add the return from test to the bring-up. The
+       shift bench checks one capture write a way on the slice RTL.
+
+The review also noted that ``stage_op`` now drives the long route to the
+management unit beside the slot data select. Timing judges it (the path from
+``stage_op`` to ``wr_pending`` is a register-to-register path of one cycle).
+
+A second review took the two changes that followed: the slice's S1 key
+register now loads at every edge, with the S1 clock gate left on the write
+fields alone (the slice's layout failed setup by 3.9 ps at the gate's enable,
+``in_valid | in_wr_en`` from the ports), and a write is reported eight cycles
+after its take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 8 46
+
+   * - Case
+     - What the RTL does
+     - Finding
+     - Covered by
+   * - Keys, idle cycles with other data on ``in_key``, and writes of every
+       kind in consecutive cycles
+     - Nothing after S1 uses ``s1_key`` or the write fields without
+       ``s1_valid`` or ``s1_op_valid``. A write's data is read from ``s1_key``
+       only in that write's S1 cycle, and the write fields change only at an
+       edge with ``in_wr_en`` at 1, so they hold until S2 has copied them.
+     - fine
+     - A lockstep simulation of the changed and the previous slice, three
+       seeds of about 41,000 cycles with random resets: no mismatch in about
+       17,900 keys a seed. Fault: the key register under the write gate
+       (2,575 mismatches). The bench's runs, existing.
+   * - Scan of the S1 key register
+     - ``s1_key`` is an ungated scan flip-flop. ``in_wr_en`` is held low by
+       ``scan_mode`` at the top, so capture starts no write.
+     - fine
+     - Shift bench on the slice netlist and RTL.
+   * - Core reset from 2 cycles before a write's slot to 11 after it
+     - The farthest slices (6 and 7) write at the eighth edge after the slot
+       is sampled, the edge at which the report's last stage sets, so done
+       follows the write by one cycle with none to spare. With 4 or 6 slices
+       it comes one or two cycles later than needed. Each outcome is done with
+       the write landed, or no done, aborted 1 and the write landed or not,
+       also with the slower flag synchronizer and for mask and displacement
+       writes. Counter commands write their memory at the edge of their
+       acknowledge, so they have no such window.
+     - fine
+     - Directed reset sweeps with 8, 6 and 4 slices. The bench's write ledger
+       after each reset trial. The count of eight is not derived from the
+       pipeline, so a new stage on the write path must raise it.

@@ -565,6 +565,8 @@ window of a command runs from its ``CMD`` write to busy falling.
        not have taken effect. An aborted ``READ_CLEAR_COUNTER`` may have
        cleared its counter, and ``CNT_LO`` and ``CNT_HI`` are then not valid. An
        entry write is never left torn: the way holds the old or the new entry.
+       A command that ends with aborted at 0 has taken effect, even when a core
+       reset follows at once.
    * - Command written while core_in_reset is 1
      - ERROR and no effect
    * - Command written after ``clk`` edge n+2 of a core reset (see Resets)
@@ -706,7 +708,9 @@ Slice ports
 -----------
 
 ``acl_slice`` is hardened once and placed ``NUM_SLICES`` times. Its ports are
-all sampled and driven on the rising edge of ``clk``.
+all sampled and driven on the rising edge of ``clk``. ``in_key`` is ignored in
+a cycle with ``in_valid`` and ``in_wr_en`` both 0, and the write fields in a
+cycle with ``in_wr_en`` at 0.
 
 .. list-table::
    :header-rows: 1
