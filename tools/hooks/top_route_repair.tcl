@@ -8,6 +8,14 @@ slvt_buffers_only
 # Repair setup and hold on extracted wires, routing each round
 repair_routed_timing -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+# Read the constraints again on the extracted tree and repair once more
+# The stage's SDC keeps the port budgets' reference registers from before the tree was balanced. On the routed tree
+# they sit away from the mean arrival, and the final report read a scan input's hold 1 ps from its limit.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+repair_routed_timing -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN) \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 all_buffers_again
 
 # Fill every gap in the rows, the taps kept
