@@ -46,10 +46,18 @@ if {$extracted} {
 
 # Name the port budgets' reference registers at each corner, which sign-off picks alike with one corner loaded
 if {[info exists ::port_references]} {
+    set arrivals [::clock_arrival::sinks clk]
     foreach {budget corner} {late slow early fast} {
         set reference [dict get $::port_references $budget]
-        set pin [expr {[llength $reference] == 4 ? [get_full_name [lindex $reference 3]] : "none"}]
-        puts "reference $corner: $pin"
+        if {[llength $reference] != 4 || ![dict exists $arrivals $corner]} {
+            puts "reference $corner: none"
+            continue
+        }
+        set pins [dict get $arrivals $corner]
+        set pin [lindex $reference 3]
+        set at [expr {[dict exists $pins $pin] ? [format %.2f [dict get $pins $pin]] : "?"}]
+        puts [format "reference %s: %s at %s ps, mean of %d registers %.2f ps" $corner [get_full_name $pin] $at \
+            [dict size $pins] [::clock_arrival::mean $pins]]
     }
 }
 
