@@ -3,8 +3,12 @@
 
 Each pixel shows the worst drop of the cell pins in it, from blue (no drop)
 through green and yellow to red at the full scale, in percent of the supply.
+A hardened block's supply pin is one point in the file, at the middle of its
+pin shapes; --mark draws the pins of the instances whose names contain the
+given text as larger squares with a black edge, and lists them.
 
     ir_map.py VOLTAGE.csv OUT.png --supply 0.7 [--ground] [--scale 2.0] [--um-per-pixel 2]
+        [--mark g_slice --mark-size 9]
 """
 import argparse
 import csv
@@ -46,11 +50,14 @@ def main():
     parser.add_argument("--ground", action="store_true", help="the net is a ground: drop is the voltage itself")
     parser.add_argument("--scale", type=float, default=2.0, help="drop in percent at full red")
     parser.add_argument("--um-per-pixel", type=float, default=2.0)
+    parser.add_argument("--mark", action="append", default=[], help="draw and list the pins of matching instances")
+    parser.add_argument("--mark-size", type=int, default=9, help="side of a marked pin's square in pixels")
     args = parser.parse_args()
 
     worst = {}
     width = height = 0
     count = 0
+    marked = []
     with open(args.voltages) as source:
         reader = csv.reader(source)
         next(reader)
@@ -59,6 +66,8 @@ def main():
             drop = volts if args.ground else args.supply - volts
             percent = 100.0 * drop / args.supply
             key = (int(x / args.um_per_pixel), int(y / args.um_per_pixel))
+            if any(text in row[0] for text in args.mark):
+                marked.append((row[0].replace("\\", ""), x, y, key, percent))
             if percent > worst.get(key, -1.0):
                 worst[key] = percent
             width, height = max(width, key[0] + 1), max(height, key[1] + 1)
@@ -76,6 +85,19 @@ def main():
             else:
                 row.extend((255, 255, 255))
         rows.append(row)
+
+    # Draw the marked pins over the map
+    half = args.mark_size // 2
+    for name, x, y, (column, line), percent in marked:
+        fill = colour(percent / args.scale)
+        for dy in range(-half, half + 1):
+            for dx in range(-half, half + 1):
+                c, r = column + dx, height - 1 - line + dy
+                if 0 <= c < width and 0 <= r < height:
+                    edge = max(abs(dx), abs(dy)) == half
+                    rows[r][3 * c:3 * c + 3] = (0, 0, 0) if edge else fill
+    for name, x, y, key, percent in sorted(marked, key=lambda item: -item[4]):
+        print(f"ir_map: {name} at ({x:.3f}, {y:.3f}) um, {percent:.2f}% ({percent * args.supply * 10:.1f} mV)")
     write_png(args.png, width, height, rows)
     top = max(worst.values())
     print(f"ir_map: {count} pins, worst {top:.2f}% of {args.supply} V, full red at {args.scale}%, wrote {args.png}")
