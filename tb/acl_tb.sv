@@ -247,6 +247,32 @@ module acl_tb;
   int     ledger_optional [8][WAYS];
   int     ledger_writes_checked = 0;
 
+  // Capture edges after a scan shift can write each way once from each of the shifted-in S1, S2 and S3 write
+  // registers, since scan_mode holds in_wr_en low until the core reset has cleared them.
+  localparam int SCAN_CAPTURE_WRITES = 3;
+
+  // Entry memory reads since the last ledger check
+  // Every key reads every memory of every slice once, and idle cycles and writes read none. Keys still in flight
+  // at either end of the interval, or dropped by a core reset in it, leave only an upper bound.
+  int     ledger_read_base [8][WAYS][3];
+  int     ledger_unknown_read_base [8][WAYS][3];
+  longint ledger_keys_base = 0;
+  longint ledger_base_cycle = 0;
+  bit     ledger_base_quiet = 1'b0;
+  bit     ledger_reads_off = 1'b0;
+  longint last_key_cycle = -1000;
+  longint last_reset_cycle = -1000;
+  int     read_checks = 0;
+  int     exact_read_checks = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      last_reset_cycle = clk_cycle;
+    end
+  end
+
+  always @(negedge rst_n) last_reset_cycle = clk_cycle;
+
   // Counter model state
   int          counter_state [NUM_GROUPS][COUNTERS];
   logic [63:0] counter_alt [NUM_GROUPS][COUNTERS];
@@ -481,6 +507,7 @@ module acl_tb;
       key_data = slot.key;
       key_meta = slot.meta;
       keys_driven++;
+      last_key_cycle = sample;
       item = '0;
       item.cycle = sample;
       item.meta = slot.meta;
@@ -1210,6 +1237,11 @@ module acl_tb;
   function automatic void ledger_rebase();
     ledger_base = entry_writes;
     ledger_unknown_base = entry_unknown_writes;
+    ledger_read_base = entry_reads;
+    ledger_unknown_read_base = entry_unknown_reads;
+    ledger_keys_base = keys_driven;
+    ledger_base_cycle = clk_cycle;
+    ledger_base_quiet = last_key_cycle + LATENCY <= clk_cycle;
     for (int s = 0; s < 8; s++) begin
       for (int w = 0; w < WAYS; w++) begin
         ledger_expected[s][w] = 0;
@@ -1230,6 +1262,15 @@ module acl_tb;
       ledger_optional[s][w]++;
     end else begin
       ledger_expected[s][w]++;
+    end
+  endfunction
+
+  // Allow the writes of the capture edges after a scan shift in every way of every slice
+  function automatic void ledger_allow_capture();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        ledger_optional[s][w] += SCAN_CAPTURE_WRITES;
+      end
     end
   endfunction
 
@@ -1281,8 +1322,50 @@ module acl_tb;
       end
     end
     ledger_writes_checked += total;
+    if (!ledger_reads_off) begin
+      check_entry_reads(where);
+    end
     ledger_rebase();
   endtask
+
+  // Compare the entry memory reads since the last check with the keys
+  function automatic void check_entry_reads(string where);
+    longint keys;
+    bit exact;
+    int most;
+    keys = keys_driven - ledger_keys_base;
+    exact = ledger_base_quiet && last_key_cycle + LATENCY <= clk_cycle
+            && last_reset_cycle + 2 * LATENCY < ledger_base_cycle;
+    most = int'(keys) + (ledger_base_quiet ? 0 : LATENCY);
+    read_checks++;
+    exact_read_checks += int'(exact);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      int first;
+      bit alike;
+      int unknown;
+      first = entry_reads[s][0][0] - ledger_read_base[s][0][0];
+      alike = 1'b1;
+      unknown = 0;
+      for (int w = 0; w < WAYS; w++) begin
+        for (int p = 0; p < 3; p++) begin
+          alike &= entry_reads[s][w][p] - ledger_read_base[s][w][p] == first;
+          unknown += entry_unknown_reads[s][w][p] - ledger_unknown_read_base[s][w][p];
+        end
+      end
+      if (!alike) begin
+        mismatch($sformatf("%s: slice %0d memories read unlike, way 0 part 0 %0d times", where, s, first));
+      end else if (exact && longint'(first) != keys) begin
+        mismatch($sformatf("%s: slice %0d memories read %0d times for %0d keys", where, s, first, keys));
+      end else if (first > most) begin
+        mismatch($sformatf("%s: slice %0d memories read %0d times, at most %0d for %0d keys", where, s, first,
+                           most, keys));
+      end
+      if (unknown != 0) begin
+        mismatch($sformatf("%s: slice %0d memories clocked %0d times with an unknown chip enable", where, s,
+                           unknown));
+      end
+    end
+  endfunction
 
   // Compare STATUS once the crossing has settled
   task automatic check_status_quiet(string where);
@@ -1340,6 +1423,19 @@ module acl_tb;
 
 
 
+
+  // Forget every mask, displacement entry and table entry, which scan test does not keep
+  function automatic void forget_tables();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      mask_known[s] = 1'b0;
+      for (int b = 0; b < BUCKETS; b++) begin
+        disp_known[s][b] = 1'b0;
+        for (int w = 0; w < WAYS; w++) begin
+          entry_known[s][b][w] = 1'b0;
+        end
+      end
+    end
+  endfunction
 
   // Write the displacement word of entry h2, keeping written entries
   task automatic ensure_disp(int s, int h2);
@@ -3757,14 +3853,17 @@ module acl_tb;
       int written [NUM_GROUPS][4];
       longint first_edge;
       int edges;
+      int counted_before;
       hit = rules[4];
       drain();
+      check_entry_writes("before the scan shift");
       kept = counter[hit.group][hit.index];
       scan_mode = 1'b1;
       @(negedge clk);
 
       // The chains scramble every flip-flop of a netlist, so no result of the window is judged
       scoreboard_on = 1'b0;
+      ledger_reads_off = 1'b1;
       scan_en = 1'b1;
       first_edge = clk_cycle;
       for (int g = 0; g < NUM_GROUPS; g++) begin
@@ -3800,6 +3899,11 @@ module acl_tb;
         end
       end
       $display("  shift of %0d edges with keys of counter %0d.%0d on the ports", edges, hit.group, hit.index);
+      check_entry_writes("scan shift");
+
+      // Leave the shift, which can write the entry memories from the shifted-in write registers
+      ledger_allow_capture();
+      forget_tables();
       scan_en = 1'b0;
 
       // Reset the core with scan_mode still holding the memory writes off
@@ -3812,6 +3916,10 @@ module acl_tb;
       fabric_reset(4);
       core_reset_release();
       wait_core_reset_seen("scan shift reset");
+      counted_before = ledger_writes_checked;
+      check_entry_writes("scan capture and resets");
+      ledger_reads_off = 1'b0;
+      $display("  %0d entry writes from capture after the shift", ledger_writes_checked - counted_before);
 
       // Forget the results and the staging registers of the window
       expect_queue.delete();
@@ -3843,6 +3951,18 @@ module acl_tb;
       if (value !== kept) begin
         mismatch($sformatf("after the shift: counter %0d.%0d reads %h, kept %h", hit.group, hit.index, value, kept));
       end
+
+      // Load the tables again and look up every rule
+      $display("  reloading the tables after the shift");
+      load_plan();
+      foreach (rules[i]) begin
+        ensure_value(int'(rules[i].slice), rules[i].key);
+      end
+      foreach (rules[i]) begin
+        push_key(values_with(int'(rules[i].slice), rules[i].key), rand_length());
+      end
+      drain();
+      check_entry_writes("after the reload");
     end
 
     check_rule_counters("after the error tests");
@@ -4405,6 +4525,8 @@ module acl_tb;
       default:      mismatch($sformatf("unknown test %s", test_name));
     endcase
     drain();
+    $display("  entry memory reads checked %0d times, %0d of them exactly against the keys", read_checks,
+             exact_read_checks);
     $display("test %s done at %0.1f ns: %0d keys, %0d results checked, %0d mismatches",
              test_name, $realtime, keys_driven, results_checked, error_count);
     finish_bench();

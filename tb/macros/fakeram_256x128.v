@@ -1,15 +1,19 @@
 // Entry memory model
 
-// Write counts of each entry memory, which the testbenches read
+// Write and read counts of each entry memory, which the testbenches read
 // No port shows a memory's writes, so each model counts its own and finds its slice, way and part from its
 // instance name, which holds g_way[W] and g_part[P] in the RTL and in the netlists alike, and g_slice[S] at the
 // top. A slice simulated alone is slice 0. A clock edge with the chip enable and the write enable both 1 is a
-// write, and one at which either is unknown while neither is 0 is counted apart as an unknown write.
+// write, and one at which either is unknown while neither is 0 is counted apart as an unknown write. An edge with
+// the chip enable 1 and the write enable 0 is a read, and one with an unknown chip enable and the write enable 0
+// is an unknown read.
 package acl_entry_counts;
 
   int    entry_probes [8][4][3];
   int    entry_writes [8][4][3];
   int    entry_unknown_writes [8][4][3];
+  int    entry_reads [8][4][3];
+  int    entry_unknown_reads [8][4][3];
   int    entry_lost_probes = 0;
   string entry_lost_probe_name = "";
 
@@ -63,7 +67,7 @@ module fakeram_256x128 (
 
   reg [127:0] mem [0:255];
 
-  // Count the writes of this memory
+  // Count the writes and reads of this memory
   int slice = -1;
   int way = -1;
   int part = -1;
@@ -91,6 +95,10 @@ module fakeram_256x128 (
         acl_entry_counts::entry_writes[slice][way][part]++;
       end else if (ce_in !== 1'b0 && we_in !== 1'b0) begin
         acl_entry_counts::entry_unknown_writes[slice][way][part]++;
+      end else if (ce_in === 1'b1 && we_in === 1'b0) begin
+        acl_entry_counts::entry_reads[slice][way][part]++;
+      end else if (ce_in !== 1'b0) begin
+        acl_entry_counts::entry_unknown_reads[slice][way][part]++;
       end
     end
   end
