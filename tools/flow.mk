@@ -6,7 +6,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 SYNTH_EFFORT ?= high
 
 LAYPNR_EXE := $(shell command -v $(LAYPNR))
