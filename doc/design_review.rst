@@ -263,10 +263,40 @@ since a stuck read enable clocks the memory in idle cycles.
        since the select and the valid bit are registered from the same start
        signal. The extra reads cost read power alone.
 
-A mutants run of the slice alone catches 28 of its 30 and 18 of its 20 in
-control logic. Its survivors (8, the clock gate's test pin inverted; 28, the
-reset of ``s3_valid`` lost; 94 and 100, ``s1_valid`` and ``s3_valid`` stuck at
-1) are not argued here.
+The whole sign-off run of the slice on the current RTL (slice-r6) catches 29 of
+its 30 drawn mutants and 19 of its 20 in control logic. Mutant 8 (the clock
+gate's test pin) was set aside by the sign-off rules and redrawn. Mutant 93 of
+an earlier draw (``s1_valid`` stuck at 1) is now caught, since the entry memory
+model counts reads and the bench checks that the reads match the keys driven.
+The two survivors both change only ``u_bank.s3_valid``
+(``rtl/acl_slice_bank.sv``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Mutant
+     - Change
+     - Why no port of the block can differ
+   * - 28
+     - ``s3_valid`` loses its reset (``rst_n`` stuck at 1 in its
+       ``if (!rst_n)`` branch)
+     - ``s3_valid`` drives only ``s4_valid`` and the enable of the S4 clock
+       gate, and ``s4_valid`` only the enable of the S5 clock gate. Neither
+       reaches a memory enable or a write, which ``s3_enable`` and ``s3_write``
+       carry with their reset intact. A ``s3_valid`` left at 1 through a reset
+       can only load ``s4_key``, ``s5_key`` and ``s5_entry`` in cycles that
+       carry no key. The compare and select stages read those registers, and
+       the spine captures a slice's candidates only at the edge that its own valid
+       pipeline enables (the reduce stage's capture enable, from
+       ``stage_valid``). In that cycle the registers
+       hold the same key and entries in both designs, because the edges that
+       carry a valid key load them in both.
+   * - 100
+     - ``s3_valid`` stuck at 1
+     - The same argument: S4 and S5 then load at every edge, which changes
+       the slice's candidate outputs only in cycles that the top ignores, and
+       costs clock power alone.
 
 Review of the key capture and counter clock gating changes
 ----------------------------------------------------------
