@@ -314,3 +314,73 @@ The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
      - 0
      - 7,559
      - :doc:`top-r21`
+   * - slice-r4
+     - acl_slice
+     - GDS
+     - -3.9
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - :doc:`top-r27`
+   * - slice-r5
+     - acl_slice
+     - GDS, whole sign-off run (gatesim failed on the bench before its fix)
+     - +0.6 (sign-off +3.0)
+     - 0
+     - +11.9 (sign-off +11.6)
+     - 2 as noted then
+     - 0
+     - 4,294
+     - :doc:`top-r27`
+   * - top-r23
+     - acl_top
+     - GDS, sign-off timing
+     - -0.2 (sign-off +1.2)
+     - not kept
+     - +1.0 (sign-off -1.8)
+     - 7
+     - 0
+     - not kept
+     - :doc:`top-r27`
+   * - top-r25
+     - acl_top
+     - GDS, flat timing
+     - +1.9 (flat +1.9)
+     - 0
+     - +5.2 (flat met)
+     - 7
+     - 0
+     - not kept
+     - :doc:`top-r27`
+   * - top-r26
+     - acl_top
+     - GDS, sign-off timing, grid and IR
+     - +1.8 (sign-off +1.178)
+     - 0
+     - +5.4 (sign-off +3.158)
+     - 7
+     - 0
+     - 7,622
+     - :doc:`top-r27`
+   * - slice-r6
+     - acl_slice
+     - GDS from a clean clone, whole sign-off run (PASS)
+     - +0.6 (sign-off +2.99)
+     - 0
+     - +11.9 (sign-off +11.6)
+     - 0
+     - 0
+     - 4,294
+     - :doc:`top-r27`
+   * - top-r27
+     - acl_top
+     - GDS from a clean clone, sign-off timing, grid and IR, flat timing
+     - +1.8 (flat +1.8, sign-off +1.178)
+     - 0
+     - +5.4 (flat +5.7, sign-off +3.158)
+     - 7
+     - 0
+     - 7,622
+     - :doc:`top-r27`

@@ -10,35 +10,19 @@ and bytes per rule in sixteen 128x64 counter SRAMs. A 32-bit AHB-Lite port on a
 and clears the counters. The slices sit in two mirrored columns of four around
 a spine that holds the top level's logic and counters.
 
-![Routed top level (acl_top), run top-r21](runs/acl_top_route.png)
+![Routed top level (acl_top), run top-r27](runs/acl_top_route.png)
 
-The design is **not signed off**. The slice is: its whole sign-off run in both
-modes gives SIGNOFF PASS at `acl_slice` (slice-r3). The top is not. The layout
-of record is top-r21 over slice-r3 (run record *top-r19 to top-r21: second
-closure round*). Two RTL changes came from sign-off reports: stage 1 takes the
-key and metadata with no enable and no select, and each counter memory port has
-its own clock gate. Each level's slice pins have a tap of their own, with the
-spine registers held at the slices' register mean, the supply mesh is filled in
-except over the clock trunk, and the final ECO delays the key input registers'
-clocks. Both levels are routed to GDS with no router violations.
-
-The whole sign-off run of top-r21 (commit ef52138) gives SIGNOFF FAIL at
-`acl_top`: 24 checks pass, and slack, gatesim, grid, ir and levels fail. Setup
-misses by 8.4 ps at SS on two paths from `key_valid` into the management unit;
-the key input registers meet setup and hold, the port registers' clock skew is
-met, and DRC and LVS pass. gatesim failed on a testbench case that held the
-routed netlist in scan shift; the case was changed after the run, and the errors
-run then passes on both netlists from every start, built with sign-off's own
-commands (no sign-off gatesim run was made on it). grid failed on two
-unconnected M8 pieces that the regional mesh cut at the top edge; the mesh now
-drops such pieces, and the grid check passes on the final stage rebuilt from
-top-r21's routed database (top-r22), which is what the flow on main builds. The
-static IR drop on VDD is 2.45% against the top's 2.0% share, now worst at the
-east slices' supply pins and no longer at the counter block (4.37% in top-r17),
-and VSS could not be solved on the unconnected grid. levels failed because the
-slice's whole run predates the top's RTL changes, and it was not made again.
-Every miss stands in `signoff/pending`. The RTL is frozen: a later RTL change
-needs a reason from a report, a review or a failing test.
+The design is **not signed off**. The slice is: its whole sign-off run gives
+SIGNOFF PASS at `acl_slice` on the current RTL (slice-r6, commit 5845f7a). The
+top has not had a whole sign-off run on its current layout (top-r27, a
+clean-clone rebuild of commit 5845f7a, run record *top-r23 to top-r27: third
+closure round*); its timing, grid and IR groups pass there in `--only` runs,
+and its last whole run (top-r21) failed. Open items, each in `signoff/pending`:
+slice 6's key inputs use -7.9 ps of their 0 ps hold budget at FF in the flat
+check (flat hold slack is met), the top's global route ends with 7 tracks of
+overflow on M6 (the router clears it), and 5 gcell edges near the counter block
+overflow by one track. The RTL is frozen: a later RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Targets
 
@@ -48,20 +32,20 @@ SRAMs' typical-only timing views or their power estimates is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 709 ps | slice: setup +1.7 ps, hold +11.2 ps at FF (sign-off); top: setup -8.4 ps at SS on 2 paths from `key_valid` into the management unit, hold +5.5 ps at FF (sign-off whole run) | slice-r3, top-r21 |
-| Throughput | 1 key per cycle | 1.000 lookups per cycle (sign-off bench) | slice-r3, top-r21 |
-| Key in to result out | 17 cycles, fixed | 17 (sign-off bench) | slice-r3, top-r21 |
+| Core clock at SS, 0.63 V, 100 C | 709 ps | slice: setup +2.99 ps at SS, hold +11.6 ps at FF (sign-off whole run); top: setup +1.178 ps at SS, hold +3.158 ps at FF (sign-off `--only timing`) | slice-r6, top-r27 |
+| Throughput | 1 key per cycle | 1.000 lookups per cycle (sign-off bench) | slice-r6 |
+| Key in to result out | 17 cycles, fixed | 17 (sign-off bench) | slice-r6 |
 | Rules per slice | 1,024 | 99.07% placed by the loader over seeds 1 to 10 | model loader |
-| Clock insertion | at most 650 ps | 459 to 620 ps at SS over every register of both levels (flat timing) | top-r21 |
+| Clock insertion | at most 650 ps | 459 to 620 ps at SS over every register of both levels (flat timing of top-r21; the flat check of top-r27 passes insertion and skew) | top-r21 |
 | Clock skew | at most 120 ps | 102.5 ps at SS, 92.2 ps at FF over every register of both levels (flat timing); port registers within their 35.5 ps (sign-off clocks) | top-r21 |
-| SLVT share | at most 32% of cells | slice 2.9%, top 16.9%, whole chip 5.8% (`make check-slvt`) | slice-r3, top-r21 |
-| Outline | slice at most 35,000 um2, top at most 361,000 um2 | slice 34,908 um2, top 359,744 um2 (sign-off) | slice-r3, top-r21 |
-| Slice utilization | 62% | 62.6% placed, 63.5% routed (`make check-slice-layout`) | slice-r3 |
-| Channels between slices | at most 12 um | 11.57 um (`make check-slice-layout`) | top-r21 |
-| Static IR drop per rail | 3% over both levels (slice 1.0%, top 2.0%) | slice 0.37% VDD, 0.34% VSS; top 2.45% VDD, worst at the east slices' supply pins (sign-off whole run, fed from the M9 bumps; estimates from the SRAMs' power figures); VSS not solved on the unconnected grid of that run | slice-r3, top-r21 |
-| DRC and LVS | clean | slice: DRC and LVS pass (sign-off, 73 of 361 windows); top: DRC (736 of 3,680 windows) and LVS pass (sign-off whole run) | slice-r3, top-r21 |
-| Coverage | 90% of lines and branches | 100% and 100% (sign-off) | top-r21 |
-| Mutants | 85% of 30, 70% of 20 in control | top: 29 of 30, 20 of 20 (sign-off whole run; the survivor argued equivalent in the review); slice: 28 of 30, 18 of 20 (sign-off, whole run) | top-r21, slice-r3 |
+| SLVT share | at most 32% of cells | slice 2.18%, top 17.68%, whole chip 5.52% (`make check-slvt`) | slice-r6, top-r27 |
+| Outline | slice at most 35,000 um2, top at most 361,000 um2 | slice 34,908 um2 (sign-off), top 359,744 um2 | slice-r6, top-r27 |
+| Slice utilization | 62% | 62.6% placed, 63.5% routed (`make check-slice-layout`) | slice-r6 |
+| Channels between slices | at most 12 um | 11.568 um (`make check-slice-layout`) | top-r27 |
+| Static IR drop per rail | 3% over both levels (slice 1.0%, top 2.0%) | slice 0.365% VDD, 0.324% VSS (sign-off whole run); top 1.18% VDD, 1.64% VSS (sign-off `--only grid,ir`, fed from the M9 bumps); sum 1.55% VDD, 1.96% VSS (`make check-ir-sum`); estimates from the SRAMs' power figures | slice-r6, top-r27 |
+| DRC and LVS | clean | slice: DRC (73 of 361 windows) and LVS pass (sign-off whole run); top: DRC (736 of 3,680 windows) and LVS passed on top-r21, not run on top-r27 | slice-r6, top-r21 |
+| Coverage | 90% of lines and branches | 100% and 100% (sign-off, slice-r6 run with the top testbench; top-r21) | slice-r6, top-r21 |
+| Mutants | 85% of 30, 70% of 20 in control | slice: 29 of 30, 19 of 20 (sign-off whole run; survivors argued equivalent in the design review); top: 29 of 30, 20 of 20 (top-r21 whole run, earlier testbench) | slice-r6, top-r21 |
 
 ## Using the repository
 
