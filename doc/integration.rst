@@ -17,7 +17,7 @@ Outline
 ~~~~~~~
 
 The block is 451.656 x 796.5 um (359,744 um2), the outline of top-r8 and of
-every later run. Coordinates below are in um from its lower-left corner and come
+every later run, release 1.0 among them. Coordinates below are in um from its lower-left corner and come
 from the routed layout of top-r8.
 
 Each slice is 185.76 x 187.92 um. Slice k sits at level k/2, level 0 at the
@@ -314,132 +314,75 @@ ports a default of 400 ps in ``func``, and every port 1.0 ns in ``shift``.
 ``make flat-timing flat-check`` times the routed top with its eight slices flat
 and reports every port group of every instance: the external delay that the top
 leaves the group, its margin against the budget and the flat slack through the
-group's pins. The tables give the worst of each instance's four groups, before
-the revision (top-r7 over slice-r2, 400 ps on every group in ``func``) and after
-it (top-r8 over slice-r3). The run record *Slice constraint revision* gives the
-figures of every group.
+group's pins. The table gives the worst of each instance's four groups in the
+release 1.0 run (commit ``6b72337``). Setup is at SS and hold at FF; the hold
+figures are the same in ``func`` and ``shift``. The run record *Slice
+constraint revision* gives the figures before the budgets were revised.
 
-.. list-table:: Setup at SS (ps)
+.. list-table:: Slice port budgets in the flat check, release 1.0 (ps)
    :header-rows: 1
 
    * - Instance
-     - ``func`` margin before
-     - ``func`` margin after
-     - ``func`` slack before
-     - ``func`` slack after
-     - ``shift`` slack before
-     - ``shift`` slack after
+     - ``func`` setup margin
+     - ``func`` setup slack
+     - ``shift`` setup slack
+     - Hold margin
+     - Hold slack
    * - ``g_slice[0].u_slice``
+     - 108.5
+     - 148.3
+     - 4,439.3
+     - 4.3
+     - 38.1
+   * - ``g_slice[1].u_slice``
+     - 117.2
+     - 154.3
+     - 4,445.3
+     - 9.0
+     - 51.4
+   * - ``g_slice[2].u_slice``
+     - 48.7
+     - 95.6
+     - 4,386.6
+     - 6.1
+     - 37.7
+   * - ``g_slice[3].u_slice``
+     - 44.9
+     - 77.1
+     - 4,368.1
+     - 1.1
+     - 38.9
+   * - ``g_slice[4].u_slice``
+     - 64.4
+     - 94.8
+     - 4,385.8
+     - 8.6
+     - 50.1
+   * - ``g_slice[5].u_slice``
+     - 41.8
+     - 85.9
+     - 4,376.9
+     - 3.0
+     - 45.6
+   * - ``g_slice[6].u_slice``
+     - 29.5
+     - 89.7
+     - 4,380.7
+     - -7.9
+     - 38.7
+   * - ``g_slice[7].u_slice``
+     - 31.2
      - 73.0
-     - 76.4
-     - 193.4
-     - 112.2
-     - 4,501.1
-     - 4,450.1
-   * - ``g_slice[1].u_slice``
-     - 78.1
-     - 87.7
-     - 222.5
-     - 124.2
-     - 4,515.6
-     - 4,448.3
-   * - ``g_slice[2].u_slice``
-     - -67.5
-     - 36.1
-     - 75.2
-     - 94.4
-     - 4,366.2
-     - 4,385.4
-   * - ``g_slice[3].u_slice``
-     - -57.7
-     - 44.8
-     - 79.6
-     - 103.6
-     - 4,370.6
-     - 4,394.6
-   * - ``g_slice[4].u_slice``
-     - -8.6
-     - 41.6
-     - 112.9
-     - 83.4
-     - 4,403.9
-     - 4,374.4
-   * - ``g_slice[5].u_slice``
-     - -10.1
-     - 36.2
-     - 108.3
-     - 88.1
-     - 4,399.3
-     - 4,379.1
-   * - ``g_slice[6].u_slice``
-     - -34.1
-     - 27.6
-     - 69.2
-     - 72.7
-     - 4,360.2
-     - 4,363.7
-   * - ``g_slice[7].u_slice``
-     - -26.8
-     - 38.6
-     - 98.5
-     - 87.4
-     - 4,389.5
-     - 4,378.4
+     - 4,364.0
+     - 3.6
+     - 56.1
 
-.. list-table:: Hold at FF (ps)
-   :header-rows: 1
-
-   * - Instance
-     - ``func`` slack before
-     - ``func`` slack after
-     - ``shift`` slack before
-     - ``shift`` slack after
-   * - ``g_slice[0].u_slice``
-     - 51.8
-     - 42.4
-     - 51.8
-     - 42.4
-   * - ``g_slice[1].u_slice``
-     - 59.4
-     - 44.2
-     - 59.4
-     - 44.2
-   * - ``g_slice[2].u_slice``
-     - 34.6
-     - 38.9
-     - 34.6
-     - 38.9
-   * - ``g_slice[3].u_slice``
-     - 58.2
-     - 46.4
-     - 58.2
-     - 46.4
-   * - ``g_slice[4].u_slice``
-     - 51.1
-     - 36.6
-     - 51.1
-     - 36.6
-   * - ``g_slice[5].u_slice``
-     - 64.9
-     - 52.1
-     - 64.9
-     - 52.1
-   * - ``g_slice[6].u_slice``
-     - 49.6
-     - 42.9
-     - 49.6
-     - 42.9
-   * - ``g_slice[7].u_slice``
-     - 72.9
-     - 42.1
-     - 72.9
-     - 42.1
-
-After the revision every setup margin in ``func`` is positive, and in
-``shift`` every group keeps at least 547.6 ps of its 1,000 ps. The hold budget
-is 0 ps in both runs. After the revision the key inputs of slice 4 arrive
-2.7 ps before the mean clock arrival at FF, the one margin below it, with
-36.6 ps of flat hold slack through them. It is listed open.
+Every setup margin is positive, and in ``shift`` every group keeps at least
+551.2 ps of its 1,000 ps. The hold budget is 0 ps. The key inputs of slice 6
+use -7.9 ps of it at FF (``in_key[70]``), with 46.3 ps of flat hold slack
+through them. That miss is listed open: level 3's slice pins take the clock
+late, and level 3's broadcast registers, which drive slice 6's key pins, clock
+early.
 
 
 Clock
@@ -454,7 +397,8 @@ of its spine registers, which buffers hold at the slices' register mean.
 The block needs the following from the pin to its registers, over every
 register of both levels. Insertion is taken at SS with derates and the port's
 driving cell, and skew as the timer measures it (derates applied, common path
-removed).
+removed). The figures come from the flat timing of the release 1.0 run
+(``make flat-timing flat-check``, commit ``6b72337``).
 
 .. list-table::
    :header-rows: 1
@@ -462,25 +406,33 @@ removed).
 
    * - Item
      - Limit
-     - Measured, flat timing of top-r21 over slice-r3
-   * - Insertion
+     - Measured, release 1.0
+   * - Insertion, registers
      - at most 650 ps
-     - 459 to 620 ps at SS, 357 to 494 ps at FF
-   * - Skew
+     - 450.9 to 617.0 ps at SS, 357.2 to 488.0 ps at FF
+   * - Skew, registers
      - at most 120 ps
-     - 102.5 ps at SS, 92.2 ps at FF
+     - 114.7 ps at SS, 93.3 ps at FF
+   * - Insertion, memory clock pins
+     -
+     - 401.4 to 523.3 ps at SS, 321.8 to 429.8 ps at FF
+   * - Skew, every sink with the memory clock pins
+     -
+     - 221.2 ps at SS, 163.1 ps at FF
 
-Both are met in top-r21. top-r18 read 466 to 656 ps and 137.2 ps at SS, and
-top-r8 445 to 605 ps and 119.6 ps.
+The limits count registers, as the clock plan budgets them. The 16 counter
+memories are clocked on purpose through their own clock gates, hung on level
+3's tap ahead of the registers, which gives their inputs hold time and their
+read data more of the cycle. The 96 entry memories likewise take the clock
+ahead of their slice's registers. Setup and hold are timed at every memory pin
+instead, and the worst hold at a counter memory input is 70.7 ps at FF.
 
 The budgets on ``key_*`` and ``res_*`` count from the mean clock arrival at the
 block's registers, which is how the sign-off timer measures them. The parser
 must launch ``key_*`` and the admission stage must capture ``res_*`` from the
 shared tap, with an insertion delay that matches the block's mean arrival within
-the skew budget. The table gives the mean over the top's 8,608 ``clk``
-registers, from the ``clk`` pin, in the flat timing of top-r21 over slice-r3
-(``make flat-timing``), without derates. The slices' own registers arrive at
-0.51 to 0.54 ns at SS, which the top's budgets do not count.
+the skew budget. The table gives the arrival that the sign-off timer takes as
+that mean in the release 1.0 run, from the ``clk`` pin.
 
 .. list-table::
    :header-rows: 1
@@ -489,30 +441,17 @@ registers, from the ``clk`` pin, in the flat timing of top-r21 over slice-r3
    * - Corner
      - Mean ``clk`` arrival at the block's registers (ns)
    * - SS, 0.63 V, 100 C
-     - 0.504
+     - 0.539
+   * - Typical
+     - 0.460
    * - FF (fast corner)
-     - 0.407
+     - 0.426
 
 The earliest and latest arrival at the key input registers
 (``u_input.stage_*``) and at the result registers (``u_output.*``) are not
-published yet. They are measured in the same flat session, as the earliest and
-latest arrival at those registers' clock pins, which ``make flat-timing`` does
-not yet report by group. Until they are, the range over every top register
-bounds them. It is taken with derates, in the same run.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Corner
-     - Earliest (ns)
-     - Latest (ns)
-   * - SS, 0.63 V, 100 C
-     - 0.471
-     - 0.656
-   * - FF (fast corner)
-     - 0.365
-     - 0.507
+published by group. The range over every register of both levels bounds them:
+0.451 to 0.617 ns at SS and 0.357 to 0.488 ns at FF, with derates, in the same
+run.
 
 The port budgets of the top in ``func`` are given below. Every input is driven
 by ``BUFx4_ASAP7_75t_R`` and every minimum delay is 0. In ``shift`` both clocks
@@ -612,7 +551,7 @@ Power and IR drop
 -----------------
 
 Power is taken from the sustained workload of the testbench (seed 1) at the
-typical corner.
+typical corner, in the release 1.0 run (commit ``6b72337``).
 
 .. list-table::
    :header-rows: 1
@@ -622,19 +561,19 @@ typical corner.
      - Power
      - Run
    * - Whole block
-     - 792 mW
-     - top-r21, whole sign-off
+     - 795.8 mW
+     - release 1.0, sign-off of ``acl_top``
    * - Of it, in macros
-     - 772 mW
-     - top-r21, whole sign-off
+     - 775.7 mW
+     - release 1.0, sign-off of ``acl_top``
    * - One slice
-     - 92.09 mW
-     - slice-r3, whole sign-off
+     - 92.58 mW
+     - release 1.0, sign-off of ``acl_slice``
    * - Of it, in the entry SRAMs
      - 83.08 mW
-     - slice-r3, whole sign-off
+     - release 1.0, sign-off of ``acl_slice``
 
-The top counts each slice at the 92.09 mW of its own run. The power of the
+The top counts each slice at the 92.58 mW of its own run. The power of the
 counter SRAMs is only what their Liberty view and the estimate of 2 mW per
 ``fakeregfile_128x64`` give, and the slices' SRAMs rest on the estimate of 3 mW
 per ``fakeram_256x128`` in the same way. The activity comes from a simulation
@@ -642,48 +581,36 @@ without cell delays, so glitch power is left out. Every power and IR drop figure
 is an estimate for these reasons.
 
 The static drops of the two levels add, so the 3% static limit per rail is
-split into 1.0% for the slice and 2.0% for the top.
+split into 1.0% for the slice and 2.0% for the top. Sign-off feeds the top at
+the points of ``signoff/acl_top.bumps.toml`` on the M9 straps under the bumps,
+and the slice at its M6 supply pins.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Level and feed
+   * - Level
      - ``VDD``
      - ``VSS``
-     - Run
+     - Limit
    * - Slice
-     - 0.37%
-     - 0.34%
-     - slice-r3, whole sign-off
-   * - Top, fed at the M8 pin shapes on the die edges
-     - 74.2%
-     - 76.8%
-     - top-r8, whole sign-off
-   * - Top, fed from the bumps, on the mesh at 21.6 um
-     - 8.80%
-     - 7.98%
-     - top-r8, sign-off IR check alone
-   * - Top, fed from the bumps, on the mesh at 7.2 um
-     - 4.37%
-     - 3.49%
-     - top-r17, sign-off layout group
-   * - Top, as above with M8 kept at 21.6 um over the spine's trunk and each
-       counter SRAM port clocked only when used
-     - 2.45%
-     - not solved
-     - top-r21, whole sign-off
+     - 0.365%
+     - 0.324%
+     - 1.0%
+   * - Top, fed from the bumps
+     - 1.182%
+     - 1.635%
+     - 2.0%
+   * - Sum (``make check-ir-sum``)
+     - 1.548%
+     - 1.959%
+     - 3.0%
 
-Up to top-r17 the worst drop was in the counter block, at the clock buffers
-that drive the counter SRAMs' columns in its pin channels and at the SRAMs
-themselves. Sign-off counts each counter SRAM at its Liberty power, which
-charges every clock edge, plus the 2 mW estimate. Since each SRAM port is
-clocked only in the cycles that use it, the counter block drops about 1.1%, and
-the top's worst point is at the VDD pin points of the east slices (2.45% in
-top-r21), where sign-off takes in each slice's own power. VSS was not solved in
-that run, because two M8 pieces of the mesh were left unconnected; top-r22
-drops them, and its drop was not measured. The top's drop is over its 2.0% share, so
-the block is not signed off for IR drop.
+All are met in the release 1.0 run, where the top's worst drop is 8.28 mV on
+VDD and 11.4 mV on VSS. Each counter SRAM port is clocked only in the cycles that
+use it, which keeps the counter block's own drop low. The run records
+*top-r18*, *top-r21* and *top-r23 to top-r27* give the earlier grids, from
+74% at the die edges in top-r8 to the present mesh.
 
 
 Resets
@@ -731,7 +658,7 @@ Known limitations
   places 99.07% on average over seeds 1 to 10 (1,006 to 1,022 per seed). You
   must place the rules that it reports as unplaced in another slice with a
   suitable mask, or reject the rule set.
-* Every item that is still open at either level, the top's setup miss and its
-  IR drop among them, is listed in ``signoff/pending`` and summed up in the
-  status paragraph of the repository's overview. Read them before you accept
-  the block.
+* Every item that is still open at either level is listed in
+  ``signoff/pending`` and summed up in the status paragraph of the repository's
+  overview: slice 6's key hold budget in the flat check and the global route
+  overflow at the counter block. Read them before you accept the block.

@@ -6,7 +6,9 @@ something. Slack is at SS for setup and FF for hold, in ps, from the flow's own
 stage report unless the row says sign-off. Area is standard-cell area. The
 sign-off command writes ``signoff.csv`` here with ``signoff run --record``; it
 holds the main figures of the last recorded run of each level, against which
-the command's record check compares later runs.
+the command's record check compares later runs. The figures of the release 1.0
+run were copied into it from that run's reports, since ``make signoff`` does not
+record.
 
 The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
 
@@ -384,3 +386,23 @@ The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
      - 0
      - 7,622
      - :doc:`top-r27`
+   * - release-1.0 slice
+     - acl_slice
+     - GDS from a clean clone of ``6b72337``, whole sign-off run (PASS)
+     - +0.6 (sign-off +2.99)
+     - 0
+     - +11.9 (sign-off +11.6)
+     - 0
+     - 0
+     - 4,294
+     - :doc:`release-1.0`
+   * - release-1.0 top
+     - acl_top
+     - GDS from a clean clone of ``6b72337``, whole sign-off run (PASS), own scripts
+     - +1.8 (flat +1.8, sign-off +1.178)
+     - 0
+     - +5.4 (flat +5.7, sign-off +3.158)
+     - 7
+     - 0
+     - 7,622
+     - :doc:`release-1.0`

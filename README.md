@@ -10,44 +10,70 @@ and bytes per rule in sixteen 128x64 counter SRAMs. A 32-bit AHB-Lite port on a
 and clears the counters. The slices sit in two mirrored columns of four around
 a spine that holds the top level's logic and counters.
 
-![Routed top level (acl_top), run top-r27](runs/acl_top_route.png)
+![Routed top level (acl_top), run top-r27, the same layout as release 1.0](runs/acl_top_route.png)
 
-The design is **not signed off**. The slice is: its whole sign-off run gives
-SIGNOFF PASS at `acl_slice` on the current RTL (slice-r6, commit 5845f7a). The
-top has not had a whole sign-off run on its current layout (top-r27, a
-clean-clone rebuild of commit 5845f7a, run record *top-r23 to top-r27: third
-closure round*); its timing, grid and IR groups pass there in `--only` runs,
-and its last whole run (top-r21) failed. Open items, each in `signoff/pending`:
-slice 6's key inputs use -7.9 ps of their 0 ps hold budget at FF in the flat
-check (flat hold slack is met), the top's global route ends with 7 tracks of
-overflow on M6 (the router clears it), and 5 gcell edges near the counter block
-overflow by one track. The RTL is frozen: a later RTL change needs a reason
-from a report, a review or a failing test.
+The design is **not signed off**. Release 1.0 (commit `6b72337`, run record
+*Release 1.0*) rebuilt both levels from a clean clone and ran the sign-off
+command whole on each: it gives SIGNOFF PASS at `acl_slice` and at `acl_top`.
+Two of the project's own scripts fail, and each miss stands in
+`signoff/pending`:
+
+- slice 6's key inputs use -7.9 ps of their 0 ps hold budget at FF in the flat
+  check, in both modes (`in_key[70]`), while flat hold slack through them is
+  met (`flat_port_hold`);
+- 5 gcell edges within 20 um of the counter block overflow by one track each
+  in the top's global route (`counter_overflow`), and the top's global route
+  ends with 7 tracks of overflow on M6 over the counter macros, which the
+  router clears with no violation (`top_final_overflow`).
+
+Every other target below is met in the release run.
 
 ## Targets
 
-Figures come from the sign-off command where the row says so, otherwise from
-the project's own scripts named in the row. Every figure that rests on the
-SRAMs' typical-only timing views or their power estimates is an estimate.
+Figures come from the release run, commit `6b72337`, layouts release-1.0
+(identical in every flow figure to top-r27 over slice-r6), unless a row names
+another run. A row names the sign-off command or the project's own script that
+measured it. Every figure that rests on the SRAMs' typical-only timing views or
+their power estimates is an estimate.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 709 ps | slice: setup +2.99 ps at SS, hold +11.6 ps at FF (sign-off whole run); top: setup +1.178 ps at SS, hold +3.158 ps at FF (sign-off `--only timing`) | slice-r6, top-r27 |
-| Throughput | 1 key per cycle | 1.000 lookups per cycle (sign-off bench) | slice-r6 |
-| Key in to result out | 17 cycles, fixed | 17 (sign-off bench) | slice-r6 |
-| Rules per slice | 1,024 | 99.07% placed by the loader over seeds 1 to 10 | model loader |
-| Clock insertion | at most 650 ps | 459 to 620 ps at SS over every register of both levels (flat timing of top-r21; the flat check of top-r27 passes insertion and skew) | top-r21 |
-| Clock skew | at most 120 ps | 102.5 ps at SS, 92.2 ps at FF over every register of both levels (flat timing); port registers within their 35.5 ps (sign-off clocks) | top-r21 |
-| SLVT share | at most 32% of cells | slice 2.18%, top 17.68%, whole chip 5.52% (`make check-slvt`) | slice-r6, top-r27 |
-| Outline | slice at most 35,000 um2, top at most 361,000 um2 | slice 34,908 um2 (sign-off), top 359,744 um2 | slice-r6, top-r27 |
-| Slice utilization | 62% | 62.6% placed, 63.5% routed (`make check-slice-layout`) | slice-r6 |
-| Channels between slices | at most 12 um | 11.568 um (`make check-slice-layout`) | top-r27 |
-| Static IR drop per rail | 3% over both levels (slice 1.0%, top 2.0%) | slice 0.365% VDD, 0.324% VSS (sign-off whole run); top 1.18% VDD, 1.64% VSS (sign-off `--only grid,ir`, fed from the M9 bumps); sum 1.55% VDD, 1.96% VSS (`make check-ir-sum`); estimates from the SRAMs' power figures | slice-r6, top-r27 |
-| DRC and LVS | clean | slice: DRC (73 of 361 windows) and LVS pass (sign-off whole run); top: DRC (736 of 3,680 windows) and LVS passed on top-r21, not run on top-r27 | slice-r6, top-r21 |
-| Coverage | 90% of lines and branches | 100% and 100% (sign-off, slice-r6 run with the top testbench; top-r21) | slice-r6, top-r21 |
-| Mutants | 85% of 30, 70% of 20 in control | slice: 29 of 30, 19 of 20 (sign-off whole run; survivors argued equivalent in the design review); top: 29 of 30, 20 of 20 (top-r21 whole run, earlier testbench) | slice-r6, top-r21 |
+| Core clock at SS, 0.63 V, 100 C | 709 ps | slice: setup +2.99 ps at SS, hold +11.6 ps at FF; top: setup +1.178 ps at SS, hold +3.158 ps at FF | sign-off |
+| Throughput | 1 key per cycle | 1.000 lookups per cycle | sign-off bench |
+| Key in to result out | 17 cycles, fixed | 17 | sign-off bench |
+| Rules per slice | 1,024 | 99.07% placed by the loader over seeds 1 to 10 | model loader tests |
+| Clock insertion | at most 650 ps | 450.9 to 617.0 ps at SS, 357.2 to 488.0 ps at FF over every register of both levels | `make flat-timing flat-check` |
+| Clock skew | at most 120 ps | registers: 114.7 ps at SS, 93.3 ps at FF over every register of both levels; all sinks with the memories' clock pins: 221.2 ps at SS, 163.1 ps at FF; port registers 19.2 ps | `make flat-timing flat-check`; sign-off clocks |
+| SLVT share | at most 32% of cells | slice 2.18%, top 17.68%, whole chip 5.52% | `make check-slvt` |
+| Outline | slice at most 35,000 um2, top at most 361,000 um2 | slice 34,908 um2, top 359,744 um2 | sign-off size |
+| Slice utilization | 62% | 62.6% placed, 63.5% routed | `make check-slice-layout` |
+| Channels between slices | at most 12 um | 11.568 um | `make check-slice-layout` |
+| Static IR drop per rail | 3% over both levels (slice 1.0%, top 2.0%) | slice 0.365% VDD, 0.324% VSS; top 1.18% VDD, 1.64% VSS (fed from the M9 bumps); sum 1.55% VDD, 1.96% VSS; estimates from the SRAMs' power figures | sign-off ir; `make check-ir-sum` |
+| DRC and LVS | clean | slice: DRC on 73 of 361 windows, LVS; top: DRC on 736 of 3,680 windows, LVS; all pass | sign-off |
+| Coverage | 90% of lines and branches | slice and top: 100% of lines, 100% of branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | slice: 29 of 30, 19 of 20 (survivors argued equivalent in the design review); top: 27 of 30, 20 of 20 | sign-off mutants |
+| Power | none | slice 92.58 mW, top 795.8 mW with each slice at its own figure; estimates | sign-off power |
+
+The skew limit counts registers, as the clock plan budgets it. The counter
+memories are clocked on purpose through their own gates, hung on level 3's tap
+ahead of the registers, so that their inputs have hold time and their read data
+more of the cycle; the slices' entry memories likewise arrive ahead of the
+slice registers. Their pins are held apart from the skew figure, and their
+setup and hold are timed at every pin instead (the flat check's worst hold at a
+counter memory input is 70.7 ps at FF).
+
+## Release 1.0
+
+Release 1.0 was built from commit `6b72337`. The tag `v1.0` names the commit
+that adds its records, whose design files are those of `6b72337`. The release
+run, `make -k signoff SIGNOFF_JOBS=14` on a clean clone, took 1 h 46 min, and
+`make handoff` and `make handoff-check` built and read back nine views a level.
+The run record *Release 1.0* gives each level's verdict and timing, each of
+the project's own scripts and what was not run.
 
 ## Using the repository
+
+DEVELOPERS.md describes how you build, change and release the design.
 
 You need the machine's tools on `PATH`: the sign-off command `signoff`, which is
 the project's sign-off and is required; the synthesis, place-and-route,
