@@ -490,12 +490,12 @@ Command lifecycle
    that key slot, so it does not complete while keys arrive in every cycle.
    The management unit learns of the take one cycle after the slot, from the
    input stage's register, and the write is taken exactly once. The write is
-   reported eight cycles later, once the farthest slices have written their
-   entry memories, so that a core reset can no longer drop a reported write. A
-   counter command runs at its group's counter unit in the first cycle in which
-   the group's winner misses, uses another counter memory or names the same
-   counter, and otherwise after four cycles (see Requests that meet).
-   ``CLEAR_PARITY`` runs at once.
+   reported once the farthest slices have written their entry memories (see
+   Write completion), so that a core reset can no longer drop a reported
+   write. A counter command runs at its group's counter unit in the first
+   cycle in which the group's winner misses, uses another counter memory or
+   names the same counter, and otherwise after four cycles (see Requests that
+   meet). ``CLEAR_PARITY`` runs at once.
 #. The core reports completion. For a counter command ``CNT_LO`` and ``CNT_HI``
    are loaded first. Busy then becomes 0.
 #. You poll ``STATUS`` until busy reads 0. A counter word is valid when busy is
@@ -504,6 +504,59 @@ Command lifecycle
 The time from the ``CMD`` write to busy falling is not fixed, because the
 request and the acknowledge each pass through two-flip-flop synchronizers and a
 write waits for a free key slot. Polling ``STATUS`` never waits on the core.
+
+Write completion
+~~~~~~~~~~~~~~~~
+
+Let edge e be the edge at which the input stage takes a write, in a slot whose
+``key_valid`` is sampled 0. The write then climbs the spine one level per
+cycle, and the two slices of level j (slices 2j and 2j+1) pass it through their
+own write registers to the entry memories. The table gives the edge at which
+each register loads the write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Register
+     - Level j
+     - Level 3 (slices 6 and 7)
+   * - Key input register (stage 1), which takes the write
+     - e
+     - e
+   * - Broadcast register of level j, with the write enables of its slices
+     - e+1+j
+     - e+4
+   * - Slice input register (S1)
+     - e+2+j
+     - e+5
+   * - Slice hash register (S2), which carries the write fields
+     - e+3+j
+     - e+6
+   * - Slice memory input register (S3), driving the way's address, data and
+       write enable
+     - e+4+j
+     - e+7
+   * - Entry memories of the way, written
+     - e+5+j
+     - e+8
+   * - Management unit, last of its eight landing registers (the first loads at
+       e+1, when it sees the take)
+     - e+8
+     - e+8
+
+The management unit therefore reports the write in the cycle after edge e+8,
+the edge at which slices 6 and 7 write their entry memories, and raises its
+acknowledge at edge e+9. For an entry write to slice 6 or 7 with
+``NUM_SLICES`` of 8 this leaves no margin. Every other write has landed before
+it is reported. An entry write at level j lands 3 - j cycles earlier, and a mask
+or displacement word is loaded at edge e+3+j. With ``NUM_SLICES`` of 4 or 6 the
+count stays at eight, so the report comes one or two cycles after the farthest
+entry write.
+
+With edge n of a core reset as defined under Resets, the write is dropped when n
+is e+4 or earlier and lands whole when n is e+5 or later. The command can end
+with aborted at 0 only when n is e+8 or later.
 
 
 Requests that meet
