@@ -129,6 +129,40 @@ module acl_tb;
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
   always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
 
+  // Scan inputs in functional operation
+  // The top's constraints drop setup into the slices' scan_in pins in functional mode, which holds only while scan_en
+  // is 0. Each slice takes scan_en straight from the port, so the assertion sits on the port.
+  bit          functional_mode = 1'b1;
+  logic [63:0] scan_in_state = 64'h6A09_E667_F3BC_C909;
+
+  slice_scan_en_low: assert property (@(posedge clk) disable iff (!functional_mode) scan_en === 1'b0)
+    else $error("slice_scan_en_low: scan_en is %b at core clock edge %0d of functional operation", scan_en,
+                clk_cycle);
+
+  // Drive random values into the scan chains, from a generator of their own so that the tests draw as before
+  always @(negedge clk) begin
+    if (functional_mode) begin
+      scan_in_state = scan_in_state ^ (scan_in_state << 13);
+      scan_in_state = scan_in_state ^ (scan_in_state >> 7);
+      scan_in_state = scan_in_state ^ (scan_in_state << 17);
+      scan_in = scan_in_state[9:0];
+    end else begin
+      scan_in = '0;
+    end
+  end
+
+  // Raise scan_en for one cycle amid the keys when asked, a bad case that slice_scan_en_low must stop
+  initial begin : scan_en_pulse
+    if ($test$plusargs("scan_en_pulse")) begin
+      wait (keys_driven >= 100);
+      @(negedge clk);
+      $display("  bad case: scan_en raised for one cycle after %0d keys", keys_driven);
+      scan_en = 1'b1;
+      @(negedge clk);
+      scan_en = 1'b0;
+    end
+  end
+
   // Time of the last clk edge
   realtime clk_rise_ns = 0.0;
 
@@ -2286,6 +2320,26 @@ module acl_tb;
     check_status_quiet("after the handshake tests");
   endtask
 
+  // Drop the miss values that a rule now matches, so that keys built from the rest still miss there
+  function automatic void drop_hit_values();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      int kept;
+      kept = 0;
+      for (int i = 0; i < slice_miss_count[s]; i++) begin
+        bit hit;
+        hit = 1'b0;
+        foreach (rules[r]) begin
+          hit |= rules[r].slice == s && rules[r].key == slice_miss_value[s][i];
+        end
+        if (!hit) begin
+          slice_miss_value[s][kept] = slice_miss_value[s][i];
+          kept++;
+        end
+      end
+      slice_miss_count[s] = kept;
+    end
+  endfunction
+
   // Writes between keys and idle gaps
   task automatic test_gating();
     bit searching;
@@ -2305,7 +2359,7 @@ module acl_tb;
       int w;
       s = i % 2 == 0 ? 4 : 1;
       rule.slice = 3'(s);
-      rule.key = slice_miss_value[s][i];
+      rule.key = slice_miss_value[s][0];
       b = bucket_of(s, rule.key, 1'b0);
       w = -1;
       for (int k = 0; k < WAYS; k++) begin
@@ -2332,6 +2386,7 @@ module acl_tb;
       command(make_cmd(OP_WRITE_ENTRY, s, b, w, 0, 0, 1'b0), value);
       drain();
       rules.push_back(rule);
+      drop_hit_values();
       read_counter(rule.group, rule.index, 1'b1, value);
       push_key(values_with(s, rule.key), 16'd77);
       drain();
@@ -2417,6 +2472,7 @@ module acl_tb;
       for (int i = 0; i < slice_miss_count[4]; i++) begin
         slice_miss_value[4][i] &= new_mask;
       end
+      drop_hit_values();
     end
 
     // Move one value to another bucket between keys
@@ -3864,6 +3920,7 @@ module acl_tb;
       // The chains scramble every flip-flop of a netlist, so no result of the window is judged
       scoreboard_on = 1'b0;
       ledger_reads_off = 1'b1;
+      functional_mode = 1'b0;
       scan_en = 1'b1;
       first_edge = clk_cycle;
       for (int g = 0; g < NUM_GROUPS; g++) begin
@@ -3916,6 +3973,7 @@ module acl_tb;
       fabric_reset(4);
       core_reset_release();
       wait_core_reset_seen("scan shift reset");
+      functional_mode = 1'b1;
       counted_before = ledger_writes_checked;
       check_entry_writes("scan capture and resets");
       ledger_reads_off = 1'b0;
@@ -3999,13 +4057,12 @@ module acl_tb;
     return values | region_key(target, bucket ^ disp[target][index], 8'(index));
   endfunction
 
-  // Start a write, let it take one slot amid traffic, and reset the core a few cycles later
-  task automatic cut_write(logic [31:0] cmd, int offset);
+  // Start a write, let it take one slot amid traffic, and reset the core for the given edges a few cycles later
+  task automatic cut_write(logic [31:0] cmd, int offset, int edges, output bit aborted);
     logic [31:0] status;
     logic [63:0] value;
     logic resp;
     int polls;
-    bit aborted;
     filler_hit_percent = 0;
     filler_traffic = 1'b1;
     command_start(cmd, resp);
@@ -4018,9 +4075,7 @@ module acl_tb;
       end
       repeat (offset - 1) @(negedge clk);
     end
-    core_reset_assert();
-    repeat (2) @(negedge clk);
-    core_reset_release();
+    core_reset_pulse(edges);
     wait_core_reset_seen("write cut by a core reset");
     wait_not_busy(status, polls);
     command_finish(status, value, aborted);
@@ -4052,19 +4107,21 @@ module acl_tb;
 
       for (int offset = s / 2 - 1; offset <= s / 2 + 3; offset++) begin
         logic [31:0] word;
+        bit aborted;
         if (offset >= 0) begin
           word = {disp[s][4*word_index + 3], disp[s][4*word_index + 2], disp[s][4*word_index + 1],
                   disp[s][4*word_index]};
           word[8*(index % 4)] = ~word[8*(index % 4)];
           ahb_list.delete();
           stage_word(ADDR_MASK, word);
-          cut_write(make_cmd(OP_WRITE_DISP, s, word_index, 0, 0, 0, 1'b0), offset);
+          cut_write(make_cmd(OP_WRITE_DISP, s, word_index, 0, 0, 0, 1'b0), offset, 3, aborted);
           push_key(sweep_key(s, index), 16'd64);
           drain();
 
           ahb_list.delete();
           stage_entry('0);
-          cut_write(make_cmd(OP_WRITE_ENTRY, s, target, 1, 0, 0, entry[s][target][1][376] == 1'b0), offset);
+          cut_write(make_cmd(OP_WRITE_ENTRY, s, target, 1, 0, 0, entry[s][target][1][376] == 1'b0), offset, 3,
+                    aborted);
           push_key(bucket_key(s, target), 16'd64);
           push_key(bucket_key(s, 8'd0), 16'd64);
           drain();
@@ -4084,6 +4141,79 @@ module acl_tb;
     for (int k = 0; k < NUM_SLICES; k++) begin
       slice_miss_count[k] = 0;
     end
+  endtask
+
+  // Cut an entry write of slice s by the shortest core reset, sampled low from edge slot + d for each d from first
+  // to last, with keys in every cycle but the slot. At a slice of level j the slice's first reset edge finds the
+  // write in S1 for d = j, in S2 for d = j + 1 and in S3 for d = j + 2. A completed write must have landed, even
+  // when the reset follows at once, and an aborted one must have landed whole or not at all. The keys after the
+  // reset must match, and the next write must land once.
+  task automatic stage_cuts(int s, int first, int last, output int landed_count, output int dropped_count,
+                            output int completed_count);
+    logic [7:0] target;
+    target = sweep_bad[s] ^ 8'h40;
+    landed_count = 0;
+    dropped_count = 0;
+    completed_count = 0;
+
+    // Send the traffic to clean buckets
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      slice_miss_count[k] = 4;
+      for (int i = 0; i < 4; i++) begin
+        int other;
+        other = rand_below(BUCKETS);
+        slice_miss_value[k][i] = region_key(k, sweep_bad[k] ^ 8'd1 ^ disp[k][other], 8'(other));
+      end
+    end
+
+    for (int d = first; d <= last; d++) begin
+      entry_t previous;
+      bit aborted;
+      bit landed;
+      string stage;
+      string outcome;
+      previous = entry[s][target][2];
+      ahb_list.delete();
+      stage_entry('0);
+      cut_write(make_cmd(OP_WRITE_ENTRY, s, target, 2, 0, 0, previous[376] == 1'b0), d, 2, aborted);
+      if (!first_accepted_seen) begin
+        mismatch($sformatf("slice %0d, reset %0d edges after the slot: no correct result for the first key accepted",
+                           s, d));
+      end
+
+      // Look the entry up until the model knows whether the write landed
+      push_key(bucket_key(s, target), 16'd64);
+      push_key(bucket_key(s, target), 16'd64);
+      drain();
+      if (pending.active) begin
+        mismatch("bench: a write cut by a core reset could not be told landed or not");
+        pending = '0;
+      end
+      landed = entry[s][target][2] !== previous;
+      landed_count += int'(landed);
+      dropped_count += int'(!landed);
+      completed_count += int'(!aborted);
+      case (d - s / 2)
+        0:       stage = "in S1";
+        1:       stage = "in S2";
+        2:       stage = "in S3";
+        default: stage = d < s / 2 ? "in the spine" : "past S3";
+      endcase
+      outcome = aborted ? "aborted" : "completed";
+      outcome = {outcome, landed ? " and landed" : " and dropped"};
+      $display("  slice %0d, reset from slot + %0d, write %s at the slice's first reset edge: %s", s, d, stage,
+               outcome);
+      check_entry_writes($sformatf("slice %0d entry write with a core reset %0d edges after its slot", s, d));
+    end
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      slice_miss_count[k] = 0;
+    end
+
+    // Write the way again with no reset
+    write_entry(s, target, 2, '0, 1'b0);
+    push_key(bucket_key(s, target), 16'd64);
+    drain();
+    check_entry_writes($sformatf("slice %0d entry write after the cuts", s));
   endtask
 
   task automatic test_sweep();
@@ -4160,6 +4290,25 @@ module acl_tb;
     end
     $display("  displacement and entry writes cut by core resets");
     sweep_cuts();
+
+    // Cut writes of slice 2 at each stage, and of the farthest slice until the resets come after the report
+    $display("  entry writes cut by the shortest core reset at each stage");
+    begin
+      int landed_count;
+      int dropped_count;
+      int completed_count;
+      stage_cuts(2, 0, 4, landed_count, dropped_count, completed_count);
+      if (landed_count == 0 || dropped_count == 0) begin
+        mismatch($sformatf("bench: the cuts in slice 2 left %0d writes landed and %0d dropped, expected some of each",
+                           landed_count, dropped_count));
+      end
+      stage_cuts(7, 2, 26, landed_count, dropped_count, completed_count);
+      if (landed_count == 0 || dropped_count == 0 || completed_count == 0) begin
+        mismatch($sformatf("bench: the cuts in slice 7 left %0d writes landed, %0d dropped and %0d completed, %s",
+                           landed_count, dropped_count, completed_count, "expected some of each"));
+      end
+      $display("  slice 7: %0d of the cut writes completed before the reset", completed_count);
+    end
     clear_parity();
     check_status_quiet("after the sweep");
   endtask
@@ -4271,10 +4420,94 @@ module acl_tb;
     end
   endtask
 
+  // Counter index of every way of every slice
+  // Way w of one bucket per slice holds a rule of group w, so that one key hits all four ways of that slice. The
+  // second round writes the complement of each index, so that every index bit is carried as 0 and as 1 in every way.
+  task automatic way_counters();
+    logic [7:0] idle_bucket [NUM_SLICES];
+    logic [7:0] count_bucket [NUM_SLICES];
+    int index [NUM_SLICES][WAYS];
+    int checked;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      count_bucket[s] = 8'(rand64());
+      idle_bucket[s] = count_bucket[s] ^ 8'(1 + rand_below(255));
+      for (int w = 0; w < WAYS; w++) begin
+        write_entry(s, idle_bucket[s], w, '0, 1'b0);
+      end
+    end
+
+    // Draw distinct indexes below 256 in each group, so that the complements are distinct too
+    for (int w = 0; w < WAYS; w++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        bit taken;
+        taken = 1'b1;
+        while (taken) begin
+          index[s][w] = rand_below(256);
+          taken = 1'b0;
+          for (int k = 0; k < s; k++) begin
+            taken |= index[k][w] == index[s][w];
+          end
+        end
+      end
+    end
+
+    checked = 0;
+    for (int round = 0; round < 2; round++) begin
+      logic [63:0] value;
+      logic [63:0] expected [NUM_SLICES];
+      $display("  round %0d: counters of the four ways of every slice", round);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        key_t value_key;
+        value_key = region_key(s, count_bucket[s] ^ disp[s][0], 8'd0);
+        for (int w = 0; w < WAYS; w++) begin
+          int c;
+          c = round == 0 ? index[s][w] : COUNTERS - 1 - index[s][w];
+          write_entry(s, count_bucket[s], w,
+                      make_entry(value_key, 32'(rand64()) | 32'd1, 12'(rand64()), 2'(w), 9'(c), 1'b1), 1'b0);
+          read_counter(w, c, 1'b1, value);
+        end
+      end
+
+      // Hit each slice alone, the others reading their quiet bucket
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        expected[s] = '0;
+        for (int k = 0; k < 1 + s % 3; k++) begin
+          key_t values;
+          logic [15:0] length;
+          values = '0;
+          for (int o = 0; o < NUM_SLICES; o++) begin
+            values |= region_key(o, (o == s ? count_bucket[o] : idle_bucket[o]) ^ disp[o][0], 8'd0);
+          end
+          length = rand_length();
+          push_key(values, length);
+          expected[s] = counter_add(expected[s], 24'd1, 40'(length));
+        end
+      end
+      drain();
+
+      // Read every counter back
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          int c;
+          c = round == 0 ? index[s][w] : COUNTERS - 1 - index[s][w];
+          read_counter(w, c, 1'b0, value);
+          if (value !== expected[s]) begin
+            mismatch($sformatf("slice %0d way %0d: counter %0d.%0d (index %b) reads %h, expected %h", s, w, w, c,
+                               9'(c), value, expected[s]));
+          end
+          checked++;
+        end
+      end
+    end
+    $display("  %0d counters read back, each index bit as 0 and 1 in every way of every slice", checked);
+  endtask
+
   task automatic test_ways();
     watchdog_ns = 400000.0;
     way_pairs(NUM_SLICES);
     check_status_quiet("after the way tests");
+    way_counters();
+    check_status_quiet("after the way counters");
   endtask
 
   // Counter commands racing key hits in every group
@@ -4506,6 +4739,7 @@ module acl_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     rng_state = 64'(seed) * 64'h2545F4914F6CDD1D + 64'd7;
+    scan_in_state = scan_in_state ^ (64'(seed) << 20);
     $display("test %s, seed %0d, core clock period %0.3f ns", test_name, seed, period_ns);
     power_up();
     $display("test %s started at %0.1f ns", test_name, $realtime);
