@@ -143,6 +143,8 @@ set_input_delay {*}$core -min 0 $core_scan_inputs
 # scan_en is held at 0 in functional mode, so the slices' scan flip-flops load D and never sample scan_in. The slice's
 # timing view carries no case analysis and keeps its scan_in setup arcs, so drop setup into those pins here. Their hold
 # stays timed, so that the layout flow still repairs the shift paths. Shift mode times every scan path at 5 ns.
+# The testbench assertion slice_scan_en_low checks that scan_en is 0 at every core clock edge of functional operation,
+# while the testbench drives random values into scan_in.
 if {$mode eq "func" && [llength [get_lib_cells -quiet */acl_slice]]} {
     set slice_scan_inputs {}
     foreach slice [get_cells -filter "ref_name == acl_slice" *] {

@@ -252,7 +252,33 @@ since a stuck read enable clocks the memory in idle cycles.
        ``s3_ext``, which are loaded again before any memory access or key uses
        them. A one-edge reset, which the specification forbids, would let an
        aborted write land whole, which the "done whole or dropped" rule still
-       allows.
+       allows. The sweep run cuts an entry write of slice 2 by the shortest
+       core reset at each stage. With the write in S1 at the slice's first
+       reset edge, the mutant holds ``s2_write`` at 1 for one cycle and the
+       second edge clears ``s3_write``, so the write is dropped and the command
+       aborted, as in the RTL. On a copy of the RTL with the mutation every
+       stage gives the same outcome, memory writes and results.
+   * - 21
+     - Slice 4's S1 clock gate takes ``scan_en`` inverted at its test pin
+       (``rtl/acl_clock_gate.sv``, pin SE of
+       ``g_slice[4].u_slice.u_s1_gate.u_icg``), so the gate passes every edge
+       in functional mode
+     - The gate clocks only the write fields ``s1_wr_kind``, ``s1_wr_row``,
+       ``s1_wr_way`` and ``s1_wr_ext``, which both designs load alike at every
+       edge with ``in_wr_en`` at 1. At the other edges the mutant loads the
+       fields of level 2's broadcast register, which hold the last write sent
+       up the spine, for example one to another slice. The write decode and the
+       displacement write use the fields only with ``s1_op_valid``, which keeps
+       its own register and reset. S2 copies the fields under its own gate
+       beside a key, and S3 copies the upper bits, so the entry memories see
+       other data on their write data pins while they read, with the write
+       enable at 0. No memory is written, no read address changes and no port
+       differs. In shift the mutant's gate follows ``in_wr_en``, which changes
+       nothing in the RTL, whose chains are stitched in layout. The extra
+       pulses cost clock power alone, and the interface specification defines
+       no count that shows them. A probe of the gated clock inside the slice
+       sees them, but the sign-off design check fails a testbench that reaches
+       inside the design.
    * - 30 (caught since)
      - Counter group 2 reads memory 1 in every cycle
        (``rtl/acl_counter_group.sv``, ``k_reads[m] | o_reads[m]``)
