@@ -225,13 +225,16 @@ check-counter-congestion``).
 Surviving mutants
 -----------------
 
-One of the top's 30 drawn mutants survives the mutants run on the current
-testbench (29 of 30, 20 of 20 in control logic, two more set aside and redrawn
-by the sign-off rules). It is equivalent at the ports in every sequence that the
-interface specification allows, so no test can kill it. Mutant 30 survived the
-earlier whole run of top-r8 (28 of 30) and is argued below. The counter memory
-clock probes added with the review of the clock gating change now catch it,
-since a stuck read enable clocks the memory in idle cycles.
+Three of the top's 30 drawn mutants survived the mutants run of release 1.0
+(27 of 30, 20 of 20 in control logic): 2, 15 and 21. Mutant 2 inverts one bit
+of a way's counter index in slice 2 (``s6_counter[14]``, bit 5); the ways run
+now reads back the counter of a rule in every way of every slice, with each
+index bit at 0 and at 1, and fails on it. Mutants 15 and 21 are equivalent at
+the ports in every sequence that the interface specification allows, so no
+test can kill them, and are argued below. Mutant 30 survived the earlier whole
+run of top-r8 (28 of 30) and is argued below too. The counter memory clock
+probes added with the review of the clock gating change now catch it, since a
+stuck read enable clocks the memory in idle cycles.
 
 .. list-table::
    :header-rows: 1
