@@ -1,4 +1,4 @@
-# Gate-level and reset simulations with Poppy
+# Gate-level, reset and write report simulations with Poppy
 
 POPPY ?= poppy
 PYTHON ?= python3
@@ -46,7 +46,8 @@ scan_shift = printf '%s\n' tb/gate/scan_shift_tb.sv $(2) $(SIM_MACROS) $(SIM_CEL
     grep "^scan_shift_tb" $(1)/sim.log; grep -A1 "^ERROR" $(1)/sim.log; \
     echo "$(1): simulator exit $$status, $$(( $$(date +%s) - start )) s"; exit $$status
 
-.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-case xcheck-sim xcheck-sim-rtl xcheck-sim-netlist xcheck-sim-case
+.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-case xcheck-sim xcheck-sim-rtl xcheck-sim-netlist xcheck-sim-case \
+    write-report-sim write-report-sim-case
 
 scan-sim: scan-sim-slice scan-sim-top
 
@@ -122,3 +123,43 @@ xcheck-sim-case: $(SIM_CELLS)
 	@! ( $(call reset_xcheck,$(SIM_DIR)/xcheck_case,$(SIM_RTL),+skip_reset) )
 	@grep -q "reset_xcheck_tb: FAIL" $(SIM_DIR)/xcheck_case/sim.log
 	@echo "reset check case: failed as expected"
+
+# Run the write report testbench, which needs the PASS line as well as a clean exit
+# $(1) folder, $(2) design files
+write_report = mkdir -p $(1) && printf '%s\n' $(2) $(SIM_MACROS) $(SIM_CELLS) tb/gate/write_report_tb.sv > $(1)/files.f && \
+    start=$$(date +%s) && \
+    $(POPPY_RUN) -f $(1)/files.f --top write_report_tb > $(1)/sim.log 2>&1; status=$$?; \
+    grep "^write_report_tb" $(1)/sim.log; grep -A1 "^ERROR" $(1)/sim.log; \
+    echo "$(1): simulator exit $$status, $$(( $$(date +%s) - start )) s"; \
+    test $$status = 0 && grep -q "^write_report_tb: PASS$$" $(1)/sim.log
+
+write-report-sim: $(SIM_CELLS)
+	@echo "write report check: RTL of acl_top"
+	@$(call write_report,$(SIM_DIR)/write_report,$(SIM_RTL))
+
+# The write report check must fail on a report one cycle early and on an S1 gate that passes every edge
+# Each case copies one RTL file with one change: the management core counting seven landing cycles, so that done
+# rises before slices 6 and 7 write, and the clock gate wrapper driving SE with the inverse of its test enable, so
+# that every gate passes every edge in functional mode.
+WRITE_LANDING_CASE_RTL = $(patsubst rtl/acl_mgmt_core.sv,$(SIM_DIR)/write_landing_case/acl_mgmt_core.sv,$(SIM_RTL))
+WRITE_GATE_CASE_RTL = $(patsubst rtl/acl_clock_gate.sv,$(SIM_DIR)/write_gate_case/acl_clock_gate.sv,$(SIM_RTL))
+
+write-report-sim-case: $(SIM_CELLS)
+	@echo "write report case: management core reporting after seven landing cycles"
+	@mkdir -p $(SIM_DIR)/write_landing_case && \
+	    sed 's/localparam int WRITE_LANDING = 8;/localparam int WRITE_LANDING = 7;/' rtl/acl_mgmt_core.sv \
+	    > $(SIM_DIR)/write_landing_case/acl_mgmt_core.sv && \
+	    { grep -q "localparam int WRITE_LANDING = 7;" $(SIM_DIR)/write_landing_case/acl_mgmt_core.sv || \
+	    { echo "write report case: WRITE_LANDING not found in rtl/acl_mgmt_core.sv"; exit 1; }; }
+	@! ( $(call write_report,$(SIM_DIR)/write_landing_case,$(WRITE_LANDING_CASE_RTL)) )
+	@grep -q "write_report_tb: FAIL, done before the entry memory write in slices 6 7," \
+	    $(SIM_DIR)/write_landing_case/sim.log
+	@echo "write report case: clock gates with SE driven by the inverse of the test enable"
+	@mkdir -p $(SIM_DIR)/write_gate_case && \
+	    sed 's/\.SE(test_enable)/.SE(~test_enable)/' rtl/acl_clock_gate.sv > $(SIM_DIR)/write_gate_case/acl_clock_gate.sv && \
+	    { grep -q "\.SE(~test_enable)" $(SIM_DIR)/write_gate_case/acl_clock_gate.sv || \
+	    { echo "write report case: .SE(test_enable) not found in rtl/acl_clock_gate.sv"; exit 1; }; }
+	@! ( $(call write_report,$(SIM_DIR)/write_gate_case,$(WRITE_GATE_CASE_RTL)) )
+	@grep -q "write_report_tb: FAIL, S1 gated clock off its enable in slices 0 1 2 3 4 5 6 7$$" \
+	    $(SIM_DIR)/write_gate_case/sim.log
+	@echo "write report cases: each failed as expected"
