@@ -75,11 +75,11 @@ ci-function:
 	    --out $(CI_DIR)/function_slice -j $(CI_CHECK_CORES))
 	@$(ci_end)
 
-# Reset simulation of the RTL and its bad case
+# Reset and write report simulations of the RTL and their bad cases
 # This step also writes the simulator's cell models, which the later simulation steps share.
 ci-rtl-sim:
 	@$(ci_begin)
-	+@$(call ci_run,$(call ci_make,xcheck-sim-rtl xcheck-sim-case))
+	+@$(call ci_run,$(call ci_make,xcheck-sim-rtl xcheck-sim-case write-report-sim write-report-sim-case))
 	@$(ci_end)
 
 # Slice layout through detailed routing, GDS and abstract views
@@ -166,5 +166,5 @@ signoff-top: top-gds
 	$(SIGNOFF) run signoff/acl_top.toml -j $(SIGNOFF_JOBS)
 
 signoff-scripts: top-gds
-	$(MAKE) -k own-checks flat-timing flat-check scan-sim xcheck-sim equiv \
+	$(MAKE) -k own-checks flat-timing flat-check scan-sim xcheck-sim write-report-sim equiv \
 	    CHECK_SLICE_REPORT=build/signoff/acl_slice/report.json CHECK_TOP_REPORT=build/signoff/acl_top/report.json
