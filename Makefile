@@ -84,9 +84,10 @@ acl_top_PLACE_INPUTS = $(acl_top_CONFIG) $(addprefix flow/top/,plan.tcl port_reg
 acl_top_CTS_INPUTS = $(addprefix flow/top/,cts.mk clock_trunk.tcl after_cts.tcl clock_means.tcl flop_flavour.tcl \
     port_buffers.tcl key_inputs.tcl) tools/hooks/top_clock_trunk.tcl $(REPORT_SLICE_TIMING)
 acl_top_GRT_INPUTS = flow/top/route.mk flow/top/route_layers.tcl
-acl_top_ROUTE_INPUTS = flow/top/route.mk flow/top/key_inputs.tcl tools/hooks/top_route_repair.tcl $(acl_top_SDC)
+acl_top_ROUTE_INPUTS = flow/top/route.mk flow/top/key_inputs.tcl flow/top/slice_budgets.tcl flow/top/clock_means.tcl \
+    tools/hooks/top_route_repair.tcl $(acl_top_SDC) $(REPORT_SLICE_TIMING)
 acl_top_FINAL_INPUTS = flow/top/route.mk flow/top/supply_rc.tcl $(acl_top_ECO_SCRIPT) flow/top/mesh.tcl \
-    flow/top/clock_means.tcl $(REPORT_SLICE_TIMING)
+    flow/top/clock_means.tcl flow/top/slice_budgets.tcl $(REPORT_SLICE_TIMING)
 acl_top_ECO_SCRIPT = flow/top/eco.tcl
 acl_top_ECO_ARGS = ECO_SETUP_MARGIN=1 ECO_HOLD_MARGIN=4 ECO_MESH_PITCH=7.2 ECO_MESH_SPINE_MARGIN=10 \
     ECO_PORT_CLOCK_PATTERN='u_input.stage_*' ECO_PORT_SETUP_MARGIN=10 ECO_PORT_HOLD_MARGIN=6 \

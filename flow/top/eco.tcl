@@ -241,92 +241,11 @@ foreach path $failing {
 read_constraints
 
 # Slice input budgets
-# The slice views check hold at each input against the clock at the slice's own pin, which asks less than the 0 ps
-# that the slice's constraints give the pin from the mean clock arrival at the slice's registers. A level whose
-# slice pins take the clock late and whose broadcast registers clock early can pass the view's check and still miss
-# the budget, so every slice input in ECO_SLICE_INPUTS is held to the budget here, counted as the flat check counts it.
+# Every slice input in ECO_SLICE_INPUTS is held to its budget, counted as the flat check counts it.
 if {[info exists ::env(ECO_SLICE_INPUTS)] && $::env(ECO_SLICE_INPUTS) ne ""} {
-    source [file join [file dirname [info script]] clock_means.tcl]
-
-    # Budget use of a slice input at its worst edge, from the mean clock arrival at the slice's registers
-    proc slice_input_used {pin kind} {
-        set delay [expr {$kind eq "setup" ? "max" : "min"}]
-        set corner [expr {$kind eq "setup" ? "slow" : "fast"}]
-        set reference [dict get $::slice_references [dict get $::slice_input_owner [get_full_name $pin]] $kind]
-        set used ""
-        foreach edge {-rise_to -fall_to} {
-            set path [lindex [find_timing_paths $edge $pin -path_delay $delay -corner $corner -group_path_count 1] 0]
-            if {$path eq ""} {
-                continue
-            }
-            set edge_used [expr {[get_property [lindex [get_property $path points] end] arrival] - $reference}]
-            if {$used eq "" || ($kind eq "setup" ? $edge_used > $used : $edge_used < $used)} {
-                set used $edge_used
-            }
-        }
-        return $used
-    }
-
-    # Worst setup slack at SS of a set of paths, and the worst setup use of the slice inputs among their ends
-    proc setup_ends {paths} {
-        set slack 1000.0
-        set used -1000.0
-        foreach path $paths {
-            set slack [expr {min($slack, [get_property $path slack])}]
-            set pin [get_property $path endpoint]
-            if {[dict exists $::slice_input_owner [get_full_name $pin]]} {
-                set used [expr {max($used, [slice_input_used $pin setup])}]
-            }
-        }
-        return [list $slack $used]
-    }
-
-    # Worst hold use at FF and setup use at SS of each slice's inputs
-    proc slice_input_summary {label} {
-        dict for {slice pins} $::slice_inputs {
-            set hold ""
-            set setup ""
-            foreach pin $pins {
-                set used [slice_input_used $pin hold]
-                if {$used ne "" && ($hold eq "" || $used < $hold)} {
-                    set hold $used
-                    set hold_pin [get_full_name $pin]
-                }
-                set used [slice_input_used $pin setup]
-                if {$used ne "" && ($setup eq "" || $used > $setup)} {
-                    set setup $used
-                    set setup_pin [get_full_name $pin]
-                }
-            }
-            puts [format "eco: %s inputs %s, hold use %.1f ps at FF at %s, setup use %.1f ps at SS at %s" $slice $label \
-                $hold $hold_pin $setup $setup_pin]
-        }
-    }
-
-    # Find each slice's inputs and its register mean at both corners
-    set inside_slow [slice_register_mean slow]
-    set inside_fast [slice_register_mean fast]
-    if {$inside_slow eq "" || $inside_fast eq ""} {
-        error "eco: no slice register mean in $::env(REPORT_SLICE_TIMING)"
-    }
-    set slice_inputs {}
-    set slice_input_owner {}
-    set slice_references {}
-    foreach slice [get_cells -filter "ref_name == acl_slice" *] {
-        set name [get_full_name $slice]
-        set clock_pin [get_pins -of_objects $slice -filter "lib_pin_name == clk"]
-        dict set slice_references $name hold [expr {[clock_mean $clock_pin fast clk] + $inside_fast}]
-        dict set slice_references $name setup [expr {[clock_mean $clock_pin slow clk] + $inside_slow}]
-        foreach pin [get_pins -of_objects $slice -filter "direction == input"] {
-            foreach pattern $::env(ECO_SLICE_INPUTS) {
-                if {[string match $pattern [get_property $pin lib_pin_name]]} {
-                    dict lappend slice_inputs $name $pin
-                    dict set slice_input_owner [get_full_name $pin] $name
-                    break
-                }
-            }
-        }
-    }
+    set ::slice_budget_label eco
+    source [file join [file dirname [info script]] slice_budgets.tcl]
+    find_slice_inputs $::env(ECO_SLICE_INPUTS)
     slice_input_summary before
 
     # Delay each slice input short of its hold budget by slower flavours
