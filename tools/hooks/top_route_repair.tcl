@@ -14,6 +14,11 @@ repair_routed_timing -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN) \
 # they sit away from the mean arrival, and the final report read a scan input's hold 1 ps from its limit.
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
+
+# Hold each slice input to its budget, which the slice views do not show
+source $::env(TOP_SLICE_BUDGET_SCRIPT)
+hold_slice_input_budgets $::env(TOP_SLICE_INPUTS) $::env(TOP_SLICE_HOLD_FLOOR) $::env(TOP_ROUTE_HOLD_MARGIN)
+slice_input_summary before
 repair_routed_timing -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 all_buffers_again
