@@ -12,7 +12,7 @@ export TOP_KEY_INPUT_SCRIPT = $(TOP_DIR)/key_inputs.tcl
 # Slice input budgets, held in the second round of repair
 # The slice views check hold against the clock at the slice pin, which asks less than the budget.
 export TOP_SLICE_BUDGET_SCRIPT = $(TOP_DIR)/slice_budgets.tcl
-export TOP_SLICE_INPUTS = in_valid in_key* rst_n
+export TOP_SLICE_INPUTS = in_valid in_key* in_wr_* rst_n
 export TOP_SLICE_HOLD_FLOOR = 4
 export TOP_FILL_CELLS = $(foreach flavour,R L SL,$(addsuffix _ASAP7_75t_$(flavour),FILLER FILLERxp5))
 override export FILL_CELLS =

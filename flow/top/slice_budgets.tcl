@@ -93,29 +93,36 @@ proc slice_input_summary {label} {
     }
 }
 
-# Ask the hold repair for the budget at each slice input that uses less of it than the floor
+# Ask the hold repair for the budget at each slice input edge that uses less of it than the floor
 # A minimum delay at the pin takes the place of the view's hold check and still counts from the clock at the slice pin,
-# with the view's hold time and the common path credit. Each pin gets the value that turns its check into its budget
-# use less the floor, lowered by the repair's own hold margin, which the repair adds to every check. The value rests
-# on the wires at hand, so the routed and extracted design must be loaded.
+# with the view's hold time and the common path credit. Each edge gets the value that turns its check into its budget
+# use less the floor, lowered by the repair's own hold margin, which the repair adds to every check. An edge whose
+# value would be negative keeps the view's check, which then asks more than the budget. The value rests on the wires
+# at hand, so the routed design must be loaded and extracted.
 proc hold_slice_input_budgets {patterns floor margin} {
     find_slice_inputs $patterns
     set count 0
     dict for {slice pins} $::slice_inputs {
         set reference [dict get $::slice_references $slice hold]
         foreach pin $pins {
-            set used [slice_input_used $pin hold]
-            if {$used eq "" || $used >= $floor} {
-                continue
+            foreach edge {-rise_to -fall_to} {
+                set path [lindex [find_timing_paths $edge $pin -path_delay min -corner fast -group_path_count 1] 0]
+                if {$path eq ""} {
+                    continue
+                }
+                set arrival [get_property [lindex [get_property $path points] end] arrival]
+                if {$arrival - $reference >= $floor} {
+                    continue
+                }
+                set value [expr {$reference + $floor - $margin - ($arrival - [get_property $path slack])}]
+                if {$value > 0} {
+                    set_min_delay $edge $pin $value
+                    incr count
+                }
             }
-            set path [lindex [find_timing_paths -to $pin -path_delay min -corner fast -group_path_count 1] 0]
-            set arrival [get_property [lindex [get_property $path points] end] arrival]
-            set required [expr {$arrival - [get_property $path slack]}]
-            set_min_delay -to $pin [expr {$reference + $floor - $margin - $required}]
-            incr count
         }
     }
-    puts [format "%s: %d slice inputs below %.1f ps of hold use given a minimum delay" $::slice_budget_label $count \
-        $floor]
+    puts [format "%s: %d slice input edges below %.1f ps of hold use given a minimum delay" $::slice_budget_label \
+        $count $floor]
     return $count
 }
