@@ -554,9 +554,31 @@ or displacement word is loaded at edge e+3+j. With ``NUM_SLICES`` of 4 or 6 the
 count stays at eight, so the report comes one or two cycles after the farthest
 entry write.
 
-With edge n of a core reset as defined under Resets, the write is dropped when n
-is e+4 or earlier and lands whole when n is e+5 or later. The command can end
-with aborted at 0 only when n is e+8 or later.
+A core reset cuts a write according to edge n as defined under Resets. The
+slice's reset reaches its write registers at edge n+3, and the entry memories
+still capture at the edge that clears S3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Write at level j
+     - Dropped when n is
+     - Lands whole when n is
+   * - Entry write
+     - e+1+j or earlier
+     - e+2+j or later
+   * - Entry write to slice 6 or 7
+     - e+4 or earlier
+     - e+5 or later
+   * - Mask or displacement word
+     - e+j-1 or earlier
+     - e+j or later
+
+The command ends with aborted at 0 only when n is e+8 or later and no fabric
+reset arrives while core_in_reset reads 1. The reset's flag usually reaches the
+management port before the acknowledge, so a write that has landed, and even
+one that was reported, can still end with aborted at 1.
 
 
 Requests that meet
@@ -702,8 +724,8 @@ Fabric reset
 ``hresetn`` is a synchronous reset of the bus interface alone. While it is low,
 ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and no transfer is taken. A
 transfer whose address phase is in the first cycle after ``hresetn`` rises is
-taken normally. The staging registers, ``CMD``, busy, aborted, ``CNT_LO``,
-``CNT_HI`` and the command in flight are kept: the command completes and busy
+taken normally. The staging registers, ``CMD``, busy, ``CNT_LO``, ``CNT_HI``,
+the command in flight and, unless core_in_reset reads 1, aborted are kept: the command completes and busy
 stays 1 until it does. The core side never sees a fabric reset, and keys and
 results go on.
 
@@ -711,8 +733,9 @@ Both resets and power-up
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 At power-up both resets must be low together for at least 10 ``hclk`` cycles,
-with both clocks running. When both are low together, aborted is cleared as
-well. After power-up ``STATUS`` reads 0 once core_in_reset has fallen. The
+with both clocks running. When ``hresetn`` is low while core_in_reset reads 1,
+aborted is cleared as well, so a fabric reset during a core reset or in its tail
+clears it. After power-up ``STATUS`` reads 0 once core_in_reset has fallen. The
 staging registers and ``CMD`` read unknown values until written, and ``CNT_LO``
 and ``CNT_HI`` until the first counter command. Masks, displacement tables,
 entries and counters are unknown until software writes every one of them (the
