@@ -222,6 +222,108 @@ check-counter-congestion``).
        two commands in a row under that traffic, to measure the residue.
      - bounded case passed in the testbench run counters (commands took 33 to 40 cycles); the residue with two commands is not measured and stays open
 
+Slice hold budget and write completion
+--------------------------------------
+
+After release 1.0 the top's route repair began to hold each slice input to its
+hold budget, and the interface specification gained the derivation of the
+write report count. Both were reviewed by working cases through the
+specification, the clock plan and the slice constraints, on the layout of
+top-r33: both modes, the three corners, all eight instances, both edges, and a
+write followed by each reset at every edge from e+1 to e+9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 26 22 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R3-A
+     - low
+     - The minimum delay at a slice pin was taken from the worst-slack path,
+       but the budget is judged on the worst edge. In 40 of 212 pins these
+       differ, and the rise hold time is about 10 ps below the fall one, so
+       the repair could stop 2 ps short of the floor (slice 6 ``in_key[122]``).
+     - Fixed. Each edge gets its own value from its own path.
+     - Flat check, hold use per group at FF
+     - fixed in top-r35
+   * - R3-B
+     - low
+     - The values were computed on the repair's working wires, not freshly
+       extracted ones, and the hook printed no summary after the repair.
+       The view's hold time also moves with the slew at the pin, which the
+       budget ignores, so a weak hold buffer gains 2 to 3 ps less than
+       planned.
+     - Fixed: the hook extracts before it sets the values and prints the
+       budgets after the repair. The slew effect is left to the final ECO's
+       1 ps floor.
+     - Final ECO summary, flat check
+     - fixed in top-r35
+   * - R3-C
+     - low
+     - The write inputs (``in_wr_*``) were in neither the route repair's nor
+       the ECO's list, at 6.1 ps of hold use at least, so only the flat check
+       would see a regression. The flat check has no group for the slices'
+       ``scan_in`` and ``scan_out`` pins (40.3 ps of hold use at least on
+       ``scan_in``).
+     - ``in_wr_*`` added to both lists, and a value below 0 is not set, since
+       the view then asks more than the budget. The scan group is not added.
+     - Flat check for ``in_wr_*``; none for the scan pins
+     - write inputs fixed in top-r35; scan pins open
+   * - R3-D
+     - low
+     - The flat check checks the hold budgets at FF only, while sign-off
+       times SS, typical and FF. Measured by hand on top-r33: at least 21.6 ps
+       of hold use at the typical corner and 46.0 ps at SS.
+     - Add typical sessions and hold rows at the typical corner and SS to the
+       flat check.
+     - None in the project's checks
+     - open
+   * - R3-E
+     - medium
+     - The specification said that a core reset drops a write when n is e+4
+       or earlier and lands it when n is e+5 or later. That holds for entry
+       writes to slices 6 and 7 only. The sign-off testbench run of seed 10
+       shows a write to slice 2 landing with the reset at slot + 3 and + 4.
+     - Fixed in the specification: thresholds by level and kind (entry writes
+       e+1+j and e+2+j, mask and displacement words e+j-1 and e+j, the latter
+       derived from the RTL).
+     - The sweep run's stage cuts print each outcome but accept either; no
+       test asserts the thresholds
+     - specification fixed; test open
+   * - R3-F
+     - wording
+     - "Aborted at 0 only when n is e+8 or later" is true, but a write that
+       landed and was reported usually ends aborted at 1 too, since the
+       reset's flag reaches the port before the acknowledge (slice 7 ended
+       aborted up to slot + 16).
+     - Fixed in the specification.
+     - Sweep run, stage cuts of slice 7 (printed)
+     - fixed
+   * - R3-G
+     - low
+     - The RTL clears aborted whenever ``hresetn`` is low while core_in_reset
+       reads 1, but the specification said so only for both resets low
+       together, and said elsewhere that a fabric reset keeps aborted. A core
+       reset that drops a write, followed by a short fabric reset in the
+       flag's tail, ends with busy 0 and aborted 0.
+     - Fixed in the specification, which now states the RTL's behaviour.
+     - None; a testbench case with a cut write and a fabric reset while
+       core_in_reset reads 1 would check it
+     - specification fixed; test open
+   * - R3-H
+     - low
+     - The white-box write report testbench checks the memory and report
+       edges with eight slices only, and not the mask and displacement load
+       edges or the S1 to S3 edges.
+     - Run it with ``NUM_SLICES`` of 4 and 6 and check the load edges.
+     - ``make write-report-sim`` in part
+     - open
+
 Surviving mutants
 -----------------
 
