@@ -406,3 +406,83 @@ The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
      - 0
      - 7,622
      - :doc:`release-1.0`
+   * - top-r28
+     - acl_top
+     - GDS
+     - not kept
+     - not kept
+     - not kept
+     - 18
+     - not kept
+     - not kept
+     - :doc:`top-r35`
+   * - top-r29
+     - acl_top
+     - GDS
+     - not kept
+     - not kept
+     - not kept
+     - 7
+     - not kept
+     - not kept
+     - :doc:`top-r35`
+   * - top-r30
+     - acl_top
+     - global route
+     - not kept
+     - not kept
+     - not kept
+     - 26
+     - not run
+     - not kept
+     - :doc:`top-r35`
+   * - top-r31
+     - acl_top
+     - global route
+     - not kept
+     - not kept
+     - not kept
+     - 10
+     - not run
+     - not kept
+     - :doc:`top-r35`
+   * - top-r32
+     - acl_top
+     - GDS, flat timing (skew fails)
+     - +1.4 (flat +1.4)
+     - 0
+     - +8.9 (flat +7.6)
+     - 7
+     - 0
+     - 7,748
+     - :doc:`top-r35`
+   * - top-r33
+     - acl_top
+     - GDS, flat timing (every slice budget met)
+     - +1.9 (flat +1.9)
+     - 0
+     - +5.2 (flat +5.7)
+     - 7
+     - 0
+     - 7,630
+     - :doc:`top-r35`
+   * - top-r34
+     - acl_top
+     - GDS from nothing on main, flat timing, own scripts
+     - +1.9 (flat +1.9)
+     - 0
+     - +5.2 (flat +5.7)
+     - 7
+     - 0
+     - 7,630
+     - :doc:`top-r35`
+   * - top-r35
+     - acl_top
+     - GDS, flat timing, own scripts, sign-off timing
+     - +1.9 (flat +1.9)
+     - 0
+     - +5.2 (flat +5.7)
+     - 7
+     - 0
+     - 7,630
+     - :doc:`top-r35`

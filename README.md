@@ -15,18 +15,23 @@ a spine that holds the top level's logic and counters.
 The design is **not signed off**. Release 1.0 (commit `6b72337`, run record
 *Release 1.0*) rebuilt both levels from a clean clone and ran the sign-off
 command whole on each: it gives SIGNOFF PASS at `acl_slice` and at `acl_top`.
-Two of the project's own scripts fail, and each miss stands in
-`signoff/pending`:
+Two of the project's own scripts fail in that run:
 
 - slice 6's key inputs use -7.9 ps of their 0 ps hold budget at FF in the flat
   check, in both modes (`in_key[70]`), while flat hold slack through them is
-  met (`flat_port_hold`);
+  met;
 - 5 gcell edges within 20 um of the counter block overflow by one track each
-  in the top's global route (`counter_overflow`), and the top's global route
-  ends with 7 tracks of overflow on M6 over the counter macros, which the
-  router clears with no violation (`top_final_overflow`).
+  in the top's global route (`counter_overflow` in `signoff/pending`), and the
+  top's global route ends with 7 tracks of overflow on M6 over the counter
+  macros, which the router clears with no violation (`top_final_overflow`).
 
-Every other target below is met in the release run.
+Every other target below is met in the release run. Since the release, main
+holds each slice input to its hold budget in the top's route repair: in
+top-r35 the flat check passes every slice budget (slice 6's keys +3.1 ps at
+FF), and the counter overflow stays as in the release after three floorplan
+attempts (run record *top-r28 to top-r35*). These
+changes, the new tests and the write report testbench go into release 1.1,
+which needs its own clean-clone run.
 
 ## Targets
 
@@ -90,7 +95,8 @@ testbench, coverage and mutant checks; the layout flow of both levels at full
 size through detailed routing and GDS, with a gate on each level's final slack,
 overflow and router violations; equivalence proofs of both routed netlists
 against the RTL; the scan shift simulation through every chain and the
-four-state reset simulation of the routed netlists; the early sign-off of each
+four-state reset simulation of the routed netlists; the white-box write report
+simulation of the RTL; the early sign-off of each
 level's placed layout; and the floorplan checks. Each of the project's own
 checks is also seen to fail on a bad input.
 
@@ -125,6 +131,7 @@ targets that the command does not measure:
 | `make own-checks` | SLVT share, slice utilization and channels, the summed IR drop of both levels, global-route overflow around the counters, the scan port exception (`check-scan-ports`) and the supply bumps (`check-bumps`) |
 | `make scan-sim` | scan shift through every chain of both routed netlists |
 | `make xcheck-sim` | four-state reset simulation of the RTL and the routed top |
+| `make write-report-sim` | white-box RTL simulation: each entry write lands and is reported at the edges that the interface specification tabulates in every slice, and each slice's S1 clock gate pulses only when enabled |
 | `make equiv` | equivalence of both routed netlists to the RTL |
 
 `make handoff` builds the hand-off views of both levels from the routed
