@@ -479,9 +479,9 @@ The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
    * - top-r35
      - acl_top
      - GDS, flat timing, own scripts, sign-off timing
-     - +1.9 (flat +1.9)
+     - +1.9 (flat +1.9, sign-off +1.24)
      - 0
-     - +5.2 (flat +5.7)
+     - +5.2 (flat +5.7, sign-off +3.124)
      - 7
      - 0
      - 7,630

@@ -223,7 +223,43 @@ exception. With ``+scan_en_pulse`` it fails:
 Checks
 ------
 
-See the run table for top-r34. Not run in this round: the whole sign-off run of
-either level, the top's grid and IR groups (the change adds 115 cells and no
-supply), and the gate-level simulation of the new testbench runs. Those come
-with release 1.1.
+On top-r35 over slice-r6, from main's build:
+
+.. code-block:: text
+
+   signoff run signoff/acl_top.toml --only timing --out build/timing-r35 -j 12   (00:52 to 01:29)
+   PASS  electrical, parasitics, slack 36/36, corners, exceptions, constrained, clocks 16/16, sdc
+   setup +1.24 ps at SS, hold +3.124 ps at FF, port skew 19.3 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Script
+     - Result
+     - Figure
+   * - ``make flat-timing flat-check``
+     - pass
+     - setup +1.9 ps at SS, hold +5.7 ps at FF over both levels; every slice
+       budget of every instance met in both modes; counter memory inputs
+       70.7 ps
+   * - ``check-counter-congestion``
+     - FAIL, listed
+     - 5 overflowing gcell edges, as in release 1.0
+   * - ``check-slvt``
+     - pass
+     - top 17.87%, both levels 5.57%
+   * - ``make scan-sim``, ``make xcheck-sim``
+     - pass
+     - 2 slice chains, 10 top chains, no entry memory write in shift
+   * - ``make equiv``
+     - pass
+     - both routed netlists equal the RTL
+   * - ``make write-report-sim`` and its bad cases
+     - pass
+     - as in section 4
+
+The testbench, coverage and mutants ran on the new testbench (section 3). Not
+run in this round: the whole sign-off run of either level, and with it the
+top's grid, IR, DRC, LVS, power and gate-level simulation groups. The change
+adds 120 cells and no supply. Those come with release 1.1.
