@@ -124,23 +124,29 @@ xcheck-sim-case: $(SIM_CELLS)
 	@grep -q "reset_xcheck_tb: FAIL" $(SIM_DIR)/xcheck_case/sim.log
 	@echo "reset check case: failed as expected"
 
-# Run the write report testbench, which needs the PASS line as well as a clean exit
-# $(1) folder, $(2) design files
+# Run the write report testbench, which needs the PASS line with its slice count as well as a clean exit
+# The slice count is a parameter of the testbench, which passes it on to acl_top.
+# $(1) folder, $(2) design files, $(3) slice count
 write_report = mkdir -p $(1) && printf '%s\n' $(2) $(SIM_MACROS) $(SIM_CELLS) tb/gate/write_report_tb.sv > $(1)/files.f && \
-    start=$$(date +%s) && \
-    $(POPPY_RUN) -f $(1)/files.f --top write_report_tb > $(1)/sim.log 2>&1; status=$$?; \
-    grep "^write_report_tb" $(1)/sim.log; grep -A1 "^ERROR" $(1)/sim.log; \
-    echo "$(1): simulator exit $$status, $$(( $$(date +%s) - start )) s"; \
-    test $$status = 0 && grep -q "^write_report_tb: PASS$$" $(1)/sim.log
+    start=$$(date +%s%N) && \
+    $(POPPY_RUN) -f $(1)/files.f --top write_report_tb -G NUM_SLICES=$(3) > $(1)/sim.log 2>&1; status=$$?; \
+    grep "^write_report_tb" $(1)/sim.log | grep -v " written "; grep -A1 "^ERROR" $(1)/sim.log; \
+    echo "$(1): simulator exit $$status, $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+    test $$status = 0 && grep -q "^write_report_tb: PASS with $(3) slices$$" $(1)/sim.log
 
+# Run it with each slice count that acl_top takes
 write-report-sim: $(SIM_CELLS)
-	@echo "write report check: RTL of acl_top"
-	@$(call write_report,$(SIM_DIR)/write_report,$(SIM_RTL))
+	@echo "write report check: RTL of acl_top with 8 slices"
+	@$(call write_report,$(SIM_DIR)/write_report_8,$(SIM_RTL),8)
+	@echo "write report check: RTL of acl_top with 6 slices"
+	@$(call write_report,$(SIM_DIR)/write_report_6,$(SIM_RTL),6)
+	@echo "write report check: RTL of acl_top with 4 slices"
+	@$(call write_report,$(SIM_DIR)/write_report_4,$(SIM_RTL),4)
 
 # The write report check must fail on a report one cycle early and on an S1 gate that passes every edge
 # Each case copies one RTL file with one change: the management core counting seven landing cycles, so that done
 # rises before slices 6 and 7 write, and the clock gate wrapper driving SE with the inverse of its test enable, so
-# that every gate passes every edge in functional mode.
+# that every gate passes every edge in functional mode and every S1 write register loads in every cycle.
 WRITE_LANDING_CASE_RTL = $(patsubst rtl/acl_mgmt_core.sv,$(SIM_DIR)/write_landing_case/acl_mgmt_core.sv,$(SIM_RTL))
 WRITE_GATE_CASE_RTL = $(patsubst rtl/acl_clock_gate.sv,$(SIM_DIR)/write_gate_case/acl_clock_gate.sv,$(SIM_RTL))
 
@@ -151,15 +157,15 @@ write-report-sim-case: $(SIM_CELLS)
 	    > $(SIM_DIR)/write_landing_case/acl_mgmt_core.sv && \
 	    { grep -q "localparam int WRITE_LANDING = 7;" $(SIM_DIR)/write_landing_case/acl_mgmt_core.sv || \
 	    { echo "write report case: WRITE_LANDING not found in rtl/acl_mgmt_core.sv"; exit 1; }; }
-	@! ( $(call write_report,$(SIM_DIR)/write_landing_case,$(WRITE_LANDING_CASE_RTL)) )
-	@grep -q "write_report_tb: FAIL, done before the entry memory write in slices 6 7," \
+	@! ( $(call write_report,$(SIM_DIR)/write_landing_case,$(WRITE_LANDING_CASE_RTL),8) )
+	@grep -q "write_report_tb: FAIL, done before the entry memory write in slices 6 7, done earlier than the table in slices 0 1 2 3 4 5 6 7$$" \
 	    $(SIM_DIR)/write_landing_case/sim.log
 	@echo "write report case: clock gates with SE driven by the inverse of the test enable"
 	@mkdir -p $(SIM_DIR)/write_gate_case && \
 	    sed 's/\.SE(test_enable)/.SE(~test_enable)/' rtl/acl_clock_gate.sv > $(SIM_DIR)/write_gate_case/acl_clock_gate.sv && \
 	    { grep -q "\.SE(~test_enable)" $(SIM_DIR)/write_gate_case/acl_clock_gate.sv || \
 	    { echo "write report case: .SE(test_enable) not found in rtl/acl_clock_gate.sv"; exit 1; }; }
-	@! ( $(call write_report,$(SIM_DIR)/write_gate_case,$(WRITE_GATE_CASE_RTL)) )
-	@grep -q "write_report_tb: FAIL, S1 gated clock off its enable in slices 0 1 2 3 4 5 6 7$$" \
+	@! ( $(call write_report,$(SIM_DIR)/write_gate_case,$(WRITE_GATE_CASE_RTL),8) )
+	@grep -q "write_report_tb: FAIL, S1 gated clock off its enable in slices 0 1 2 3 4 5 6 7, write registers loaded off the table in slices 0 1 2 3 4 5 6 7$$" \
 	    $(SIM_DIR)/write_gate_case/sim.log
 	@echo "write report cases: each failed as expected"
