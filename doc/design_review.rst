@@ -321,8 +321,8 @@ write followed by each reset at every edge from e+1 to e+9.
        edges with eight slices only, and not the mask and displacement load
        edges or the S1 to S3 edges.
      - Run it with ``NUM_SLICES`` of 4 and 6 and check the load edges.
-     - ``make write-report-sim`` in part
-     - open
+     - ``make write-report-sim`` at 8, 6 and 4 slices, RTL only
+     - fixed
 
 Surviving mutants
 -----------------
