@@ -197,14 +197,18 @@ count: with the take at edge e, level j's entry memories are written at
 e+5+j, so slices 6 and 7 write at e+8, the edge after which the management unit
 reports. No port shows a report one cycle early, since the core reset reaches
 the management unit before the slices. ``make write-report-sim`` runs a
-white-box RTL testbench that checks each write's memory edge and report edge
+white-box RTL testbench, at 8, 6 and 4 slices, that checks each write's load
+edges (broadcast, S1 to S3, mask, displacement, entry memories) and report edge
 against that table in every slice, and each slice's S1 gate pulses against its
 enable. ``make write-report-sim-case`` keeps two bad copies that must fail:
 
 .. code-block:: text
 
-   write_report_tb: FAIL, done before the entry memory write in slices 6 7, done earlier than the table in slices 0 1 2 3 4 5   (WRITE_LANDING = 7)
-   write_report_tb: FAIL, S1 gated clock off its enable in slices 0 1 2 3 4 5 6 7                                               (SE inverted)
+   write_report_tb: FAIL, done before the entry memory write in slices 6 7, done earlier than the table in slices 0 1 2 3 4 5 6 7   (WRITE_LANDING = 7)
+   write_report_tb: FAIL, S1 gated clock off its enable in slices 0 1 2 3 4 5 6 7, write registers loaded off the table in slices 0 1 2 3 4 5 6 7   (SE inverted)
+
+A mask or displacement word loaded one stage late, in a copy of the slice RTL
+run by hand, fails with "mask or displacement word loaded off the table".
 
 5. Scan inputs in functional mode
 ---------------------------------

@@ -131,7 +131,7 @@ targets that the command does not measure:
 | `make own-checks` | SLVT share, slice utilization and channels, the summed IR drop of both levels, global-route overflow around the counters, the scan port exception (`check-scan-ports`) and the supply bumps (`check-bumps`) |
 | `make scan-sim` | scan shift through every chain of both routed netlists |
 | `make xcheck-sim` | four-state reset simulation of the RTL and the routed top |
-| `make write-report-sim` | white-box RTL simulation: each entry write lands and is reported at the edges that the interface specification tabulates in every slice, and each slice's S1 clock gate pulses only when enabled |
+| `make write-report-sim` | white-box RTL simulation at 8, 6 and 4 slices: each write loads every register, memory and report at the edges that the interface specification tabulates, and each slice's S1 clock gate pulses only when enabled |
 | `make equiv` | equivalence of both routed netlists to the RTL |
 
 `make handoff` builds the hand-off views of both levels from the routed
