@@ -292,9 +292,10 @@ write followed by each reset at every edge from e+1 to e+9.
      - Fixed in the specification: thresholds by level and kind (entry writes
        e+1+j and e+2+j, mask and displacement words e+j-1 and e+j, the latter
        derived from the RTL).
-     - The sweep run's stage cuts print each outcome but accept either; no
-       test asserts the thresholds
-     - specification fixed; test open
+     - Sweep run: entry writes to slices 2 and 7 and mask writes to slice 5,
+       cut by the shortest core reset at each n from e (slice 7 from e+2),
+       each outcome checked against its level's thresholds
+     - specification fixed; test passed in the sweep run (seed 10)
    * - R3-F
      - wording
      - "Aborted at 0 only when n is e+8 or later" is true, but a write that
@@ -312,9 +313,10 @@ write followed by each reset at every edge from e+1 to e+9.
        reset that drops a write, followed by a short fabric reset in the
        flag's tail, ends with busy 0 and aborted 0.
      - Fixed in the specification, which now states the RTL's behaviour.
-     - None; a testbench case with a cut write and a fabric reset while
-       core_in_reset reads 1 would check it
-     - specification fixed; test open
+     - Sweep run: an entry write dropped at n = e, then a fabric reset while
+       core_in_reset reads 1, with ``rst_n`` low and in the flag's tail after
+       it rises. Busy and aborted end at 0 and the way keeps its old entry.
+     - specification fixed; test passed in the sweep run (seed 10)
    * - R3-H
      - low
      - The white-box write report testbench checks the memory and report

@@ -499,7 +499,7 @@ Command lifecycle
 #. The core reports completion. For a counter command ``CNT_LO`` and ``CNT_HI``
    are loaded first. Busy then becomes 0.
 #. You poll ``STATUS`` until busy reads 0. A counter word is valid when busy is
-   0 and aborted is 0.
+   0 and aborted is 0, and no fabric reset came while core_in_reset read 1.
 
 The time from the ``CMD`` write to busy falling is not fixed, because the
 request and the acknowledge each pass through two-flip-flop synchronizers and a
@@ -641,7 +641,8 @@ window of a command runs from its ``CMD`` write to busy falling.
        cleared its counter, and ``CNT_LO`` and ``CNT_HI`` are then not valid. An
        entry write is never left torn: the way holds the old or the new entry.
        A command that ends with aborted at 0 has taken effect, even when a core
-       reset follows at once.
+       reset follows at once, unless a fabric reset came while core_in_reset
+       read 1, which clears aborted (see Both resets and power-up).
    * - Command written while core_in_reset is 1
      - ERROR and no effect
    * - Command written after ``clk`` edge n+2 of a core reset (see Resets)

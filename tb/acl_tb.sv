@@ -4057,12 +4057,10 @@ module acl_tb;
     return values | region_key(target, bucket ^ disp[target][index], 8'(index));
   endfunction
 
-  // Start a write, let it take one slot amid traffic, and reset the core for the given edges a few cycles later
-  task automatic cut_write(logic [31:0] cmd, int offset, int edges, output bit aborted);
-    logic [31:0] status;
-    logic [63:0] value;
+  // Start a write and let it take one slot amid traffic
+  // A core reset asserted on return is sampled low from edge slot + offset.
+  task automatic open_write_slot(logic [31:0] cmd, int offset);
     logic resp;
-    int polls;
     filler_hit_percent = 0;
     filler_traffic = 1'b1;
     command_start(cmd, resp);
@@ -4075,6 +4073,14 @@ module acl_tb;
       end
       repeat (offset - 1) @(negedge clk);
     end
+  endtask
+
+  // Start a write, let it take one slot amid traffic, and reset the core for the given edges a few cycles later
+  task automatic cut_write(logic [31:0] cmd, int offset, int edges, output bit aborted);
+    logic [31:0] status;
+    logic [63:0] value;
+    int polls;
+    open_write_slot(cmd, offset);
     core_reset_pulse(edges);
     wait_core_reset_seen("write cut by a core reset");
     wait_not_busy(status, polls);
@@ -4148,6 +4154,8 @@ module acl_tb;
   // write in S1 for d = j, in S2 for d = j + 1 and in S3 for d = j + 2. A completed write must have landed, even
   // when the reset follows at once, and an aborted one must have landed whole or not at all. The keys after the
   // reset must match, and the next write must land once.
+  // The slot is the take, edge e, and the synchronizer's first stage samples rst_n low from edge n = e + d. The
+  // write must be dropped for n up to e + j + 1 and land for n from e + j + 2.
   task automatic stage_cuts(int s, int first, int last, output int landed_count, output int dropped_count,
                             output int completed_count);
     logic [7:0] target;
@@ -4170,12 +4178,17 @@ module acl_tb;
       entry_t previous;
       bit aborted;
       bit landed;
+      int distance;
       string stage;
       string outcome;
       previous = entry[s][target][2];
       ahb_list.delete();
       stage_entry('0);
       cut_write(make_cmd(OP_WRITE_ENTRY, s, target, 2, 0, 0, previous[376] == 1'b0), d, 2, aborted);
+      distance = int'(reset_n_cycle - last_idle_cycle);
+      if (distance != d) begin
+        mismatch($sformatf("bench: slice %0d, reset meant for n = e + %0d came at n = e + %0d", s, d, distance));
+      end
       if (!first_accepted_seen) begin
         mismatch($sformatf("slice %0d, reset %0d edges after the slot: no correct result for the first key accepted",
                            s, d));
@@ -4203,6 +4216,12 @@ module acl_tb;
       outcome = {outcome, landed ? " and landed" : " and dropped"};
       $display("  slice %0d, reset from slot + %0d, write %s at the slice's first reset edge: %s", s, d, stage,
                outcome);
+
+      // Compare with the thresholds of the write's level
+      if (landed != (distance >= s / 2 + 2)) begin
+        mismatch($sformatf("slice %0d entry write with n = e + %0d %s, but level %0d drops up to e + %0d, lands after",
+                           s, distance, outcome, s / 2, s / 2 + 1));
+      end
       check_entry_writes($sformatf("slice %0d entry write with a core reset %0d edges after its slot", s, d));
     end
     for (int k = 0; k < NUM_SLICES; k++) begin
@@ -4214,6 +4233,163 @@ module acl_tb;
     push_key(bucket_key(s, target), 16'd64);
     drain();
     check_entry_writes($sformatf("slice %0d entry write after the cuts", s));
+  endtask
+
+  // Send the filler traffic of every slice to its clean bucket next to the bad one
+  function automatic void clean_traffic();
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      slice_miss_count[k] = 4;
+      for (int i = 0; i < 4; i++) begin
+        int other;
+        other = rand_below(BUCKETS);
+        slice_miss_value[k][i] = region_key(k, sweep_bad[k] ^ 8'd1 ^ disp[k][other], 8'(other));
+      end
+    end
+  endfunction
+
+  // Cut a mask write of slice s by the shortest core reset at n = e + d for each d from first to last, switching
+  // between the slice's mask and an empty one. The write must be dropped for n up to e + j - 1 and loaded for n
+  // from e + j. An empty mask sends every key to bucket D[0], which is pointed at a clean bucket first, while the
+  // slice's mask sends the probe keys to the bad bucket, so res_error tells which mask is in force.
+  task automatic mask_cuts(int s, int first, int last);
+    int level;
+    level = s / 2;
+    write_disp_word(s, 0, {disp[s][3], disp[s][2], disp[s][1], sweep_bad[s] ^ 8'h01});
+    clean_traffic();
+
+    for (int d = first; d <= last; d++) begin
+      key_t next;
+      bit aborted;
+      bit loaded;
+      int distance;
+      string kind;
+      string outcome;
+      next = mask[s] === slice_mask[s] ? '0 : slice_mask[s];
+      ahb_list.delete();
+      stage_mask(next);
+      cut_write(make_cmd(OP_WRITE_MASK, s, 0, 0, 0, 0, 1'b0), d, 2, aborted);
+      distance = int'(reset_n_cycle - last_idle_cycle);
+      if (distance != d) begin
+        mismatch($sformatf("bench: slice %0d mask, reset meant for n = e + %0d came at n = e + %0d", s, d, distance));
+      end
+      if (!first_accepted_seen) begin
+        mismatch($sformatf("slice %0d mask, reset %0d edges after the slot: no correct result for the first key",
+                           s, d));
+      end
+
+      // Look the bad bucket up until the model knows which mask is in force
+      push_key(sweep_key(s, rand_below(BUCKETS)), 16'd64);
+      push_key(sweep_key(s, rand_below(BUCKETS)), 16'd64);
+      drain();
+      if (pending.active) begin
+        mismatch("bench: a mask write cut by a core reset could not be told loaded or not");
+        pending = '0;
+      end
+      loaded = mask[s] === next;
+      outcome = aborted ? "aborted" : "completed";
+      outcome = {outcome, loaded ? " and loaded" : " and dropped"};
+      kind = next === '0 ? "empty" : "own";
+      $display("  slice %0d, %s mask, reset from slot + %0d: %s", s, kind, d, outcome);
+      if (loaded != (distance >= level)) begin
+        mismatch($sformatf("slice %0d mask write with n = e + %0d %s, but level %0d drops up to e + %0d, loads after",
+                           s, distance, outcome, level, level - 1));
+      end
+    end
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      slice_miss_count[k] = 0;
+    end
+    if (mask[s] !== slice_mask[s]) begin
+      write_mask(s, slice_mask[s]);
+    end
+  endtask
+
+  // Drop an entry write of slice s by a core reset at n = e, then apply a fabric reset while STATUS shows
+  // core_in_reset, once with rst_n still low and once in the flag's tail after rst_n has risen. Busy and aborted
+  // must both end at 0, and the way must keep its old entry.
+  task automatic fabric_reset_cuts(int s);
+    logic [7:0] target;
+    target = sweep_bad[s] ^ 8'h20;
+    clean_traffic();
+    for (int tail = 0; tail < 2; tail++) begin
+      entry_t previous;
+      logic [31:0] status;
+      logic [63:0] value;
+      bit aborted;
+      int polls;
+      string where;
+      where = tail ? "fabric reset in the tail of core_in_reset" : "fabric reset with rst_n low";
+      previous = entry[s][target][3];
+      ahb_list.delete();
+      stage_entry('0);
+      open_write_slot(make_cmd(OP_WRITE_ENTRY, s, target, 3, 0, 0, previous[376] == 1'b0), 0);
+      core_reset_assert();
+
+      // Hold rst_n low until STATUS shows the abort
+      polls = 0;
+      status = '0;
+      while ((status[2] !== 1'b1 || status[0] !== 1'b0) && polls < POLL_LIMIT) begin
+        read_status(status);
+        polls++;
+      end
+      if (reset_n_cycle != last_idle_cycle) begin
+        mismatch($sformatf("bench: %s, reset meant for n = e came at n = e + %0d", where,
+                           reset_n_cycle - last_idle_cycle));
+      end
+      if (status[2:0] !== 3'b110) begin
+        mismatch($sformatf("%s: STATUS %h with rst_n low, expected core_in_reset 1, aborted 1 and busy 0", where,
+                           status));
+      end
+      command_finish(status, value, aborted);
+
+      // Release rst_n before the fabric reset in the tail case, so that hresetn is low only after the release.
+      // Its first low edge comes within 3 ns, and the flag needs four clk edges and then two hclk edges to clear.
+      if (tail) begin
+        core_reset_release();
+        fabric_reset(2);
+        read_status(status);
+      end else begin
+        fabric_reset(2);
+        read_status(status);
+        if (status[2:0] !== 3'b100) begin
+          mismatch($sformatf("%s: STATUS %h after it, expected core_in_reset 1, aborted 0 and busy 0", where,
+                             status));
+        end
+        core_reset_release();
+      end
+      $display("  %s: STATUS %h after it", where, status);
+      aborted_expected = 1'b0;
+
+      // Wait for core_in_reset to clear
+      polls = 0;
+      while (status[2] !== 1'b0 && polls < POLL_LIMIT) begin
+        read_status(status);
+        polls++;
+      end
+      if (status[2:0] !== 3'b000) begin
+        mismatch($sformatf("%s: STATUS %h after core_in_reset, expected busy 0 and aborted 0", where, status));
+      end
+      filler_traffic = 1'b0;
+      drain();
+      if (!first_accepted_seen) begin
+        mismatch($sformatf("%s: no correct result for the first key accepted", where));
+      end
+
+      // Look the entry up until the model knows whether the write landed
+      push_key(bucket_key(s, target), 16'd64);
+      push_key(bucket_key(s, target), 16'd64);
+      drain();
+      if (pending.active) begin
+        mismatch("bench: a write cut by a core reset could not be told landed or not");
+        pending = '0;
+      end
+      if (entry[s][target][3] !== previous) begin
+        mismatch($sformatf("%s: the entry write to slice %0d, dropped at n = e, landed", where, s));
+      end
+      check_entry_writes(where);
+    end
+    for (int k = 0; k < NUM_SLICES; k++) begin
+      slice_miss_count[k] = 0;
+    end
   endtask
 
   task automatic test_sweep();
@@ -4309,6 +4485,10 @@ module acl_tb;
       end
       $display("  slice 7: %0d of the cut writes completed before the reset", completed_count);
     end
+    $display("  mask writes cut by the shortest core reset");
+    mask_cuts(5, 0, 3);
+    $display("  dropped entry writes followed by a fabric reset while core_in_reset reads 1");
+    fabric_reset_cuts(3);
     clear_parity();
     check_status_quiet("after the sweep");
   endtask
