@@ -271,9 +271,12 @@ write followed by each reset at every edge from e+1 to e+9.
        ``scan_in`` and ``scan_out`` pins (40.3 ps of hold use at least on
        ``scan_in``).
      - ``in_wr_*`` added to both lists, and a value below 0 is not set, since
-       the view then asks more than the budget. The scan group is not added.
-     - Flat check for ``in_wr_*``; none for the scan pins
-     - write inputs fixed in top-r35; scan pins open
+       the view then asks more than the budget. The flat check gains the groups
+       ``scan`` and ``scan_out``.
+     - Flat check for ``in_wr_*`` and for the scan pins (groups ``scan`` and
+       ``scan_out``)
+     - write inputs fixed in top-r35; scan pins checked, and ``scan_in`` uses
+       up to 1,314 ps of its 1,000 ps setup budget in shift (open)
    * - R3-D
      - low
      - The flat check checks the hold budgets at FF only, while sign-off
@@ -281,8 +284,9 @@ write followed by each reset at every edge from e+1 to e+9.
        of hold use at the typical corner and 46.0 ps at SS.
      - Add typical sessions and hold rows at the typical corner and SS to the
        flat check.
-     - None in the project's checks
-     - open
+     - Flat check, hold use per group at SS, typical and FF
+     - check added; slice 3 ``out_cand[24]`` uses -0.1 ps at SS and typical
+       (open)
    * - R3-E
      - medium
      - The specification said that a core reset drops a write when n is e+4

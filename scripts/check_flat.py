@@ -10,15 +10,21 @@ INSERTION_LIMIT = 650.0
 SKEW_LIMIT = 120.0
 COUNTER_HOLD_LIMIT = 0.0
 
-SESSIONS = ("func_slow", "func_fast", "shift_slow", "shift_fast")
-PORT_GROUPS = ("key", "write", "reset", "candidates")
+SESSIONS = ("func_slow", "func_typical", "func_fast", "shift_slow", "shift_typical", "shift_fast")
+PORT_GROUPS = {"key": "input", "write": "input", "reset": "input", "scan": "input", "candidates": "output",
+               "scan_out": "output"}
+
+# Slice setup budgets by mode, from the slice constraints. Every hold budget is 0 ps.
+SETUP_BUDGETS = {"func": {"input": 480.0, "output": 300.0}, "shift": {"input": 1000.0, "output": 1000.0}}
+# Setup budgets are timed at SS alone, hold budgets at every corner
+PORT_CHECKS = {"slow": ("setup", "hold"), "typical": ("hold",), "fast": ("hold",)}
 
 COLUMNS = {
     "session": ["key", "value"],
     "slack": ["check", "worst_ps", "tns_ps", "startpoint", "endpoint"],
     "insertion": ["level", "clock", "kind", "pins", "min_ps", "max_ps", "mean_ps"],
-    "ports": ["instance", "group", "direction", "check", "pins", "timed", "budget_ps", "used_ps", "margin_ps",
-              "slack_ps", "reference_ps", "margin_pin", "slack_pin"],
+    "ports": ["instance", "group", "direction", "check", "pins", "timed", "constant", "budget_ps", "used_ps",
+              "margin_ps", "slack_ps", "reference_ps", "margin_pin", "slack_pin"],
     "counter_hold": ["macro", "pins", "timed", "constant", "untimed", "worst_ps", "worst_pin"],
     "skew": ["scope", "clock", "check", "skew_ps", "source", "target"],
 }
@@ -116,13 +122,16 @@ def check_session(report, mode, corner, slices, counter_macros):
                         f"at {row['endpoint']}")
 
     # Insertion of every register and macro
+    # The limit is set at SS with derates, so the faster corners are reported alone.
     insertion = rows(report, "insertion")
     levels = {row["level"] for row in insertion if row["clock"] == "clk" and row["kind"] == "registers"}
     for level in ["top", "all"] + [f"g_slice[{index}].u_slice" for index in range(slices)]:
         if level not in levels:
             report.fail(f"insertion: no row for the clk registers of {level}")
     for row in insertion:
-        if row["max_ps"] == "none" or row["max_ps"] > INSERTION_LIMIT:
+        if row["max_ps"] == "none":
+            report.fail(f"insertion: {row['level']} {row['clock']} {row['kind']} has no arrival")
+        elif corner == "slow" and row["max_ps"] > INSERTION_LIMIT:
             report.fail(f"insertion: {row['level']} {row['clock']} {row['kind']} up to {row['max_ps']} ps, "
                         f"limit {INSERTION_LIMIT:.0f} ps")
 
@@ -140,27 +149,38 @@ def check_session(report, mode, corner, slices, counter_macros):
 
     # Slice port groups against their budget
     ports = rows(report, "ports")
-    seen = {(row["instance"], row["group"]) for row in ports}
+    checks = PORT_CHECKS[corner]
+    seen = {(row["instance"], row["group"], row["check"]) for row in ports}
     for index in range(slices):
         for group in PORT_GROUPS:
-            if (f"g_slice[{index}].u_slice", group) not in seen:
-                report.fail(f"ports: no row for group {group} of g_slice[{index}].u_slice")
+            for check in checks:
+                if (f"g_slice[{index}].u_slice", group, check) not in seen:
+                    report.fail(f"ports: no {check} row for group {group} of g_slice[{index}].u_slice")
     for row in ports:
-        label = f"ports: {row['instance']} {row['group']}"
+        label = f"ports: {row['instance']} {row['group']} {row['check']}"
+        direction = PORT_GROUPS.get(row["group"])
+        if direction is None or row["direction"] != direction or row["check"] not in checks:
+            report.fail(f"{label} {row['direction']} is not expected in this session")
+            continue
+        budget = SETUP_BUDGETS[mode][direction] if row["check"] == "setup" else 0.0
+        if row["budget_ps"] != budget:
+            report.fail(f"{label} budget is {row['budget_ps']} ps, expected {budget:.0f} ps")
+        row["judged"] = not cut_setup(mode, row, "scan")
+        if not row["judged"]:
+            continue
         if not row["timed"] or row["slack_ps"] == "none" or row["margin_ps"] == "none":
             report.fail(f"{label} has no timed pin")
             continue
+        untimed = row["pins"] - row["timed"] - row["constant"]
+        if untimed and not cut_setup(mode, row, "scan_out"):
+            report.fail(f"{label} has {untimed:.0f} untimed pins of {row['pins']:.0f}")
         if row["slack_ps"] < 0:
-            report.fail(f"{label} {row['check']} slack {row['slack_ps']:.1f} ps at {row['slack_pin']}")
+            report.fail(f"{label} slack {row['slack_ps']:.1f} ps at {row['slack_pin']}")
         if row["margin_ps"] < 0:
             report.fail(f"{label} uses {row['used_ps']:.1f} ps against a budget of {row['budget_ps']:.0f} ps "
                         f"at {row['margin_pin']}")
 
     # Hold at the counter macro inputs
-    if corner != "fast":
-        if "counter_hold" in report.sections:
-            report.fail("counter_hold: section found at the slow corner")
-        return ports
     hold = rows(report, "counter_hold")
     macros = [row for row in hold if row["macro"] != "all"]
     if len(macros) != counter_macros or len(hold) != counter_macros + 1:
@@ -174,12 +194,37 @@ def check_session(report, mode, corner, slices, counter_macros):
     return ports
 
 
-def print_ports(name, ports):
-    print(f"  {'instance':<20} {'group':<11} {'check':<6} {'budget':>7} {'used':>7} {'margin':>7} {'slack':>7}")
+def cut_setup(mode, row, group):
+    """Whether a setup row of the group lies behind the top's cut through the slices' scan_in pins.
+
+    In functional operation scan_en is held at 0 and the top's constraints cut setup through every slice scan_in
+    pin, so the scan inputs' setup row is reported without a judgement. scan_out[0] feeds only scan_in[1] of its own
+    slice, so the scan_out setup row is judged on scan_out[1] alone.
+    """
+    return mode == "func" and row["check"] == "setup" and row["group"] == group
+
+
+def print_ports(ports):
+    print(f"  {'instance':<20} {'group':<11} {'check':<6} {'timed':>7} {'budget':>7} {'used':>7} {'margin':>7} "
+          f"{'slack':>7}")
     for row in ports:
         values = [row[column] for column in ("budget_ps", "used_ps", "margin_ps", "slack_ps")]
         text = " ".join(f"{value:7.1f}" if value != "none" else f"{'none':>7}" for value in values)
-        print(f"  {row['instance']:<20} {row['group']:<11} {row['check']:<6} {text}")
+        note = "" if row.get("judged", True) else "  not judged"
+        timed = f"{row['timed']:.0f}/{row['pins']:.0f}"
+        if row["constant"]:
+            note += f"  {row['constant']:.0f} constant"
+        print(f"  {row['instance']:<20} {row['group']:<11} {row['check']:<6} {timed:>7} {text}{note}")
+
+    # Print the worst margin of each group over the slices
+    worst = {}
+    for row in ports:
+        key = (row["group"], row["check"])
+        if row["margin_ps"] != "none" and (key not in worst or row["margin_ps"] < worst[key]["margin_ps"]):
+            worst[key] = row
+    for (group, check), row in worst.items():
+        print(f"  worst {group} {check}: {row['used_ps']:.1f} ps used of {row['budget_ps']:.0f} ps, margin "
+              f"{row['margin_ps']:.1f} ps at {row['margin_pin']}")
 
 
 def main():
@@ -200,7 +245,7 @@ def main():
         else:
             parse(path, report)
             ports = check_session(report, mode, corner, args.slices, args.counter_macros)
-            print_ports(name, ports)
+            print_ports(ports)
             for row in report.sections.get("insertion") or []:
                 if row["level"] == "all":
                     print(f"  insertion {row['clock']} {row['kind']}: {row['min_ps']} to {row['max_ps']} ps, "

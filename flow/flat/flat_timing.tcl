@@ -3,8 +3,8 @@
 set start [clock milliseconds]
 set corner $::env(FLAT_CORNER)
 set mode $::env(SIGNOFF_MODE)
-if {$corner ni {slow fast}} {
-    error "flat_timing: unknown corner '$corner', expected slow or fast"
+if {$corner ni {slow typical fast}} {
+    error "flat_timing: unknown corner '$corner', expected slow, typical or fast"
 }
 if {$mode ni {func shift}} {
     error "flat_timing: unknown mode '$mode', expected func or shift"
@@ -206,129 +206,144 @@ foreach clock [lsort -unique [lmap key [dict keys $sinks] {lindex $key 1}]] {
 puts "flat timing: clock insertion at [llength $register_clock_pins] register and [llength $macro_clock_pins] macro clock pins"
 
 # Record each slice port group against the slice's own budget
-# A budget counts from the mean clock arrival at the slice's registers. Outputs count back from the required time at
-# the pin, as set_output_delay does.
+# A budget counts from the mean clock arrival at the slice's registers at this session's corner. Outputs count back
+# from the required time at the pin, as set_output_delay does.
 set period [get_property [get_clocks clk] period]
 # The revised slice constraint set gives 480 ps to the inputs and 300 ps to the outputs in functional operation.
 set budgets [dict create input 480.0 output 300.0]
 if {$mode eq "shift"} {
     set budgets [dict create input 1000.0 output 1000.0]
 }
-set check [expr {$corner eq "slow" ? "setup" : "hold"}]
 set port_groups {
     key input {^in_valid$|^in_key\[}
     write input {^in_wr_}
     reset input {^rst_n$}
+    scan input {^scan_in\[}
     candidates output {^out_cand\[}
+    scan_out output {^scan_out\[}
 }
+
+# A slice pin takes the logic value of the cell that drives its net
+proc constant_pin {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        if {![get_property $driver is_hierarchical] && [sta::pin_sim_logic_value $driver] in {0 1}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Time setup budgets at SS alone, and hold budgets at every corner
+set checks [expr {$corner eq "slow" ? {setup hold} : {hold}}]
 foreach slice $slices {
     set reference [dict get $register_mean $slice clk]
     set pins [get_pins -of_objects [get_cells $slice]]
     foreach {group direction pattern} $port_groups {
-        set budget [expr {$corner eq "slow" ? [dict get $budgets $direction] : 0.0}]
-        set count 0
-        set timed 0
-        set used ""
-        set margin ""
-        set slack ""
-        set margin_pin none
-        set slack_pin none
-        foreach pin $pins {
-            if {![regexp $pattern [get_property $pin name]]} {
-                continue
-            }
-            incr count
-            set pin_used ""
-            foreach edge {rise fall} {
-                if {$corner eq "slow"} {
-                    set arrival [get_property $pin arrival_max_$edge]
-                    set edge_slack [get_property $pin slack_max_$edge]
-                } else {
-                    set arrival [get_property $pin arrival_min_$edge]
-                    set edge_slack [get_property $pin slack_min_$edge]
-                }
-                if {![finite $arrival] || ![finite $edge_slack]} {
+        foreach check $checks {
+            set late [expr {$check eq "setup"}]
+            set side [expr {$late ? "max" : "min"}]
+            set budget [expr {$late ? [dict get $budgets $direction] : 0.0}]
+            set count 0
+            set timed 0
+            set constant 0
+            set used ""
+            set margin ""
+            set slack ""
+            set margin_pin none
+            set slack_pin none
+            foreach pin $pins {
+                if {![regexp $pattern [get_property $pin name]]} {
                     continue
                 }
-                if {$direction eq "input"} {
-                    set edge_used [expr {$arrival - $reference}]
-                } elseif {$corner eq "slow"} {
-                    set edge_used [expr {$period + $reference - ($arrival + $edge_slack)}]
-                } else {
-                    set edge_used [expr {$reference - ($arrival - $edge_slack)}]
+                incr count
+                if {[constant_pin $pin]} {
+                    incr constant
+                    continue
                 }
-                if {$pin_used eq "" || ($corner eq "slow" ? $edge_used > $pin_used : $edge_used < $pin_used)} {
-                    set pin_used $edge_used
+                set pin_used ""
+
+                # Take each edge from its own path
+                foreach edge {rise fall} {
+                    set arrival [get_property $pin arrival_${side}_$edge]
+                    set edge_slack [get_property $pin slack_${side}_$edge]
+                    if {![finite $arrival] || ![finite $edge_slack]} {
+                        continue
+                    }
+                    if {$direction eq "input"} {
+                        set edge_used [expr {$arrival - $reference}]
+                    } elseif {$late} {
+                        set edge_used [expr {$period + $reference - ($arrival + $edge_slack)}]
+                    } else {
+                        set edge_used [expr {$reference - ($arrival - $edge_slack)}]
+                    }
+                    if {$pin_used eq "" || ($late ? $edge_used > $pin_used : $edge_used < $pin_used)} {
+                        set pin_used $edge_used
+                    }
+                    if {$slack eq "" || $edge_slack < $slack} {
+                        set slack $edge_slack
+                        set slack_pin [get_full_name $pin]
+                    }
                 }
-                if {$slack eq "" || $edge_slack < $slack} {
-                    set slack $edge_slack
-                    set slack_pin [get_full_name $pin]
+                if {$pin_used eq ""} {
+                    continue
+                }
+                incr timed
+                set pin_margin [expr {$late ? $budget - $pin_used : $pin_used - $budget}]
+                if {$margin eq "" || $pin_margin < $margin} {
+                    set margin $pin_margin
+                    set used $pin_used
+                    set margin_pin [get_full_name $pin]
                 }
             }
-            if {$pin_used eq ""} {
-                continue
-            }
-            incr timed
-            set pin_margin [expr {$corner eq "slow" ? $budget - $pin_used : $pin_used - $budget}]
-            if {$margin eq "" || $pin_margin < $margin} {
-                set margin $pin_margin
-                set used $pin_used
-                set margin_pin [get_full_name $pin]
-            }
-        }
-        if {$timed} {
-            row ports $slice $group $direction $check $count $timed [ps $budget] [ps $used] [ps $margin] [ps $slack] \
-                [ps $reference] $margin_pin $slack_pin
-        } else {
-            row ports $slice $group $direction $check $count 0 [ps $budget] none none none [ps $reference] none none
+            set figures [lmap value [list $used $margin $slack] {expr {$value eq "" ? "none" : [ps $value]}}]
+            row ports $slice $group $direction $check $count $timed $constant [ps $budget] {*}$figures [ps $reference] \
+                $margin_pin $slack_pin
         }
     }
 }
 puts "flat timing: port groups of [llength $slices] slices"
 
 # Record hold at every input of every counter macro
-if {$corner eq "fast"} {
-    set all_pins 0
-    set all_timed 0
-    set all_constant 0
-    set all_worst ""
-    set all_pin none
-    foreach macro [get_cells -hier -filter "ref_name == fakeregfile_128x64"] {
-        set pins 0
-        set timed 0
-        set constant 0
-        set worst ""
-        set worst_pin none
-        foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
-            if {[sta::is_clock $pin]} {
-                continue
-            }
-            incr pins
-            set slack [get_property $pin slack_min]
-            if {[sta::pin_sim_logic_value $pin] in {0 1}} {
-                incr constant
-            } elseif {[finite $slack]} {
-                incr timed
-                if {$worst eq "" || $slack < $worst} {
-                    set worst $slack
-                    set worst_pin [get_full_name $pin]
-                }
-            }
+set all_pins 0
+set all_timed 0
+set all_constant 0
+set all_worst ""
+set all_pin none
+foreach macro [get_cells -hier -filter "ref_name == fakeregfile_128x64"] {
+    set pins 0
+    set timed 0
+    set constant 0
+    set worst ""
+    set worst_pin none
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        if {[sta::is_clock $pin]} {
+            continue
         }
-        row counter_hold [get_full_name $macro] $pins $timed $constant [expr {$pins - $timed - $constant}] \
-            [expr {$worst eq "" ? "none" : [ps $worst]}] $worst_pin
-        incr all_pins $pins
-        incr all_timed $timed
-        incr all_constant $constant
-        if {$worst ne "" && ($all_worst eq "" || $worst < $all_worst)} {
-            set all_worst $worst
-            set all_pin $worst_pin
+        incr pins
+        set slack [get_property $pin slack_min]
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            incr constant
+        } elseif {[finite $slack]} {
+            incr timed
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+                set worst_pin [get_full_name $pin]
+            }
         }
     }
-    row counter_hold all $all_pins $all_timed $all_constant [expr {$all_pins - $all_timed - $all_constant}] \
-        [expr {$all_worst eq "" ? "none" : [ps $all_worst]}] $all_pin
-    puts "flat timing: hold at $all_pins counter macro inputs, worst [ps $all_worst] ps"
+    row counter_hold [get_full_name $macro] $pins $timed $constant [expr {$pins - $timed - $constant}] \
+        [expr {$worst eq "" ? "none" : [ps $worst]}] $worst_pin
+    incr all_pins $pins
+    incr all_timed $timed
+    incr all_constant $constant
+    if {$worst ne "" && ($all_worst eq "" || $worst < $all_worst)} {
+        set all_worst $worst
+        set all_pin $worst_pin
+    }
 }
+row counter_hold all $all_pins $all_timed $all_constant [expr {$all_pins - $all_timed - $all_constant}] \
+    [expr {$all_worst eq "" ? "none" : [ps $all_worst]}] $all_pin
+puts "flat timing: hold at $all_pins counter macro inputs, worst [ps $all_worst] ps"
 
 # Record the skew of each clock as the timer reports it
 proc skew_rows {scope} {
@@ -373,7 +388,7 @@ set headers {
     session {key,value}
     slack {check,worst_ps,tns_ps,startpoint,endpoint}
     insertion {level,clock,kind,pins,min_ps,max_ps,mean_ps}
-    ports {instance,group,direction,check,pins,timed,budget_ps,used_ps,margin_ps,slack_ps,reference_ps,margin_pin,slack_pin}
+    ports {instance,group,direction,check,pins,timed,constant,budget_ps,used_ps,margin_ps,slack_ps,reference_ps,margin_pin,slack_pin}
     counter_hold {macro,pins,timed,constant,untimed,worst_ps,worst_pin}
     skew {scope,clock,check,skew_ps,source,target}
 }

@@ -127,7 +127,7 @@ targets that the command does not measure:
 
 | Target | Check |
 |---|---|
-| `make flat-timing flat-check` | flat timing of both levels in both modes at SS and FF: insertion, skew, slice port budgets per instance, hold at every counter SRAM input |
+| `make flat-timing flat-check` | flat timing of both levels in both modes at SS, typical and FF: insertion (limit at SS), skew, slice port budgets per instance with the scan pins (setup at SS, hold at every corner), hold at every counter SRAM input |
 | `make own-checks` | SLVT share, slice utilization and channels, the summed IR drop of both levels, global-route overflow around the counters, the scan port exception (`check-scan-ports`) and the supply bumps (`check-bumps`) |
 | `make scan-sim` | scan shift through every chain of both routed netlists |
 | `make xcheck-sim` | four-state reset simulation of the RTL and the routed top |
