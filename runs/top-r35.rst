@@ -224,6 +224,37 @@ exception. With ``+scan_en_pulse`` it fails:
    bad case: scan_en raised for one cycle after 100 keys
    %Error: acl_tb.sv:139: Assertion failed in acl_tb.slice_scan_en_low: slice_scan_en_low: scan_en is 1 at core clock edge 54995 of functional operation
 
+6. Flat check at every corner
+-----------------------------
+
+The review also found that the flat check judged the slices' hold budgets at FF
+alone and had no group for the scan pins. It now runs six sessions (both modes
+at SS, typical and FF), takes each slice's register mean at the session's own
+corner, judges hold at every corner and setup at SS, and adds the groups
+``scan`` and ``scan_out``. Its bad case gained a planted miss for each new
+rule. On top-r35 it finds two misses that the earlier check could not see:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Miss
+     - Figure
+     - Cause
+   * - ``scan_in[0]`` setup in ``shift``, every slice
+     - 1,233.7 to 1,314.3 ps of 1,000 ps (slice 4 worst)
+     - the top's ``scan_in[k]`` port already takes 1,000 ps in ``shift``, and
+       its wire adds about 260 ps, so the two constraint sets cannot both hold
+   * - slice 3 ``out_cand[24]`` hold at SS and typical
+     - -0.1 ps of 0 ps (+1.1 ps at FF)
+     - captured by level 1's reduce stage on its gated clock; flat hold slack
+       124.0 ps at SS
+
+Worst hold use per group over the eight slices at SS, typical and FF: key 51.4,
+22.3 and 3.1 ps; write 46.0, 21.6 and 6.1 ps; reset 58.9, 28.4 and 9.1 ps;
+``scan`` 100.1, 62.3 and 40.3 ps; ``scan_out`` 30.0, 21.1 and 14.4 ps. Both
+misses are listed in ``signoff/pending``.
+
 Checks
 ------
 

@@ -31,7 +31,13 @@ top-r35 the flat check passes every slice budget (slice 6's keys +3.1 ps at
 FF), and the counter overflow stays as in the release after three floorplan
 attempts (run record *top-r28 to top-r35*). These
 changes, the new tests and the write report testbench go into release 1.1,
-which needs its own clean-clone run.
+which needs its own clean-clone run. The flat check now also judges the hold
+budgets at SS and the typical corner and the slices' scan pins, and on top-r35
+it finds two more misses, both in `signoff/pending`: every slice's `scan_in[0]`
+uses up to 1,314.3 ps of its 1,000 ps setup budget in shift mode
+(`flat_scan_budget`; the top's and the slice's constraints cannot both hold
+there), and slice 3's `out_cand[24]` uses -0.1 ps of its hold budget at SS and
+typical (`flat_candidates_hold`).
 
 ## Targets
 
