@@ -273,11 +273,14 @@ On top-r35 over slice-r6, from main's build:
    * - Script
      - Result
      - Figure
-   * - ``make flat-timing flat-check``
+   * - ``make flat-timing flat-check``, four sessions
      - pass
      - setup +1.9 ps at SS, hold +5.7 ps at FF over both levels; every slice
        budget of every instance met in both modes; counter memory inputs
        70.7 ps
+   * - ``make flat-timing flat-check``, six sessions (section 6)
+     - FAIL, listed
+     - the two misses of section 6
    * - ``check-counter-congestion``
      - FAIL, listed
      - 5 overflowing gcell edges, as in release 1.0
