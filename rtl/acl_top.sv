@@ -193,6 +193,15 @@ module acl_top
 
   // Slices, slice k at level k / 2
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_slice
+    logic scan_head;
+
+    // Launch the slice chain from a core register beside the slice
+    // The slice's constraints give its scan inputs 1,000 ps from a spine register in shift, so the top's scan_in port,
+    // which has its own 1,000 ps, cannot feed the pin directly. The register reads 0 in functional operation.
+    always_ff @(posedge clk) begin
+      scan_head <= scan_en & scan_in[k];
+    end
+
     acl_slice u_slice (
       .clk(clk),
       .rst_n(slice_rst_n[k]),
@@ -205,7 +214,7 @@ module acl_top
       .in_wr_ext(slot_ext[k/2+1]),
       .out_cand(slice_cand[k]),
       .scan_en(scan_en),
-      .scan_in({slice_scan_out[k][0], scan_in[k]}),
+      .scan_in({slice_scan_out[k][0], scan_head}),
       .scan_out(slice_scan_out[k])
     );
 

@@ -192,11 +192,45 @@ foreach inst [$block getInsts] {
 set slice_count [dict size $slices]
 set spine_centre [expr {([[[dict get $slices 0] getBBox] xMax] + [[[dict get $slices 1] getBBox] xMin]) / 2}]
 
+# Follow a port's net through its input buffers to the logic that it feeds
+proc port_logic_net {name} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set loads [$net getITerms]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set load [lindex $loads 0]
+        if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$load getInst] findITerm Y] getNet]
+    }
+    return $net
+}
+
+# Take each slice chain's head register from its scan_in port
+# The head register loads scan_in[k] gated by scan_en, so in shift its scan input reads the same port, and the
+# chain tracer follows the port's buffers straight to it.
+set heads {}
+foreach inst [$block getInsts] {
+    if {[regexp {^g_slice\\?\[(\d+)\\?\]\.scan_head} [$inst getName] -> index]} {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            error "scan_stitch: head register [$inst getName] is no scan flip-flop"
+        }
+        [$inst findITerm SI] connect [port_logic_net "scan_in\[$index\]"]
+        dict set heads [$inst getName] $index
+    }
+}
+if {[dict size $heads] != $slice_count} {
+    error "scan_stitch: [dict size $heads] head registers for $slice_count slices"
+}
+
 # Sort the scan flip-flops by clock and, in the core domain, by the level they sit beside
 set fabric {}
 set core_flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $heads [$inst getName]]} {
         continue
     }
     lassign [centre_of [$inst getBBox]] x y
@@ -226,11 +260,12 @@ set core_count 0
 foreach flops [dict values $core_flops] {
     incr core_count [llength $flops]
 }
-set slice_flops $::env(TOP_SLICE_SCAN_FLOPS)
+# A slice chain also holds its head register
+set slice_flops [expr {$::env(TOP_SLICE_SCAN_FLOPS) + 1}]
 set share [expr {max(0, ($slice_count * $slice_flops + $core_count) / ($slice_count + 1) - $slice_flops)}]
-puts "Scan stitch: $core_count core and [llength $fabric] fabric flip-flops, $share after each slice"
+puts "Scan stitch: [dict size $heads] head registers, $core_count core and [llength $fabric] fabric flip-flops, $share after each slice"
 
-# Stitch the slice chains: slice k's last output, then the nearest core flops, then scan_out[k]
+# Stitch the slice chains: the head register, slice k, then the core flops nearest its last output, then scan_out[k]
 set rest {}
 dict for {index slice} $slices {
     set candidates {}
@@ -264,7 +299,7 @@ dict for {index slice} $slices {
         $iterm connect $last_net
     }
     odb::dbNet_destroy $old_net
-    puts "Scan chain $index: slice $index, then [llength $order] flip-flops, to scan_out\[$index\]"
+    puts "Scan chain $index: head register, slice $index, then [llength $order] flip-flops, to scan_out\[$index\]"
 }
 foreach index [dict keys $core_flops] {
     if {$index >= $slice_count} {

@@ -126,3 +126,80 @@ proc hold_slice_input_budgets {patterns floor margin} {
         $count $floor]
     return $count
 }
+
+# Hold use of a slice output edge, counted back from the required time at the pin, and the pin's arrival
+# The top's capture path asks for the data at the pin no later than the mean clock arrival at the slice's registers,
+# since the slice's constraints give the outputs 0 ps of hold. The path's slack at the pin gives its required time.
+proc slice_output_edge {pin edge reference} {
+    set path [lindex [find_timing_paths $edge $pin -path_delay min -corner fast -group_path_count 1] 0]
+    if {$path eq ""} {
+        return {}
+    }
+    foreach point [get_property $path points] {
+        if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
+            set arrival [get_property $point arrival]
+            return [list [expr {$reference - ($arrival - [get_property $path slack])}] $arrival]
+        }
+    }
+    return {}
+}
+
+# Slice outputs that match the patterns, by slice
+proc find_slice_outputs {patterns} {
+    set outputs {}
+    foreach slice [get_cells -filter "ref_name == acl_slice" *] {
+        foreach pin [get_pins -of_objects $slice -filter "direction == output"] {
+            foreach pattern $patterns {
+                if {[string match $pattern [get_property $pin lib_pin_name]]} {
+                    dict lappend outputs [get_full_name $slice] $pin
+                    break
+                }
+            }
+        }
+    }
+    return $outputs
+}
+
+# Ask the hold repair for the budget at each slice output edge that uses less of it than the floor
+# A minimum delay through the pin moves the capture check's zero to its value. The pin's arrival less the reference,
+# plus the floor and less the repair's own margin, so asks the capture path to leave the floor inside the budget.
+proc hold_slice_output_budgets {patterns floor margin} {
+    set count 0
+    dict for {slice pins} [find_slice_outputs $patterns] {
+        set reference [dict get $::slice_references $slice hold]
+        foreach pin $pins {
+            foreach edge {-rise_through -fall_through} {
+                set figures [slice_output_edge $pin $edge $reference]
+                if {![llength $figures] || [lindex $figures 0] >= $floor} {
+                    continue
+                }
+                set_min_delay $edge $pin [expr {[lindex $figures 1] - $reference + $floor - $margin}]
+                incr count
+            }
+        }
+    }
+    puts [format "%s: %d slice output edges below %.1f ps of hold use given a minimum delay" $::slice_budget_label \
+        $count $floor]
+    return $count
+}
+
+# Worst hold use at FF of each slice's outputs that match the patterns
+proc slice_output_summary {patterns label} {
+    dict for {slice pins} [find_slice_outputs $patterns] {
+        set reference [dict get $::slice_references $slice hold]
+        set worst ""
+        foreach pin $pins {
+            foreach edge {-rise_through -fall_through} {
+                set figures [slice_output_edge $pin $edge $reference]
+                if {[llength $figures] && ($worst eq "" || [lindex $figures 0] < $worst)} {
+                    set worst [lindex $figures 0]
+                    set worst_pin [get_full_name $pin]
+                }
+            }
+        }
+        if {$worst ne ""} {
+            puts [format "%s: %s outputs %s, hold use %.1f ps at FF at %s" $::slice_budget_label $slice $label \
+                $worst $worst_pin]
+        }
+    }
+}
