@@ -3,9 +3,10 @@
 
 Backs the top's functional-mode exception on the slices' scan inputs: every scan_in
 port may reach, through buffers and inverters alone, only the SI pins of scan
-flip-flops, and every scan flip-flop's SE pin must follow scan_en (through buffers
-and an even number of inverters) or be tied low.  With scan_en held at 0, no
-scan_in value can then reach a register.
+flip-flops or a two-input AND gate whose other input follows scan_en, and every
+scan flip-flop's SE pin must follow scan_en (through buffers and an even number
+of inverters) or be tied low.  With scan_en held at 0, no scan_in value can then
+reach a register.
 
 At the top, --blocks names the hardened block whose scan_in pins may also take a
 scan_in port, and whose scan_en pin must then follow scan_en uninverted too.
@@ -23,6 +24,7 @@ INVERTERS = re.compile(r"^(INV|CKINV)")
 SCAN_FLOPS = re.compile(r"^SDF")
 CLOCK_GATES = re.compile(r"^ICG")
 TIE_LOW = re.compile(r"^TIELO")
+AND_GATES = re.compile(r"^AND2")
 
 
 def read_netlist(path, top):
@@ -98,16 +100,25 @@ def main():
     print(f"check_scan_ports: {len(cells)} cells in {args.netlist}")
     failures = 0
 
-    # Scan inputs reach SI pins alone
+    # Gate inputs that scan_en holds, uninverted
+    enable_pins = {(r[0], r[2]) for r in cone("scan_en", cells, loads) if r[3] == 0}
+
+    def held_low(inst, cell, pin):
+        other = {"A": "B", "B": "A"}.get(pin)
+        return bool(AND_GATES.match(cell)) and other is not None and (inst, other) in enable_pins
+
+    # Scan inputs reach SI pins alone, or gates that scan_en = 0 holds low
     scan_inputs = sorted({net for net in loads if re.fullmatch(r"scan_in(\[\d+\])?", net)})
     if not scan_inputs:
         print("check_scan_ports: FAIL no scan_in port has a load")
         failures += 1
     for port in scan_inputs:
         reached = cone(port, cells, loads)
+        gated = [r for r in reached if held_low(r[0], r[1], r[2])]
         bad = [r for r in reached if not (SCAN_FLOPS.match(r[1]) and r[2] == "SI")
-               and not (r[1] == args.blocks and r[2].startswith("scan_in"))]
-        print(f"check_scan_ports: {port} reaches {len(reached)} pins, {len(reached) - len(bad)} of them scan inputs (SI)")
+               and not (r[1] == args.blocks and r[2].startswith("scan_in")) and r not in gated]
+        print(f"check_scan_ports: {port} reaches {len(reached)} pins, {len(reached) - len(bad) - len(gated)} of them "
+              f"scan inputs (SI), {len(gated)} AND gates held low by scan_en")
         for inst, cell, pin, _ in bad[:10]:
             print(f"check_scan_ports: FAIL {port} reaches {inst}/{pin} ({cell})")
         failures += len(bad)
@@ -146,7 +157,7 @@ def main():
     if failures:
         print(f"check_scan_ports: FAIL {failures} problems")
         return 1
-    print("check_scan_ports: PASS scan_in reaches only SI pins, and scan_en = 0 deselects every one of them")
+    print("check_scan_ports: PASS scan_in reaches only SI pins and gates held low, and scan_en = 0 deselects every SI")
     return 0
 
 
