@@ -194,9 +194,9 @@ against the slice views of the same hand-off.
 
 Note that ``write_timing_model`` leaves out path exceptions given with
 ``-through`` or ``-to``. The top's model can therefore be tighter than its
-constraints where such an exception applies, for example setup from
-``scan_in[0]`` into slice 0's scan input in ``func``, which the constraints
-drop.
+constraints where such an exception applies. The one such exception, setup into
+the slices' scan inputs in ``func``, lies behind the chains' head registers
+(see Scan test), so no port path of the top's model crosses it.
 
 Both SRAMs have a timing view at the typical corner only: ``fakeram_256x128`` in
 the slices and ``fakeregfile_128x64`` in the top. The timing models, and any
@@ -624,6 +624,45 @@ Keys sent in the cycles around a core reset are ignored as the interface
 specification states, so the parser must not rely on their results.
 
 
+Scan test
+---------
+
+The block has ten scan chains, each from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 8 are clocked by ``clk`` and chain 9 by ``hclk``. To shift, hold
+``scan_mode`` and ``scan_en`` at 1 and pulse both clocks together, at a period
+of 5 ns or more. Capture with ``scan_en`` at 0 and ``scan_mode`` at 1. The
+chains do not invert, so a bit shifted into ``scan_in[k]`` appears unchanged at
+``scan_out[k]`` after as many cycles as the chain has flip-flops. Every
+``scan_out`` reads 0 while ``scan_mode`` is 0.
+
+.. list-table:: Scan chains of the routed top, run top-r37
+   :header-rows: 1
+   :widths: 14 56 15 15
+
+   * - Chain
+     - Order from ``scan_in[k]``
+     - Flip-flops
+     - Clock
+   * - 0 to 7
+     - head register ``g_slice[k].scan_head``, slice k's chains 0 and 1
+       (6,434 flip-flops), then 242 flip-flops of the top beside slice k
+     - 6,677
+     - ``clk``
+   * - 8
+     - flip-flops of the top, bottom edge to top edge
+     - 6,680
+     - ``clk``
+   * - 9
+     - flip-flops of the management unit's fabric side
+     - 862
+     - ``hclk``
+
+The head register sits between the port and the slice, because the slice's
+constraints give its scan inputs 1,000 ps from a register of the spine in shift.
+It loads ``scan_in[k]`` while ``scan_en`` is 1 and holds 0 in functional
+operation. The lengths come from the chain trace of the routed netlists
+(``make scan-sim-top``), and the scan shift simulation passes with them.
+
 Software bring-up
 -----------------
 
@@ -660,5 +699,5 @@ Known limitations
   suitable mask, or reject the rule set.
 * Every item that is still open at either level is listed in
   ``signoff/pending`` and summed up in the status paragraph of the repository's
-  overview: slice 6's key hold budget in the flat check and the global route
-  overflow at the counter block. Read them before you accept the block.
+  overview: the global route overflow at the counter block. Read them before
+  you accept the block.

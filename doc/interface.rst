@@ -769,8 +769,10 @@ entry again, as at power-up.
    * - Chain
      - Contents, from ``scan_in`` to ``scan_out``
    * - k = 0 to 7
-     - Slice k chain 0, slice k chain 1, then part of the top's ``clk``
-       flip-flops. With ``NUM_SLICES`` below 8, chains of missing slices hold
+     - A head register in the top (``g_slice[k].scan_head``), slice k chain 0,
+       slice k chain 1, then part of the top's ``clk`` flip-flops. The head
+       register loads ``scan_in[k]`` while ``scan_en`` is 1 and holds 0 in
+       functional mode. With ``NUM_SLICES`` below 8, chains of missing slices hold
        top flip-flops only.
    * - 8
      - The rest of the top's ``clk`` flip-flops
