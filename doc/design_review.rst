@@ -330,6 +330,148 @@ write followed by each reset at every edge from e+1 to e+9.
      - ``make write-report-sim`` at 8, 6 and 4 slices, RTL only
      - fixed
 
+Slice chain head registers and slice output budgets
+---------------------------------------------------
+
+The flat check of top-r35 found every slice's ``scan_in[0]`` using 1,233.7 to
+1,314.3 ps of its 1,000 ps setup budget in shift. The top's port took its own
+1,000 ps, and the wire to the slice about 260 ps more, so the top's and the
+slice's constraint sets could not both hold. The slice's set is frozen, so the
+top RTL was changed after freeze: a core register ``g_slice[k].scan_head``,
+which loads ``scan_in[k]`` gated by ``scan_en``, now launches each slice chain.
+The same round holds the slices' outputs to their hold budget in the route
+repair (slice 3's ``out_cand[24]`` read -0.1 ps at SS and typical). The change
+was reviewed by working cases through the netlist, the chain trace and the flat
+and sign-off timing of top-r37: both modes, all ten chains, the three corners,
+all eight instances, and a core reset during shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 26 22 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R4-A
+     - medium
+     - The head register's scan input is timed from ``scan_in[k]`` in
+       ``func``, though ``scan_en`` = 0 never selects it. Hold buffers for
+       the port's 0 ps minimum delay sit on it, and it is the worst setup
+       path of ``func`` at SS (2.7 ps, head 0; 14.1 ps of hold at FF).
+     - None. The limits give the scan ports 285 ps in ``func``, and the top
+       meets that budget as it does for every port. A false path would hide
+       a budget that the limits name.
+     - Sign-off timing, ``setup/func/SS``
+     - met, kept timed
+   * - R4-B
+     - none
+     - Head wiring and polarity in the routed netlist: SE from ``scan_en``,
+       SI from the buffered port, D from the AND gate, QN through an
+       inverter to the slice pin. The slice pin reads 0 from the first edge
+       in ``func`` and the port's bit one cycle later in shift.
+     - None needed.
+     - ``make scan-sim-top``, ``make check-scan-ports``
+     - passed
+   * - R4-C
+     - none
+     - Chains 0 to 7 hold 6,677 flip-flops (head, 6,434 in the slice, 242
+       in the top), chain 8 6,680 and chain 9 862, in the scan stitch's log
+       and the tracer alike. No chain ends on a synchronizer's first stage,
+       and the longest chain, and so the shift count, is unchanged.
+     - None needed.
+     - ``make scan-sim-top``, which fails with top-r35's lengths on chains
+       0 to 7
+     - passed
+   * - R4-D
+     - none
+     - Timing into every slice's ``scan_in[0]`` and ``scan_in[1]``: hold
+       uses at least 13.0 ps at FF, 37.9 ps at typical and 71.7 ps at SS,
+       and setup in shift at most 251.7 ps at ``scan_in[0]`` and 368.0 ps at
+       ``scan_in[1]``.
+     - None needed.
+     - Flat check, group ``scan``
+     - passed
+   * - R4-E
+     - none
+     - A core and fabric reset during shift. Every flip-flop resets through
+       D, so shift ignores both resets. The shift testbench holds both low
+       throughout, and a run that toggles both about ten times during the
+       shift also passes every chain.
+     - None needed. The toggling run is not part of ``make scan-sim``.
+     - ``make scan-sim-top``
+     - passed
+   * - R4-F
+     - none
+     - The heads are port registers in both modes, through SI. Their clock
+       arrives 17.2 ps before to 5.7 ps after the mean, against 35.45 ps in
+       ``func`` and 250 ps in shift.
+     - None needed.
+     - Sign-off clocks, ``port_skew``
+     - passed
+   * - R4-G
+     - low
+     - The layout flow leaves ``scan_en`` free, so its final report times
+       ``scan_in[k]`` through the AND gate to the head's D at 709 ps and
+       reads -9.28 ps there (-10.88 ps on another path in top-r35). Sign-off
+       holds D at 0 in ``func``.
+     - None. The flow's own stage report and sign-off judge the layout.
+     - Sign-off timing
+     - noted
+   * - R4-H
+     - low
+     - Two name patterns ``g_slice*`` also matched the head registers: the
+       flat check's top register mean left them out (under 0.01 ps), and
+       the slices' supply grid listed their cell (a grid warning).
+     - Both patterns now match the slice instances alone.
+     - Flat check; the top's floorplan log
+     - fixed after top-r37
+   * - R4-I
+     - none
+     - Equivalence holds ``scan_en`` at 0, so it sees the head at 0 only,
+       and neither its SI and SE wiring nor the shift path.
+     - None needed. The netlist checks below cover the shift side.
+     - ``make equiv``, sign-off equiv; ``make scan-sim-top``,
+       ``make check-scan-ports``
+     - passed
+   * - R4-J
+     - none
+     - Four-state reset simulation: the head has no reset and is unknown
+       until the first edge, which the check's window starts after.
+     - None needed.
+     - ``make xcheck-sim``, RTL and netlist
+     - passed
+   * - R4-K
+     - none
+     - Random ``scan_in`` in the functional testbench reaches nothing that
+       is observed, since the slice RTL never reads it and the head holds 0
+       while ``scan_en`` is 0.
+     - None needed.
+     - Sign-off bench and coverage
+     - passed
+   * - R4-L
+     - low
+     - No sign-off mutant can land on the head register, since synthesis
+       of the mutant model removes it (the slice RTL reads no scan input),
+       and no port of the RTL would show one.
+     - None. A change of the line in the netlist fails the scan port check
+       (an OR, a dropped or inverted ``scan_en``) or the shift simulation
+       (wiring, length).
+     - ``make check-scan-ports``, ``make scan-sim-top``
+     - argued
+   * - R4-M
+     - low
+     - Slice outputs: candidates hold use at least 3.6 ps at SS, 6.1 ps at
+       typical and 8.1 ps at FF, ``scan_out`` at least 30.2 ps at FF. Slice
+       6's candidates use 296.7 ps of their 300 ps setup budget at SS
+       (``out_cand[7]``, three buffers to level 3's capture register). That
+       was already so in top-r36, and slice 6 got no output minimum delay.
+     - None for this change. Slice 6's candidate setup margin is thin.
+     - Flat check, group ``candidates``
+     - passed, margin noted
+
 Surviving mutants
 -----------------
 
