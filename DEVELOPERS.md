@@ -32,21 +32,27 @@ is laid back under a new checkout is reused where it still matches.
 A release is one run of `make -k signoff` on a fresh clone, with nothing
 changed during the run:
 
-1. Clone the release commit into a new folder and link its `build/` to an
-   empty cache folder outside the clone. Note the commit.
+1. Clone the release commit into a new folder beside the working checkout, so
+   that the sign-off command's lock check finds the locked limits as it does
+   there, and link its `build/` to an empty cache folder outside the clone.
+   Note the commit. Bring `runs/signoff.csv` to the figures of the design being
+   released first, or the sign-off command's record check fails.
 2. Start `make -k signoff SIGNOFF_JOBS=14` in the background, with its output
    in a log outside the clone, and the start and end times. Start no other
    layout or sign-off run on the machine while it runs. The release 1.0 run took
    1 h 46 min, most of it in the top's whole sign-off run.
-3. When it ends, run `make handoff` and `make handoff-check` in the same clone.
+3. When it ends, run `make handoff RUN_NAME=release-X.Y` and
+   `make handoff-check` in the same clone. The manifest takes the run's name
+   only when the views are built.
 4. Write `runs/release-X.Y.rst` from the run: the commit, the start, end and
    time of each level, each level's verdict line with its failed items, each of
    the project's own scripts with its result, the hand-off views built and read
    back, and what was not run. Add the run to `runs/index.rst`, copy its figures
    into `runs/signoff.csv` and bring the README's targets table and the
    integration notes to its figures.
-5. Tag `vX.Y` on the commit that adds the records, and check that the design
-   files are those of the run:
+5. Tag `vX.Y` on the commit that adds the records, name both commits in the
+   README's release section (a clone of main carries no tags), and check that
+   the design files are those of the run:
 
        git diff RUN_COMMIT vX.Y -- rtl constraints flow tools tb signoff/*.toml
 
