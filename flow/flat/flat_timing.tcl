@@ -42,7 +42,7 @@ set middles {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     set cell [get_cells -of_objects $pin]
-    if {[string match g_slice* $name] || [string match {fakeregfile*} [get_property $cell ref_name]] ||
+    if {[string match {g_slice*.u_slice/*} $name] || [string match {fakeregfile*} [get_property $cell ref_name]] ||
         [string match {ICG*} [get_property $cell ref_name]]} {
         continue
     }

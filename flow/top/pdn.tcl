@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Join the slices' M6 supply pins to the M7 straps above them
 set slice_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match g_slice* [$inst getName]]} {
+    if {[regexp {^g_slice\\?\[\d+\\?\]\.u_slice$} [$inst getName]]} {
         lappend slice_cells [[$inst getMaster] getName]
     }
 }
