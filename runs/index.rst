@@ -8,7 +8,9 @@ sign-off command writes ``signoff.csv`` here with ``signoff run --record``; it
 holds the main figures of the last recorded run of each level, against which
 the command's record check compares later runs. The figures of the release 1.0
 run were copied into it from that run's reports, since ``make signoff`` does not
-record.
+record. Before release 1.1, the top's rows took the figures of the top-r37
+group runs (``build/func-r37``, ``build/timing-r37``, ``build/layout-r37``),
+except the power, whose release 1.0 figure holds the slices' power too.
 
 The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
 
@@ -486,3 +488,33 @@ The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
      - 0
      - 7,630
      - :doc:`top-r35`
+   * - top-r36
+     - acl_top
+     - GDS, flat timing (every slice budget met)
+     - +1.0 (flat +0.8)
+     - 0
+     - +4.0 (flat +2.6)
+     - 24
+     - 0
+     - 7,386
+     - :doc:`top-r37`
+   * - top-r37
+     - acl_top
+     - GDS, flat timing, own scripts, sign-off function, logic, timing and layout
+     - +1.0 (flat +0.8, sign-off +2.722)
+     - 0
+     - +4.0 (flat +2.6, sign-off +3.081)
+     - 24
+     - 0
+     - 7,407
+     - :doc:`top-r37`
+   * - top-r38
+     - acl_top
+     - GDS (equal to top-r37), flat timing
+     - +1.0 (flat +0.8)
+     - 0
+     - +4.0 (flat +2.6)
+     - 24
+     - 0
+     - 7,407
+     - :doc:`top-r37`

@@ -15,16 +15,16 @@ acl_slice,timed_endpoints,29490
 acl_slice,wire_length_um,305699
 acl_top,bench_latency_cycles,17
 acl_top,bench_lookups_per_cycle,1
-acl_top,cell_area_um2,7621.91
+acl_top,cell_area_um2,7406.49
 acl_top,core_area_um2,359744
 acl_top,die_area_um2,359744
 acl_top,excepted_endpoints,1952
 acl_top,exceptions,9
-acl_top,hold_slack_ns,0.003158
+acl_top,hold_slack_ns,0.003081
 acl_top,max_delays_ns,5.709
 acl_top,period_ns,0.709
 acl_top,power_mw,795.792
-acl_top,setup_slack_ns,0.001178
-acl_top,synth_cells,29945
-acl_top,timed_endpoints,46098
-acl_top,wire_length_um,1.08727e+06
+acl_top,setup_slack_ns,0.002722
+acl_top,synth_cells,29861
+acl_top,timed_endpoints,46122
+acl_top,wire_length_um,1.09661e+06
