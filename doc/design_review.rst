@@ -154,9 +154,10 @@ check-counter-congestion``).
        side for the level-3 registers, counter datapaths and hold buffers.
      - Run: the routed top with no global-route overflow near the counters,
        and hold met at the fast corner on every counter memory input.
-     - hold met in top-r8 (+36.8 ps at FF over 1,280 timed inputs); open: 9
-       gcell edges overflow by one track each beside the memories' pin edges,
-       which the detailed router routes without a violation
+     - open in release 1.1 (commit ``b67346a``): 15 gcell edges within
+       20 um of the counter block overflow by one track each (5 at best, in
+       top-r27 to top-r35), which the router routes with 0 violations; hold
+       met at every counter memory input (flat check, worst 56.7 ps at FF)
    * - R2-1
      - medium
      - The 285 ps input and 320 ps output budgets did not say which clock

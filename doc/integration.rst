@@ -17,7 +17,7 @@ Outline
 ~~~~~~~
 
 The block is 451.656 x 796.5 um (359,744 um2), the outline of top-r8 and of
-every later run, release 1.0 among them. Coordinates below are in um from its lower-left corner and come
+every later run, releases 1.0 and 1.1 among them. Coordinates below are in um from its lower-left corner and come
 from the routed layout of top-r8.
 
 Each slice is 185.76 x 187.92 um. Slice k sits at level k/2, level 0 at the
@@ -314,12 +314,13 @@ ports a default of 400 ps in ``func``, and every port 1.0 ns in ``shift``.
 ``make flat-timing flat-check`` times the routed top with its eight slices flat
 and reports every port group of every instance: the external delay that the top
 leaves the group, its margin against the budget and the flat slack through the
-group's pins. The table gives the worst of each instance's four groups in the
-release 1.0 run (commit ``6b72337``). Setup is at SS and hold at FF; the hold
-figures are the same in ``func`` and ``shift``. The run record *Slice
-constraint revision* gives the figures before the budgets were revised.
+group's pins. The groups are the key, write, reset and scan inputs and the
+candidate and scan outputs. The table gives the worst group of each instance in
+the release 1.1 run (commit ``b67346a``). Setup is at SS, and hold is the worst
+of both modes at SS, typical and FF. The run record *Slice constraint revision*
+gives the figures before the budgets were revised.
 
-.. list-table:: Slice port budgets in the flat check, release 1.0 (ps)
+.. list-table:: Slice port budgets in the flat check, release 1.1 (ps)
    :header-rows: 1
 
    * - Instance
@@ -329,60 +330,60 @@ constraint revision* gives the figures before the budgets were revised.
      - Hold margin
      - Hold slack
    * - ``g_slice[0].u_slice``
-     - 108.5
-     - 148.3
-     - 4,439.3
-     - 4.3
-     - 38.1
+     - 130.5
+     - 174.0
+     - 4,465.0
+     - 9.3
+     - 40.4
    * - ``g_slice[1].u_slice``
-     - 117.2
-     - 154.3
-     - 4,445.3
-     - 9.0
-     - 51.4
+     - 113.2
+     - 169.7
+     - 4,460.7
+     - 7.9
+     - 62.4
    * - ``g_slice[2].u_slice``
-     - 48.7
-     - 95.6
-     - 4,386.6
-     - 6.1
      - 37.7
+     - 79.9
+     - 4,370.9
+     - 4.9
+     - 35.1
    * - ``g_slice[3].u_slice``
-     - 44.9
-     - 77.1
-     - 4,368.1
-     - 1.1
-     - 38.9
-   * - ``g_slice[4].u_slice``
-     - 64.4
-     - 94.8
-     - 4,385.8
-     - 8.6
-     - 50.1
-   * - ``g_slice[5].u_slice``
-     - 41.8
-     - 85.9
-     - 4,376.9
-     - 3.0
-     - 45.6
-   * - ``g_slice[6].u_slice``
-     - 29.5
-     - 89.7
-     - 4,380.7
-     - -7.9
-     - 38.7
-   * - ``g_slice[7].u_slice``
-     - 31.2
-     - 73.0
-     - 4,364.0
+     - 40.2
+     - 86.0
+     - 4,377.0
      - 3.6
-     - 56.1
+     - 35.2
+   * - ``g_slice[4].u_slice``
+     - 39.6
+     - 69.4
+     - 4,360.4
+     - 6.9
+     - 35.2
+   * - ``g_slice[5].u_slice``
+     - 48.0
+     - 78.5
+     - 4,369.5
+     - 9.5
+     - 51.3
+   * - ``g_slice[6].u_slice``
+     - 3.3
+     - 63.5
+     - 4,354.5
+     - 10.4
+     - 40.9
+   * - ``g_slice[7].u_slice``
+     - 37.8
+     - 80.3
+     - 4,371.3
+     - 13.9
+     - 57.3
 
-Every setup margin is positive, and in ``shift`` every group keeps at least
-551.2 ps of its 1,000 ps. The hold budget is 0 ps. The key inputs of slice 6
-use -7.9 ps of it at FF (``in_key[70]``), with 46.3 ps of flat hold slack
-through them. That miss is listed open: level 3's slice pins take the clock
-late, and level 3's broadcast registers, which drive slice 6's key pins, clock
-early.
+Every margin is positive, and in ``shift`` every group keeps at least 537.4 ps
+of its 1,000 ps. The smallest setup margin is slice 6's candidate outputs, 3.3
+ps of their 300 ps (``out_cand[7]``), and the smallest hold margin slice 3's
+candidate outputs, 3.6 ps at SS (``out_cand[57]``). The hold budget is 0 ps.
+Each slice's ``scan_in[0]`` is launched by a head register of the spine (see
+*Scan test*), so it uses 206.0 to 251.7 ps of its 1,000 ps in ``shift``.
 
 
 Clock
@@ -397,8 +398,8 @@ of its spine registers, which buffers hold at the slices' register mean.
 The block needs the following from the pin to its registers, over every
 register of both levels. Insertion is taken at SS with derates and the port's
 driving cell, and skew as the timer measures it (derates applied, common path
-removed). The figures come from the flat timing of the release 1.0 run
-(``make flat-timing flat-check``, commit ``6b72337``).
+removed). The figures come from the flat timing of the release 1.1 run
+(``make flat-timing flat-check``, commit ``b67346a``).
 
 .. list-table::
    :header-rows: 1
@@ -406,33 +407,33 @@ removed). The figures come from the flat timing of the release 1.0 run
 
    * - Item
      - Limit
-     - Measured, release 1.0
+     - Measured, release 1.1
    * - Insertion, registers
      - at most 650 ps
-     - 450.9 to 617.0 ps at SS, 357.2 to 488.0 ps at FF
+     - 449.5 to 607.9 ps at SS, 354.8 to 483.1 ps at FF
    * - Skew, registers
      - at most 120 ps
-     - 114.7 ps at SS, 93.3 ps at FF
+     - 95.6 ps at SS, 83.0 ps at FF
    * - Insertion, memory clock pins
      -
-     - 401.4 to 523.3 ps at SS, 321.8 to 429.8 ps at FF
+     - 389.1 to 516.8 ps at SS, 310.1 to 424.9 ps at FF
    * - Skew, every sink with the memory clock pins
      -
-     - 221.2 ps at SS, 163.1 ps at FF
+     - 201.6 ps at SS, 145.0 ps at FF
 
 The limits count registers, as the clock plan budgets them. The 16 counter
 memories are clocked on purpose through their own clock gates, hung on level
 3's tap ahead of the registers, which gives their inputs hold time and their
 read data more of the cycle. The 96 entry memories likewise take the clock
 ahead of their slice's registers. Setup and hold are timed at every memory pin
-instead, and the worst hold at a counter memory input is 70.7 ps at FF.
+instead, and the worst hold at a counter memory input is 56.7 ps at FF.
 
 The budgets on ``key_*`` and ``res_*`` count from the mean clock arrival at the
 block's registers, which is how the sign-off timer measures them. The parser
 must launch ``key_*`` and the admission stage must capture ``res_*`` from the
 shared tap, with an insertion delay that matches the block's mean arrival within
 the skew budget. The table gives the arrival that the sign-off timer takes as
-that mean in the release 1.0 run, from the ``clk`` pin.
+that mean in the release 1.1 run, from the ``clk`` pin.
 
 .. list-table::
    :header-rows: 1
@@ -441,11 +442,11 @@ that mean in the release 1.0 run, from the ``clk`` pin.
    * - Corner
      - Mean ``clk`` arrival at the block's registers (ns)
    * - SS, 0.63 V, 100 C
-     - 0.539
+     - 0.532
    * - Typical
-     - 0.460
+     - 0.455
    * - FF (fast corner)
-     - 0.426
+     - 0.420
 
 The earliest and latest arrival at the key input registers
 (``u_input.stage_*``) and at the result registers (``u_output.*``) are not
@@ -551,7 +552,7 @@ Power and IR drop
 -----------------
 
 Power is taken from the sustained workload of the testbench (seed 1) at the
-typical corner, in the release 1.0 run (commit ``6b72337``).
+typical corner, in the release 1.1 run (commit ``b67346a``).
 
 .. list-table::
    :header-rows: 1
@@ -561,17 +562,17 @@ typical corner, in the release 1.0 run (commit ``6b72337``).
      - Power
      - Run
    * - Whole block
-     - 795.8 mW
-     - release 1.0, sign-off of ``acl_top``
+     - 795.7 mW
+     - release 1.1, sign-off of ``acl_top``
    * - Of it, in macros
      - 775.7 mW
-     - release 1.0, sign-off of ``acl_top``
+     - release 1.1, sign-off of ``acl_top``
    * - One slice
      - 92.58 mW
-     - release 1.0, sign-off of ``acl_slice``
+     - release 1.1, sign-off of ``acl_slice``
    * - Of it, in the entry SRAMs
      - 83.08 mW
-     - release 1.0, sign-off of ``acl_slice``
+     - release 1.1, sign-off of ``acl_slice``
 
 The top counts each slice at the 92.58 mW of its own run. The power of the
 counter SRAMs is only what their Liberty view and the estimate of 2 mW per
@@ -598,15 +599,15 @@ and the slice at its M6 supply pins.
      - 0.324%
      - 1.0%
    * - Top, fed from the bumps
-     - 1.182%
+     - 1.161%
      - 1.635%
      - 2.0%
    * - Sum (``make check-ir-sum``)
-     - 1.548%
+     - 1.527%
      - 1.959%
      - 3.0%
 
-All are met in the release 1.0 run, where the top's worst drop is 8.28 mV on
+All are met in the release 1.1 run, where the top's worst drop is 8.13 mV on
 VDD and 11.4 mV on VSS. Each counter SRAM port is clocked only in the cycles that
 use it, which keeps the counter block's own drop low. The run records
 *top-r18*, *top-r21* and *top-r23 to top-r27* give the earlier grids, from
@@ -635,7 +636,7 @@ chains do not invert, so a bit shifted into ``scan_in[k]`` appears unchanged at
 ``scan_out[k]`` after as many cycles as the chain has flip-flops. Every
 ``scan_out`` reads 0 while ``scan_mode`` is 0.
 
-.. list-table:: Scan chains of the routed top, run top-r37
+.. list-table:: Scan chains of the routed top, release 1.1
    :header-rows: 1
    :widths: 14 56 15 15
 

@@ -6,11 +6,9 @@ something. Slack is at SS for setup and FF for hold, in ps, from the flow's own
 stage report unless the row says sign-off. Area is standard-cell area. The
 sign-off command writes ``signoff.csv`` here with ``signoff run --record``; it
 holds the main figures of the last recorded run of each level, against which
-the command's record check compares later runs. The figures of the release 1.0
-run were copied into it from that run's reports, since ``make signoff`` does not
-record. Before release 1.1, the top's rows took the figures of the top-r37
-group runs (``build/func-r37``, ``build/timing-r37``, ``build/layout-r37``),
-except the power, whose release 1.0 figure holds the slices' power too.
+the command's record check compares later runs. The figures of the release runs
+were copied into it from their reports, since ``make signoff`` does not record.
+It now holds the figures of the release 1.1 run at both levels.
 
 The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
 
@@ -518,3 +516,23 @@ The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
      - 0
      - 7,407
      - :doc:`top-r37`
+   * - release-1.1 slice
+     - acl_slice
+     - GDS from a clean clone of ``b67346a``, whole sign-off run (PASS)
+     - +0.6 (sign-off +2.992)
+     - 0
+     - +11.9 (sign-off +11.626)
+     - 0
+     - 0
+     - 4,294
+     - :doc:`release-1.1`
+   * - release-1.1 top
+     - acl_top
+     - GDS from a clean clone of ``b67346a``, whole sign-off run (PASS), own scripts
+     - +1.0 (flat +0.8, sign-off +2.722)
+     - 0
+     - +4.0 (flat +2.6, sign-off +3.081)
+     - 24
+     - 0
+     - 7,407
+     - :doc:`release-1.1`

@@ -23,7 +23,7 @@ acl_top,exceptions,9
 acl_top,hold_slack_ns,0.003081
 acl_top,max_delays_ns,5.709
 acl_top,period_ns,0.709
-acl_top,power_mw,795.792
+acl_top,power_mw,795.674
 acl_top,setup_slack_ns,0.002722
 acl_top,synth_cells,29861
 acl_top,timed_endpoints,46122

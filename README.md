@@ -10,60 +10,54 @@ and bytes per rule in sixteen 128x64 counter SRAMs. A 32-bit AHB-Lite port on a
 and clears the counters. The slices sit in two mirrored columns of four around
 a spine that holds the top level's logic and counters.
 
-![Routed top level (acl_top), run top-r27, the same layout as release 1.0](runs/acl_top_route.png)
+![Routed top level (acl_top), release 1.1 run (commit b67346a)](runs/acl_top_route.png)
 
-The design is **not signed off**. Release 1.0 (commit `6b72337`, run record
-*Release 1.0*) rebuilt both levels from a clean clone and ran the sign-off
-command whole on each: it gives SIGNOFF PASS at `acl_slice` and at `acl_top`.
-Two of the project's own scripts fail in that run:
+Both levels are signed off by the sign-off command: release 1.1 (run commit
+`b67346a`, run record *Release 1.1*) rebuilt both levels from a clean clone
+and ran the command whole on each, and it gives SIGNOFF PASS at `acl_slice`
+and at `acl_top`, with the lock check comparing the locked limits. The design
+as a whole is **not signed off**, because one of the project's own checks fails
+in that run. It is the open design review check DR-10, in two rows of
+`signoff/pending`:
 
-- slice 6's key inputs use -7.9 ps of their 0 ps hold budget at FF in the flat
-  check, in both modes (`in_key[70]`), while flat hold slack through them is
-  met;
-- 5 gcell edges within 20 um of the counter block overflow by one track each
-  in the top's global route (`counter_overflow` in `signoff/pending`), and the
-  top's global route ends with 7 tracks of overflow on M6 over the counter
-  macros, which the router clears with no violation (`top_final_overflow`).
+- 15 gcell edges within 20 um of the counter block overflow by one track each
+  in the top's global route (`counter_overflow`; 5 at best, in top-r27 to
+  top-r35 and release 1.0, after three floorplan attempts);
+- the top's global route ends with 24 tracks of overflow on 24 gcell edges, all
+  within 20 um of the counter macros, where M6 is the only horizontal layer
+  (`top_final_overflow`; 7 at best, in top-r23 to top-r35 and release 1.0).
 
-Every other target below is met in the release run. Since the release, main
-holds each slice input to its hold budget in the top's route repair: in
-top-r35 the flat check passes every slice budget (slice 6's keys +3.1 ps at
-FF), and the counter overflow stays as in the release after three floorplan
-attempts (run record *top-r28 to top-r35*). These
-changes, the new tests and the write report testbench go into release 1.1,
-which needs its own clean-clone run. The flat check now also judges the hold
-budgets at SS and the typical corner and the slices' scan pins, and on top-r35
-it finds two more misses, both in `signoff/pending`: every slice's `scan_in[0]`
-uses up to 1,314.3 ps of its 1,000 ps setup budget in shift mode
-(`flat_scan_budget`; the top's and the slice's constraints cannot both hold
-there), and slice 3's `out_cand[24]` uses -0.1 ps of its hold budget at SS and
-typical (`flat_candidates_hold`).
+The routed layout is clean there. The router ends with 0 violations, and hold
+is met at every counter memory input (flat check, worst 56.7 ps at FF over
+1,280 timed inputs). Every other target below is met in the release run,
+among them every slice port budget of the flat check in both modes at SS,
+typical and FF.
 
 ## Targets
 
-Figures come from the release run, commit `6b72337`, layouts release-1.0
-(identical in every flow figure to top-r27 over slice-r6), unless a row names
-another run. A row names the sign-off command or the project's own script that
-measured it. Every figure that rests on the SRAMs' typical-only timing views or
-their power estimates is an estimate.
+Figures come from the release 1.1 run, commit `b67346a`, whose flow figures
+equal top-r37 over slice-r6, unless a row names another run. A row names the
+sign-off command or the project's own script that measured it. Every figure
+that rests on the SRAMs' typical-only timing views or their power estimates is
+an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 709 ps | slice: setup +2.99 ps at SS, hold +11.6 ps at FF; top: setup +1.178 ps at SS, hold +3.158 ps at FF | sign-off |
+| Core clock at SS, 0.63 V, 100 C | 709 ps | slice: setup +2.992 ps at SS, hold +11.626 ps at FF; top: setup +2.722 ps at SS, hold +3.081 ps at FF; flat: setup +0.8 ps at SS, hold +2.6 ps at FF | sign-off; `make flat-timing flat-check` |
 | Throughput | 1 key per cycle | 1.000 lookups per cycle | sign-off bench |
 | Key in to result out | 17 cycles, fixed | 17 | sign-off bench |
 | Rules per slice | 1,024 | 99.07% placed by the loader over seeds 1 to 10 | model loader tests |
-| Clock insertion | at most 650 ps | 450.9 to 617.0 ps at SS, 357.2 to 488.0 ps at FF over every register of both levels | `make flat-timing flat-check` |
-| Clock skew | at most 120 ps | registers: 114.7 ps at SS, 93.3 ps at FF over every register of both levels; all sinks with the memories' clock pins: 221.2 ps at SS, 163.1 ps at FF; port registers 19.2 ps | `make flat-timing flat-check`; sign-off clocks |
-| SLVT share | at most 32% of cells | slice 2.18%, top 17.68%, whole chip 5.52% | `make check-slvt` |
+| Clock insertion | at most 650 ps | 449.5 to 607.9 ps at SS, 354.8 to 483.1 ps at FF over every register of both levels | `make flat-timing flat-check` |
+| Clock skew | at most 120 ps | registers: 95.6 ps at SS, 83.0 ps at FF over every register of both levels; all sinks with the memories' clock pins: 201.6 ps at SS, 145.0 ps at FF; port registers 19.3 ps | `make flat-timing flat-check`; sign-off clocks |
+| SLVT share | at most 32% of cells | slice 2.18%, top 18.89%, whole chip 5.67% | `make check-slvt` |
 | Outline | slice at most 35,000 um2, top at most 361,000 um2 | slice 34,908 um2, top 359,744 um2 | sign-off size |
 | Slice utilization | 62% | 62.6% placed, 63.5% routed | `make check-slice-layout` |
 | Channels between slices | at most 12 um | 11.568 um | `make check-slice-layout` |
-| Static IR drop per rail | 3% over both levels (slice 1.0%, top 2.0%) | slice 0.365% VDD, 0.324% VSS; top 1.18% VDD, 1.64% VSS (fed from the M9 bumps); sum 1.55% VDD, 1.96% VSS; estimates from the SRAMs' power figures | sign-off ir; `make check-ir-sum` |
+| Static IR drop per rail | 3% over both levels (slice 1.0%, top 2.0%) | slice 0.365% VDD, 0.324% VSS; top 1.16% VDD, 1.64% VSS (fed from the M9 bumps); sum 1.53% VDD, 1.96% VSS; estimates from the SRAMs' power figures | sign-off ir; `make check-ir-sum` |
 | DRC and LVS | clean | slice: DRC on 73 of 361 windows, LVS; top: DRC on 736 of 3,680 windows, LVS; all pass | sign-off |
 | Coverage | 90% of lines and branches | slice and top: 100% of lines, 100% of branches | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | slice: 29 of 30, 19 of 20 (survivors argued equivalent in the design review); top: 27 of 30, 20 of 20 | sign-off mutants |
-| Power | none | slice 92.58 mW, top 795.8 mW with each slice at its own figure; estimates | sign-off power |
+| Mutants | 85% of 30, 70% of 20 in control | slice: 29 of 30, 19 of 20; top: 28 of 30, 20 of 20 (survivors argued in the design review) | sign-off mutants |
+| Power | none | slice 92.58 mW, top 795.7 mW with each slice at its own figure; estimates | sign-off power |
 
 The skew limit counts registers, as the clock plan budgets it. The counter
 memories are clocked on purpose through their own gates, hung on level 3's tap
@@ -71,16 +65,27 @@ ahead of the registers, so that their inputs have hold time and their read data
 more of the cycle; the slices' entry memories likewise arrive ahead of the
 slice registers. Their pins are held apart from the skew figure, and their
 setup and hold are timed at every pin instead (the flat check's worst hold at a
-counter memory input is 70.7 ps at FF).
+counter memory input is 56.7 ps at FF).
 
-## Release 1.0
+## Releases
 
-Release 1.0 was built from commit `6b72337`. The tag `v1.0` names the commit
-that adds its records, whose design files are those of `6b72337`. The release
-run, `make -k signoff SIGNOFF_JOBS=14` on a clean clone, took 1 h 46 min, and
-`make handoff` and `make handoff-check` built and read back nine views a level.
-The run record *Release 1.0* gives each level's verdict and timing, each of
-the project's own scripts and what was not run.
+| Release | Run commit | Record commit | Run record | Verdicts |
+|---|---|---|---|---|
+| 1.1 | `b67346a` | see below | *Release 1.1* | SIGNOFF PASS at both levels; `check-counter-congestion` fails (DR-10, listed) |
+| 1.0 | `6b72337` | `d8fbead` | *Release 1.0* | SIGNOFF PASS at both levels; the counter check and slice 6's key hold budget in the flat check fail (listed) |
+
+A release is one run of `make -k signoff SIGNOFF_JOBS=14` on a clean clone,
+followed by `make handoff` and `make handoff-check` in the same clone, which
+build and read back nine views a level. The release 1.1 run took 2 h 4 min and
+its hand-off 2 min. The tags `v1.0` and `v1.1` name the commits that add the
+records, whose design files are those of the run commits. A clone of main
+carries no tags, so the table names both commits.
+
+Release 1.1 adds to release 1.0 a core head register in front of each slice's
+scan chain, the slice input and output hold budgets in the top's route repair,
+the flat check at every corner with the scan pins, and the write report
+testbench. Its records were added in the commit that follows the run commit
+`b67346a` on main, titled *Release 1.1 records*.
 
 ## Using the repository
 
