@@ -216,9 +216,10 @@ Not run
 - DRC on the windows that the sign-off command did not draw (it samples 73 of
   361 windows of the slice and 736 of 3,680 of the top).
 
-The design files of the tag are those of the run:
+The records were added in commit ``b7a2e5f``, tagged ``v1.1``, and its design
+files are those of the run:
 
 .. code-block:: text
 
-   $ git diff b67346a v1.1 -- rtl constraints flow tools tb signoff/*.toml
+   $ git diff b67346a b7a2e5f -- rtl constraints flow tools tb signoff/*.toml
    $

@@ -71,7 +71,7 @@ counter memory input is 56.7 ps at FF).
 
 | Release | Run commit | Record commit | Run record | Verdicts |
 |---|---|---|---|---|
-| 1.1 | `b67346a` | see below | *Release 1.1* | SIGNOFF PASS at both levels; `check-counter-congestion` fails (DR-10, listed) |
+| 1.1 | `b67346a` | `b7a2e5f` | *Release 1.1* | SIGNOFF PASS at both levels; `check-counter-congestion` fails (DR-10, listed) |
 | 1.0 | `6b72337` | `d8fbead` | *Release 1.0* | SIGNOFF PASS at both levels; the counter check and slice 6's key hold budget in the flat check fail (listed) |
 
 A release is one run of `make -k signoff SIGNOFF_JOBS=14` on a clean clone,
@@ -84,8 +84,8 @@ carries no tags, so the table names both commits.
 Release 1.1 adds to release 1.0 a core head register in front of each slice's
 scan chain, the slice input and output hold budgets in the top's route repair,
 the flat check at every corner with the scan pins, and the write report
-testbench. Its records were added in the commit that follows the run commit
-`b67346a` on main, titled *Release 1.1 records*.
+testbench. `git diff b67346a b7a2e5f -- rtl constraints flow tools tb
+signoff/*.toml` is empty, as it is for `6b72337` and `d8fbead`.
 
 ## Using the repository
 
