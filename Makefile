@@ -137,3 +137,4 @@ include tools/flat.mk
 include tools/equiv.mk
 include ci.mk
 include tools/handoff.mk
+include eco/source.mk

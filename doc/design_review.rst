@@ -862,3 +862,114 @@ after its take.
      - Directed reset sweeps with 8, 6 and 4 slices. The bench's write ledger
        after each reset trial. The count of eight is not derived from the
        pipeline, so a new stage on the write path must raise it.
+
+Functional ECO: group 3 first in the action merge
+-------------------------------------------------
+
+After hand-off the admission stage asked that group 3, which holds the deny and
+redirect rules, lead the merged action, so the merge order becomes 3, 0, 1, 2.
+The change is carried in ``eco/`` as patches to the merge, the model, the
+testbench and the specification, and is made on release 1.1's routed top by a
+scripted ECO. Before the ECO script was written, the patches were reviewed by
+working cases through a patched copy of the sources: all 16 values of
+``res_hit`` with distinct actions (in a testbench of the merge alone, the
+patched model and the patched testbench model), a side-by-side simulation of
+the patched and the released top on the races, parity and resets runs, a
+synthesis of both merges alone, and the timing of release 1.1's routed top at
+SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 26 22 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - E-A
+     - none
+     - All 16 ``res_hit`` values with distinct non-zero actions and noise in
+       the candidates that did not hit. The patched merge, model and
+       testbench model agree on every value, and they differ from the release
+       in exactly the 7 values 1001 to 1111, the ones with group 3 and
+       another group.
+     - None needed. The loop visits groups 2, 1, 0 and 3, and the last hit
+       lands in the low lane.
+     - ``+test=ties`` (its directed part sends all 16 patterns and fails on
+       the released merge), the model test of the 16 patterns
+     - passed
+   * - E-B
+     - none
+     - A key that hits in the cycle of a counter read-and-clear or in the two
+       before it. In the races run (seed 12), 218 such keys hit group 3 and
+       another group. Side by side over 73,822 cycles every output but
+       ``res_action`` matched the release, every counter read included.
+     - None needed. The counter units take the reduction's result directly,
+       and the merge feeds only the output register. Note that the counters
+       run (seed 6) has no key with moved lanes near a clear, so only the
+       races run covers this case.
+     - ``+test=races``
+     - passed
+   * - E-C
+     - none
+     - A parity error with a hit, for all 16 values in the merge alone and in
+       the parity run side by side (6 errored results with moved lanes).
+     - None needed. A way that fails parity is dropped inside the slice
+       before the reduction, and the merge only registers ``error``.
+     - ``+test=parity``
+     - passed
+   * - E-D
+     - low
+     - The merge path at SS. Both merges synthesize alone to the same
+       structure, 4 logic levels to every ``merge_action`` bit. In release 1.1
+       the worst path into ``u_merge.merge_action`` has 151.9 ps of slack, and
+       group 3's hit, the new latest start, reaches the merge with 158.2 ps.
+       The ``res_action`` ports with their 320 ps output delay are among the
+       top's tightest endpoints, and the merge registers sit beside the
+       counter block, where global routing already overflows.
+     - The ECO must leave ``u_output`` and its buffers in place, and repair
+       the new cones on extracted wires.
+     - ECO stage report at SS and FF; sign-off slack of the ECO's top
+     - see the ECO's run record
+   * - E-E
+     - none
+     - Scan. All 69 merge registers are scan flip-flops on a chain in release
+       1.1. The ECO reconnects only their data pins, and its sweep keeps every
+       sequential cell and every cell on a clock net.
+     - None needed.
+     - Scan shift simulation of the ECO's netlist, with the chain lengths of
+       release 1.1
+     - see the ECO's run record
+   * - E-F
+     - none
+     - Reset and no hit. ``res_hit`` = 0000 gives 0 in all three models, and
+       in the resets run side by side only the expected lanes differ.
+     - None needed. The merge registers have no reset, and the output
+       register loads zeros without ``valid`` or in core reset, as before.
+     - ``+test=resets``
+     - passed
+   * - E-G
+     - none
+     - The full-slice vectors come from the release model. Generated again
+       with the patched model they are the same, since they hold only misses
+       and single-group hits.
+     - None needed. The full-slice run cannot see the order.
+     - ``+test=full_slice``
+     - passed
+   * - E-H
+     - low
+     - Documents. Only the specification states the merge order, in its
+       ``res_action`` rows and example.
+     - The patched specification states the new order, and the interface
+       specification's section on the ECO tabulates both orders.
+     - None (documentation)
+     - fixed
+   * - E-I
+     - none
+     - The patched testbench in Verilator, which sign-off uses, with every
+       run of the bench.
+     - None needed.
+     - Sign-off bench of the ECO's configuration
+     - see the ECO's run record
