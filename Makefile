@@ -138,3 +138,4 @@ include tools/equiv.mk
 include ci.mk
 include tools/handoff.mk
 include eco/source.mk
+include tools/eco.mk
