@@ -1,8 +1,8 @@
-# Hand-off views of both levels
+# Hand-off views of both levels and of the ECO's top
 
 HANDOFF_DIR = build/handoff
 HANDOFF_CASE_DIR = build/handoff_case
-HANDOFF_LEVELS = acl_slice acl_top
+HANDOFF_LEVELS = acl_slice acl_top acl_top_eco
 HANDOFF_THREADS ?= 4
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 STA ?= sta
@@ -11,6 +11,12 @@ RUN_NAME ?= unnamed
 # Commit of the working tree, with -dirty for any change that is not committed
 HANDOFF_COMMIT ?= $(shell git rev-parse HEAD 2>/dev/null)$\
     $(if $(shell git status --porcelain 2>/dev/null | head -1),-dirty)
+
+# Cell inside a level's views
+# The ECO's views carry its level's name, and the cell inside them stays acl_top, so that it can replace release
+# 1.1's top.
+acl_top_eco_HANDOFF_CELL = acl_top
+handoff_cells = $(foreach level,$(HANDOFF_LEVELS),$(if $($(level)_HANDOFF_CELL),$(level)=$($(level)_HANDOFF_CELL)))
 
 # Views of one level, as named in build/handoff/LEVEL
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef \
@@ -24,9 +30,12 @@ handoff_inputs = build/$(1)/results/6_final.def build/$(1)/results/6_final.spef 
     $(filter-out $(PLATFORM_DIR)/%,$($(1)_MACRO_LEFS) $($(1)_SLOW_MACRO_LIBS) $($(1)_FAST_MACRO_LIBS))
 
 # Stage stamp of the level's final stage: when it ran and the first digits of its input sum
-handoff_stamp_files = $(and $(wildcard build/$(1)/stamps/final.done),$(wildcard build/$(1)/stamps/final.sum))
-handoff_stamp = $(if $(handoff_stamp_files),final $(shell date -r build/$(1)/stamps/final.done '+%Y-%m-%d %H:%M') \
-    $(shell cut -c1-16 build/$(1)/stamps/final.sum),none)
+# The ECO's top ends in its own layout stage.
+acl_top_eco_HANDOFF_STAGE = eco
+handoff_stage = $(or $($(1)_HANDOFF_STAGE),final)
+handoff_stamp_files = $(and $(wildcard build/$(1)/stamps/$(handoff_stage).done),$(wildcard build/$(1)/stamps/$(handoff_stage).sum))
+handoff_stamp = $(if $(handoff_stamp_files),$(handoff_stage) $(shell date -r build/$(1)/stamps/$(handoff_stage).done '+%Y-%m-%d %H:%M') \
+    $(shell cut -c1-16 build/$(1)/stamps/$(handoff_stage).sum),none)
 
 # Record what made a view, for the manifest
 # $(1) level, $(2) view, $(3) source
@@ -66,7 +75,8 @@ handoff: $(HANDOFF_DIR)/MANIFEST.tsv
 
 $(HANDOFF_DIR)/MANIFEST.tsv: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) \
     scripts/handoff_manifest.py scripts/handoff_views.py
-	@$(HANDOFF_PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --levels $(HANDOFF_LEVELS) --out $@
+	@$(HANDOFF_PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --levels $(HANDOFF_LEVELS) \
+	    $(if $(handoff_cells),--cells $(handoff_cells)) --out $@
 
 # Views of one level
 # The layout, netlist and parasitics are copies of the routed results. The router writes the timing models and
@@ -97,18 +107,22 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 acl_slice_HANDOFF_PORTS = in_valid out_cand[0]
 acl_top_HANDOFF_PORTS = key_valid res_valid
 acl_top_HANDOFF_BLOCKS = acl_slice=8
+acl_top_eco_HANDOFF_PORTS = $(acl_top_HANDOFF_PORTS)
+acl_top_eco_HANDOFF_BLOCKS = $(acl_top_HANDOFF_BLOCKS)
 
 # Libraries of a level's netlist at one corner
 # The top's netlist links against the hand-off's own slice views.
 acl_slice_HANDOFF_MACRO_LIBS = $(acl_slice_MACRO_LIBS)
 acl_top_HANDOFF_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(1)/acl_slice/acl_slice_$(2).lib
+acl_top_eco_HANDOFF_MACRO_LIBS = $(acl_top_HANDOFF_MACRO_LIBS)
 handoff_check_libs = $(call asap7_libs,$(call corner_kit,$(3)),$(call vts,$(2))) \
     $(call $(2)_HANDOFF_MACRO_LIBS,$(1),$(3))
 
 # Read every view back with the open tools
-# $(1) hand-off folder. Each level is checked even when the other fails.
+# $(1) hand-off folder. Each level is checked even when another fails.
 handoff_check = status=0; $(foreach level,$(HANDOFF_LEVELS),\
     $(HANDOFF_PYTHON) scripts/handoff_check.py --dir $(1) --level $(level) \
+        $(if $($(level)_HANDOFF_CELL),--cell $($(level)_HANDOFF_CELL)) \
         --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
         --slow-libs $(call handoff_check_libs,$(1),$(level),slow) \
         --fast-libs $(call handoff_check_libs,$(1),$(level),fast) \
@@ -122,16 +136,21 @@ handoff-check:
 # Planted faults of the bad case, the failure that each must give, and the count of failed views of each level
 # The counts hold the check to the planted faults alone, so that it can't pass the case by failing every view.
 HANDOFF_CASE_FAULTS = "FAIL  acl_slice/acl_slice.lef: " "FAIL  acl_top/acl_top_fast.spef: empty" \
-    "FAIL  acl_top/acl_top_shift.sdc: missing" "handoff-check acl_slice: FAIL, 1 of 9 views failed" \
-    "handoff-check acl_top: FAIL, 2 of 9 views failed"
+    "FAIL  acl_top/acl_top_shift.sdc: missing" "FAIL  acl_top_eco/acl_top_eco.lef: no macro named acl_top" \
+    "handoff-check acl_slice: FAIL, 1 of 9 views failed" "handoff-check acl_top: FAIL, 2 of 9 views failed" \
+    "handoff-check acl_top_eco: FAIL, 1 of 9 views failed"
 
-# The check must fail on a copy of the hand-off with a cut abstract, an empty SPEF and a missing SDC
+# The check must fail on a copy of the hand-off with a cut abstract, an empty SPEF, a missing SDC and an ECO
+# abstract whose macro carries the level's name instead of the cell's
 handoff-check-case:
 	@rm -rf $(HANDOFF_CASE_DIR) && mkdir -p $(HANDOFF_CASE_DIR) && \
 	cp -as $(abspath $(HANDOFF_DIR))/. $(HANDOFF_CASE_DIR)/ && rm -rf $(HANDOFF_CASE_DIR)/check && \
 	cp --remove-destination tests/cases/handoff_bad/acl_slice.lef $(HANDOFF_CASE_DIR)/acl_slice/acl_slice.lef && \
 	rm $(HANDOFF_CASE_DIR)/acl_top/acl_top_fast.spef && touch $(HANDOFF_CASE_DIR)/acl_top/acl_top_fast.spef && \
 	rm $(HANDOFF_CASE_DIR)/acl_top/acl_top_shift.sdc && \
+	rm $(HANDOFF_CASE_DIR)/acl_top_eco/acl_top_eco.lef && \
+	sed -E 's/^(MACRO|  FOREIGN|END) acl_top\b/\1 acl_top_eco/' $(HANDOFF_DIR)/acl_top_eco/acl_top_eco.lef \
+	    > $(HANDOFF_CASE_DIR)/acl_top_eco/acl_top_eco.lef && \
 	echo "handoff-check-case: must fail" && \
 	{ ( $(call handoff_check,$(HANDOFF_CASE_DIR)) ) > $(HANDOFF_CASE_DIR)/check.log 2>&1; status=$$?; \
 	  cat $(HANDOFF_CASE_DIR)/check.log; test $$status -eq 1; } || \
