@@ -139,3 +139,4 @@ include ci.mk
 include tools/handoff.mk
 include eco/source.mk
 include tools/eco.mk
+include tools/eco_checks.mk
