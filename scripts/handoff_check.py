@@ -75,7 +75,7 @@ def run_session(title, command, env, log, names, verdicts, pins):
     print(f"    {time.time() - start:.0f} s, log {log}", flush=True)
 
 
-def check_gds(path, level, blocks):
+def check_gds(path, cell, blocks):
     """Top cell, bounding box and, for a level with blocks, the content of every block instance."""
     import klayout.db as kdb
 
@@ -85,13 +85,13 @@ def check_gds(path, level, blocks):
     except RuntimeError as error:
         return "FAIL", f"unreadable ({error})"
     tops = [cell.name for cell in layout.top_cells()]
-    if tops != [level]:
-        return "FAIL", f"top cells {', '.join(tops) or 'none'}, expected {level} alone"
+    if tops != [cell]:
+        return "FAIL", f"top cells {', '.join(tops) or 'none'}, expected {cell} alone"
     top = layout.top_cell()
     box = top.dbbox()
     if box.empty() or box.width() <= 0 or box.height() <= 0:
-        return "FAIL", f"top cell {level} is empty"
-    detail = f"top cell {level}, {box.width():.3f} x {box.height():.3f} um from ({box.left:.3f}, {box.bottom:.3f})"
+        return "FAIL", f"top cell {cell} is empty"
+    detail = f"top cell {cell}, {box.width():.3f} x {box.height():.3f} um from ({box.left:.3f}, {box.bottom:.3f})"
     problems = []
     for block, count in blocks:
         cells = []
@@ -145,7 +145,8 @@ def check_manifest(folder, level):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, help="hand-off folder")
-    parser.add_argument("--level", required=True)
+    parser.add_argument("--level", required=True, help="level, which names the views' files")
+    parser.add_argument("--cell", help="cell, module and top cell inside the views (default: the level)")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--slow-libs", nargs="+", required=True, help="cells and macros at SS, for the netlist")
     parser.add_argument("--fast-libs", nargs="+", required=True, help="cells and macros at FF, for the netlist")
@@ -160,6 +161,7 @@ def main():
     args = parser.parse_args()
     folder = Path(args.dir)
     level = args.level
+    cell = args.cell or level
     work = folder / "check" / level
     work.mkdir(parents=True, exist_ok=True)
     blocks = [(name, int(count)) for name, count in (block.split("=") for block in args.blocks)]
@@ -167,7 +169,8 @@ def main():
     view = {Path(name).name[len(level):]: name for name in names}
     verdicts = Verdicts(names)
     pins = {}
-    print(f"handoff-check {level}: reading {folder}", flush=True)
+    named = "" if cell == level else f", cell {cell}"
+    print(f"handoff-check {level}: reading {folder}{named}", flush=True)
 
     # Fail what is missing or empty, and an abstract that was cut short
     for name in names:
@@ -184,7 +187,7 @@ def main():
     # Read the abstract into OpenROAD with the technology alone
     threads = ["-threads", str(args.threads)]
     run_session("abstract in OpenROAD", [args.openroad, "-no_splash", *threads, "-exit", "flow/handoff/check_lef.tcl"],
-                {"CHECK_LEVEL": level, "CHECK_VIEW": view[".lef"], "CHECK_TECH_LEF": args.tech_lef,
+                {"CHECK_LEVEL": level, "CHECK_CELL": cell, "CHECK_VIEW": view[".lef"], "CHECK_TECH_LEF": args.tech_lef,
                  "CHECK_LEF": str(lef)},
                 work / "lef.log", [view[".lef"]], verdicts, pins)
 
@@ -194,7 +197,7 @@ def main():
         name = view[f"_{corner}.lib"]
         run_session(f"{Path(name).name} in OpenSTA, through {input_port} and {output_port}",
                     [args.sta, "-no_splash", *threads, "-exit", "flow/handoff/check_liberty.tcl"],
-                    {"CHECK_DIR": str(folder), "CHECK_LEVEL": level, "CHECK_CORNER": corner,
+                    {"CHECK_DIR": str(folder), "CHECK_LEVEL": level, "CHECK_CELL": cell, "CHECK_CORNER": corner,
                      "CHECK_INPUT": input_port, "CHECK_OUTPUT": output_port, "CHECK_CLOCK": args.clock,
                      "CHECK_WORK": str(work)},
                     work / f"liberty_{corner}.log", [name], verdicts, pins)
@@ -205,7 +208,7 @@ def main():
         title = "netlist, parasitics and func constraints" if spefs else "netlist and shift constraints"
         run_session(f"{title} in OpenSTA",
                     [args.sta, "-no_splash", *threads, "-exit", "flow/handoff/check_netlist.tcl"],
-                    {"CHECK_DIR": str(folder), "CHECK_LEVEL": level, "CHECK_MODE": mode,
+                    {"CHECK_DIR": str(folder), "CHECK_LEVEL": level, "CHECK_CELL": cell, "CHECK_MODE": mode,
                      "CHECK_SPEF_CORNERS": corners, **libraries},
                     work / f"netlist_{mode}.log", [view[".v"], *spefs, view[f"_{mode}.sdc"]], verdicts, pins)
 
@@ -220,7 +223,7 @@ def main():
     if gds.is_file() and gds.stat().st_size:
         print("  layout in KLayout", flush=True)
         start = time.time()
-        verdicts.add(view[".gds"], *check_gds(gds, level, blocks))
+        verdicts.add(view[".gds"], *check_gds(gds, cell, blocks))
         print(f"    {time.time() - start:.0f} s", flush=True)
 
     # Report one line a view, then the manifest

@@ -12,14 +12,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, help="hand-off folder")
     parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--cells", nargs="*", default=[], metavar="LEVEL=CELL",
+                        help="cell inside the views of a level whose files carry another name")
     parser.add_argument("--out", required=True, help="manifest to write")
     args = parser.parse_args()
     folder = Path(args.dir)
+    cells = dict(pair.split("=", 1) for pair in args.cells)
+    unknown = sorted(set(cells) - set(args.levels))
+    if unknown:
+        print(f"handoff manifest: --cells names levels that --levels does not: {', '.join(unknown)}")
+        return 1
 
     # Describe each view from its file and the record that its make rule left
     rows = []
     for level in args.levels:
-        for name, kind, scope, note in views(level):
+        for name, kind, scope, note in views(level, cells.get(level)):
             path = folder / name
             record = folder / "made" / level / f"{path.name}.tsv"
             if not path.is_file() or not record.is_file():

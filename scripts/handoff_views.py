@@ -6,7 +6,7 @@ from pathlib import Path
 # Notes that several views share
 MODEL = "written from the routed parasitics without port drivers"
 PARASITICS = "one extraction with one set of RC rules serves both corners, so both names hold the same file"
-CONSTRAINTS = "constraints/{level}.sdc read on the routed tree and written out with the port references as pins"
+CONSTRAINTS = "constraints/{cell}.sdc read on the routed tree and written out with the port references as pins"
 
 # Suffix after the level's name, kind, corner or mode, and note
 VIEWS = (
@@ -24,17 +24,24 @@ VIEWS = (
 # Notes that hold for one level alone
 LEVEL_NOTES = {
     ("acl_top", ".gds"): "the eight slices' layout is merged in",
+    ("acl_top_eco", ".gds"): "the eight slices' layout is merged in",
 }
 
 MANIFEST = "MANIFEST.tsv"
 COLUMNS = ("file", "level", "view", "corner_or_mode", "bytes", "sha256", "commit", "run", "stamp", "source", "note")
 
 
-def views(level):
-    """Each view of the level as (relative path, kind, corner or mode, note)."""
+def views(level, cell=None):
+    """Each view of the level as (relative path, kind, corner or mode, note).
+
+    The files carry the level's name and the views inside them the cell's, which is the level's unless given.
+    """
+    cell = cell or level
     rows = []
     for suffix, kind, scope, note in VIEWS:
-        note = LEVEL_NOTES.get((level, suffix), note).format(level=level)
+        note = LEVEL_NOTES.get((level, suffix), note).format(level=level, cell=cell)
+        if cell != level:
+            note = ", ".join(part for part in (f"cell {cell}", note) if part)
         rows.append((f"{level}/{level}{suffix}", kind, scope, note))
     return rows
 

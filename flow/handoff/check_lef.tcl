@@ -1,16 +1,17 @@
 # Read-back of a level's abstract
 
 set level $::env(CHECK_LEVEL)
+set cell_name [expr {[info exists ::env(CHECK_CELL)] ? $::env(CHECK_CELL) : $level}]
 set view $::env(CHECK_VIEW)
 
 # Judge the abstract and return its verdict
-proc abstract_verdict {level lef} {
+proc abstract_verdict {cell_name lef} {
     if {[catch {read_lef $lef} message]} {
         return [list FAIL "unreadable ($message)"]
     }
-    set master [[ord::get_db] findMaster $level]
+    set master [[ord::get_db] findMaster $cell_name]
     if {$master eq "NULL"} {
-        return [list FAIL "no macro named $level"]
+        return [list FAIL "no macro named $cell_name"]
     }
 
     # Sort the pins by use, with the layers of the supply pins
@@ -74,5 +75,5 @@ proc abstract_verdict {level lef} {
 
 # Read the technology, then the abstract alone
 read_lef $::env(CHECK_TECH_LEF)
-lassign [abstract_verdict $level $::env(CHECK_LEF)] state text
+lassign [abstract_verdict $cell_name $::env(CHECK_LEF)] state text
 puts "handoff $state $view $text"

@@ -1,6 +1,7 @@
 # Read-back of a level's timing view at one corner
 
 set level $::env(CHECK_LEVEL)
+set cell_name [expr {[info exists ::env(CHECK_CELL)] ? $::env(CHECK_CELL) : $level}]
 set view $level/${level}_$::env(CHECK_CORNER).lib
 set input $::env(CHECK_INPUT)
 set output $::env(CHECK_OUTPUT)
@@ -16,9 +17,9 @@ if {[catch {read_liberty $::env(CHECK_DIR)/$view} message]} {
     puts "handoff FAIL $view unreadable ($message)"
     exit
 }
-set cell [get_lib_cells -quiet */$level]
+set cell [get_lib_cells -quiet */$cell_name]
 if {![llength $cell]} {
-    puts "handoff FAIL $view holds no cell named $level"
+    puts "handoff FAIL $view holds no cell named $cell_name"
     exit
 }
 
@@ -50,7 +51,7 @@ puts $file "module handoff_wrapper ([join [dict keys $ports] {, }]);"
 dict for {base declaration} $ports {
     puts $file "  $declaration"
 }
-puts $file "  $level u_view ([join [lmap base [dict keys $ports] {format .%s(%s) $base $base}] {, }]);"
+puts $file "  $cell_name u_view ([join [lmap base [dict keys $ports] {format .%s(%s) $base $base}] {, }]);"
 puts $file "endmodule"
 close $file
 read_verilog $wrapper

@@ -1,6 +1,7 @@
 # Read-back of a level's netlist, parasitics and constraints
 
 set level $::env(CHECK_LEVEL)
+set cell_name [expr {[info exists ::env(CHECK_CELL)] ? $::env(CHECK_CELL) : $level}]
 set mode $::env(CHECK_MODE)
 set netlist_view $level/$level.v
 set spef_views [lmap corner $::env(CHECK_SPEF_CORNERS) {list $corner $level/${level}_$corner.spef}]
@@ -19,7 +20,7 @@ foreach corner $corners {
 }
 
 # Link the netlist
-if {[catch {read_verilog $::env(CHECK_DIR)/$netlist_view; link_design $level} message]} {
+if {[catch {read_verilog $::env(CHECK_DIR)/$netlist_view; link_design $cell_name} message]} {
     puts "handoff FAIL $netlist_view unreadable ($message)"
     foreach pair $spef_views {
         puts "handoff FAIL [lindex $pair 1] not read, because the netlist did not link"

@@ -145,10 +145,10 @@ targets that the command does not measure:
 | `make write-report-sim` | white-box RTL simulation at 8, 6 and 4 slices: each write loads every register, memory and report at the edges that the interface specification tabulates, and each slice's S1 clock gate pulses only when enabled |
 | `make equiv` | equivalence of both routed netlists to the RTL |
 
-`make handoff` builds the hand-off views of both levels from the routed
-databases into `build/handoff`, with a manifest of the commit and run that made
-each file, and `make handoff-check` reads every view back. The integration
-notes describe the views.
+`make handoff` builds the hand-off views of both levels and of the ECO's top
+from the routed databases into `build/handoff`, with a manifest of the commit
+and run that made each file, and `make handoff-check` reads every view back.
+The integration notes describe the views.
 
 Other targets: `make slice`, `make slice-STAGE` and `make top-STAGE` (stages
 synth, floorplan, place, cts, grt, route, final, gds, abstract, picture).
