@@ -151,13 +151,14 @@ ci-top-sim: ci-top-route ci-rtl-sim
 	+@$(call ci_run,$(call ci_make,scan-sim-top xcheck-sim-netlist))
 	@$(ci_end)
 
-# Full sign-off of both levels, outside CI
-# Run it as make -k signoff: each level's command runs whole even when the other fails, then the project's own
+# Full sign-off of both levels and of the ECO's top, outside CI
+# Run it as make -k signoff: each level's command runs whole even when another fails, then the project's own
 # scripts for the targets that the command does not measure. The make exits non-zero if any of them failed.
+# Release 1.1's top is built and signed off first, and the ECO patches its routed database.
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff signoff-slice signoff-top signoff-scripts
+.PHONY: signoff signoff-slice signoff-top signoff-scripts signoff-eco signoff-eco-scripts
 
-signoff: signoff-slice signoff-top signoff-scripts
+signoff: signoff-slice signoff-top signoff-scripts signoff-eco signoff-eco-scripts
 
 signoff-slice: slice-gds slice-abstract
 	$(SIGNOFF) run signoff/acl_slice.toml -j $(SIGNOFF_JOBS)
@@ -168,3 +169,9 @@ signoff-top: top-gds
 signoff-scripts: top-gds
 	$(MAKE) -k own-checks flat-timing flat-check scan-sim xcheck-sim write-report-sim equiv \
 	    CHECK_SLICE_REPORT=build/signoff/acl_slice/report.json CHECK_TOP_REPORT=build/signoff/acl_top/report.json
+
+signoff-eco: top-eco-gds
+	$(SIGNOFF) run signoff/acl_top_eco.toml -j $(SIGNOFF_JOBS)
+
+signoff-eco-scripts: top-eco-gds
+	$(MAKE) -k eco-checks eco-frozen
