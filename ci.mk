@@ -15,7 +15,7 @@ CI_SLICE_FUNCTION_CHECKS ?= lock,design
 # its steps in order, so make never needs more than 4 jobs. The function checks are the critical path at 22 min,
 # as measured at 4 threads. The layout lane takes 15 to 20 (slice 4, top placement 2, top routing to GDS 7 to 12
 # by the recorded stage times, netlist checks 2) and the early lane 14 to 17.
-.PHONY: ci ci-steps ci-lane-equiv ci-lane-sim ci-lane-early
+.PHONY: ci ci-steps ci-lane-function ci-lane-equiv ci-lane-sim ci-lane-early
 
 ci:
 	@rm -f $(CI_DIR)/times.txt
@@ -23,11 +23,13 @@ ci:
 	@sort -k 2 -n -r $(CI_DIR)/times.txt
 	@echo "ci: every step passed"
 
-ci-steps: ci-function ci-lane-equiv ci-lane-sim ci-lane-early
+ci-steps: ci-lane-function ci-lane-equiv ci-lane-sim ci-lane-early
 
-ci-lane-equiv: ci-top-route .WAIT ci-top-equiv .WAIT ci-slice-equiv
+ci-lane-function: ci-function .WAIT ci-eco-function
 
-ci-lane-sim: ci-top-route .WAIT ci-rtl-sim .WAIT ci-top-sim .WAIT ci-slice-sim
+ci-lane-equiv: ci-top-route .WAIT ci-top-equiv .WAIT ci-slice-equiv .WAIT ci-eco-route .WAIT ci-eco-equiv
+
+ci-lane-sim: ci-top-route .WAIT ci-rtl-sim .WAIT ci-top-sim .WAIT ci-slice-sim .WAIT ci-eco-sim
 
 ci-lane-early: ci-model .WAIT ci-cases .WAIT ci-slice-gate .WAIT ci-slice-checks .WAIT ci-top-checks .WAIT ci-top-gate
 
@@ -56,6 +58,7 @@ ci_placed = -o build/$(1)/stamps/place.done
 ci-model:
 	@$(ci_begin)
 	@$(call ci_run,$(CI_PYTHON) -m pytest -q model/tests)
+	+@$(call ci_run,$(call ci_make,eco-source))
 	@$(ci_end)
 
 # Bad cases that need no layout
@@ -149,6 +152,33 @@ ci-top-equiv: ci-top-route
 ci-top-sim: ci-top-route ci-rtl-sim
 	@$(ci_begin)
 	+@$(call ci_run,$(call ci_make,scan-sim-top xcheck-sim-netlist))
+	@$(ci_end)
+
+# ECO of the top: patched sources and model, layout on the released routed top, its checks and bad cases
+# The ECO's layout runs in the equivalence lane at that lane's 4 threads, once the release's netlists are proved.
+# The early lane copies and patches the sources first, so that the lanes after it only read them.
+.PHONY: ci-eco-function ci-eco-route ci-eco-equiv ci-eco-sim
+
+ci-eco-function: ci-model
+	@$(ci_begin)
+	+@$(call ci_run,$(call ci_make,eco-source eco-model-test))
+	@$(call ci_run,$(SIGNOFF) run signoff/acl_top_eco.toml --only design,bench --out $(CI_DIR)/function_eco \
+	    -j $(CI_CHECK_CORES))
+	@$(ci_end)
+
+ci-eco-route: ci-top-route ci-model
+	@$(ci_begin)
+	+@$(call ci_run,$(call ci_make,top-eco-gds top-eco-cones-case eco-frozen eco-frozen-case NUM_CORES=$(CI_CHECK_CORES)))
+	@$(ci_end)
+
+ci-eco-equiv: ci-eco-route
+	@$(ci_begin)
+	+@$(call ci_run,$(call ci_make,eco-equiv eco-equiv-case))
+	@$(ci_end)
+
+ci-eco-sim: ci-eco-route ci-rtl-sim
+	@$(ci_begin)
+	+@$(call ci_run,$(call ci_make,eco-bench-old eco-bench-new eco-bench-case eco-scan-sim eco-xcheck-sim))
 	@$(ci_end)
 
 # Full sign-off of both levels and of the ECO's top, outside CI

@@ -47,8 +47,10 @@ export ECO_DESIGN_JSON
 
 eco-source: $(ECO_DIR)/src.done
 
+# Write the sum through a file of this process's own, since several make calls may check it at once
 $(ECO_DIR)/inputs.sum: FORCE
-	@$(call write_sum,$@,$(ECO_COPY) $(ECO_PATCHES) eco/source.mk,$(ECO_PATCHES))
+	@mkdir -p $(dir $@) && ( sha256sum $(ECO_COPY) $(ECO_PATCHES) eco/source.mk; echo "$(ECO_PATCHES)" ) | \
+	    sha256sum > $@.$$$$ && { cmp -s $@.$$$$ $@ && rm -f $@.$$$$ || mv $@.$$$$ $@; }
 
 # Copy the release sources and apply each patch exactly
 # Any message of patch other than the name of a patched file fails the step, so a hunk that lands at an offset or
