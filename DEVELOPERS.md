@@ -58,3 +58,17 @@ changed during the run:
 
    The result must be empty. A miss that the run shows is recorded, and fixed
    in a later release.
+
+## ECOs
+
+A change asked for after a release is made as an ECO of that release, so that
+its sources, scripts and databases stay as they were built. Put every change of
+the RTL, the model, the testbench or the specification into a patch in `eco/`
+(a unified diff from the repository root, made with `diff -u`). `make
+eco-source` applies the patches exactly, with no offset or fuzz, to a copy in
+`build/acl_top_eco/src`, and refuses a patch that no longer fits the release.
+`make top-eco` then patches the release's routed top, and
+`signoff/acl_top_eco.toml` signs it off against that start. When the ECO
+removes other cells, `make eco-frozen` fails until you write the frozen table
+again with `scripts/eco_frozen.py`, as its target does, and commit it.
+

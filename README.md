@@ -87,6 +87,32 @@ the flat check at every corner with the scan pins, and the write report
 testbench. `git diff b67346a b7a2e5f -- rtl constraints flow tools tb
 signoff/*.toml` is empty, as it is for `6b72337` and `d8fbead`.
 
+## ECO: group 3 first in the action merge
+
+The first change after hand-off makes group 3, which holds the deny and
+redirect rules, lead the merged action: the merge order becomes 3, 0, 1, 2
+(interface specification, section *Action merge of the group 3 ECO*). It is
+made as an ECO of release 1.1, whose sources, scripts and databases stay as
+they are. `eco/` holds the change as patches, `make eco-source` applies them to
+a copy in `build/acl_top_eco/src`, and `make top-eco` patches release 1.1's
+routed top: it synthesizes the patched sources, brings the 64 changed merge
+registers' input cones into the database, removes the dead logic, and places,
+repairs, routes, fills and extracts with every released cell in place. The
+ECO's top has its own sign-off configuration, `signoff/acl_top_eco.toml`, with
+the top's limits, a frozen table whose start is release 1.1's routed top, and
+its own targets. `make signoff` builds and signs off release 1.1 and then the
+ECO, and `make handoff` writes the ECO's views as `build/handoff/acl_top_eco/`.
+
+The run record *ECO eco-r1* gives the first run: 279 cells added, 245 removed,
+0 released cells moved, 0 router violations, the merge registers at +22.5 ps at
+SS. Release 1.1's testbench fails on the ECO's netlist on the merge order alone,
+and the patched testbench passes on it; the ECO's netlist is proved equal to
+the patched RTL. The flat check of the ECO's top fails one item, listed as
+`eco_flat_res_setup`: its session takes another register at the mean clock
+arrival as the port reference, and `res_action[52]` then misses setup by 11.1
+ps, though its data arrival is release 1.1's. Release 1.2, the clean-clone run
+with the ECO, has not been made yet.
+
 ## Using the repository
 
 DEVELOPERS.md describes how you build, change and release the design.
@@ -108,7 +134,10 @@ overflow and router violations; equivalence proofs of both routed netlists
 against the RTL; the scan shift simulation through every chain and the
 four-state reset simulation of the routed netlists; the white-box write report
 simulation of the RTL; the early sign-off of each
-level's placed layout; and the floorplan checks. Each of the project's own
+level's placed layout; the floorplan checks; and the ECO: its patched model's
+tests, the sign-off design and testbench checks on the patched sources, its
+layout on release 1.1's routed top, both testbenches and the proof on its
+netlist, and its scan shift and reset simulations. Each of the project's own
 checks is also seen to fail on a bad input.
 
 The steps run side by side in lanes, each of which takes its steps in order
@@ -118,10 +147,10 @@ them exactly.
 
 | Lane | Threads | Steps |
 |---|---|---|
-| Function | 4 | `ci-function` |
+| Function | 4 | `ci-function`, `ci-eco-function` |
 | Layout | 8 | `ci-slice`, `ci-top-place`, `ci-top-route` |
-| Equivalence, after the layout | 4 | `ci-top-equiv`, `ci-slice-equiv` |
-| Simulation, after the layout | 4 | `ci-rtl-sim`, `ci-top-sim`, `ci-slice-sim` |
+| Equivalence, after the layout | 4 | `ci-top-equiv`, `ci-slice-equiv`, `ci-eco-route`, `ci-eco-equiv` |
+| Simulation, after the layout | 4 | `ci-rtl-sim`, `ci-top-sim`, `ci-slice-sim`, `ci-eco-sim` |
 | Early | 2 | `ci-model`, `ci-cases`, `ci-slice-gate`, `ci-slice-checks`, `ci-top-checks`, `ci-top-gate` |
 
 The function checks are the longest lane, at about 22 minutes, and the layout
@@ -134,7 +163,9 @@ layout steps rebuild only the stages whose inputs changed.
 
 `make -k signoff` rebuilds both levels to GDS, runs the sign-off command whole
 on the slice and then on the top, and then the project's own scripts for the
-targets that the command does not measure:
+targets that the command does not measure. It then builds the ECO's top, runs
+the command whole on it and runs the ECO's checks (`make eco-checks
+eco-frozen`):
 
 | Target | Check |
 |---|---|
@@ -144,6 +175,7 @@ targets that the command does not measure:
 | `make xcheck-sim` | four-state reset simulation of the RTL and the routed top |
 | `make write-report-sim` | white-box RTL simulation at 8, 6 and 4 slices: each write loads every register, memory and report at the edges that the interface specification tabulates, and each slice's S1 clock gate pulses only when enabled |
 | `make equiv` | equivalence of both routed netlists to the RTL |
+| `make eco-checks eco-frozen` | the ECO's netlist: release 1.1's testbench must fail on the merge order alone and the patched one pass, proof against the patched RTL, scan shift with release 1.1's chains, reset simulation, flat timing with release 1.1's slices, and the frozen table against the cells the ECO removed |
 
 `make handoff` builds the hand-off views of both levels and of the ECO's top
 from the routed databases into `build/handoff`, with a manifest of the commit
