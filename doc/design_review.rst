@@ -932,7 +932,9 @@ SS.
      - The ECO must leave ``u_output`` and its buffers in place, and repair
        the new cones on extracted wires.
      - ECO stage report at SS and FF; sign-off slack of the ECO's top
-     - see the ECO's run record
+     - met in eco-r1 (merge registers +22.5 ps at SS, sign-off +2.681 ps);
+       the flat check's port reference misses ``res_action`` by 11.1 ps,
+       listed
    * - E-E
      - none
      - Scan. All 69 merge registers are scan flip-flops on a chain in release
@@ -941,7 +943,7 @@ SS.
      - None needed.
      - Scan shift simulation of the ECO's netlist, with the chain lengths of
        release 1.1
-     - see the ECO's run record
+     - passed in eco-r1, same chains and order
    * - E-F
      - none
      - Reset and no hit. ``res_hit`` = 0000 gives 0 in all three models, and
@@ -972,4 +974,4 @@ SS.
        run of the bench.
      - None needed.
      - Sign-off bench of the ECO's configuration
-     - see the ECO's run record
+     - passed in eco-r1 (16 of 16)

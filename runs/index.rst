@@ -8,7 +8,8 @@ sign-off command writes ``signoff.csv`` here with ``signoff run --record``; it
 holds the main figures of the last recorded run of each level, against which
 the command's record check compares later runs. The figures of the release runs
 were copied into it from their reports, since ``make signoff`` does not record.
-It now holds the figures of the release 1.1 run at both levels.
+It now holds the figures of the release 1.1 run at both levels, and those of
+the ECO's top from eco-r1.
 
 The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
 
@@ -536,3 +537,13 @@ The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
      - 0
      - 7,407
      - :doc:`release-1.1`
+   * - eco-r1
+     - acl_top_eco
+     - ECO on release 1.1's routed top to GDS, whole sign-off run (FAIL on the record alone), ECO checks
+     - -11.2 (sign-off +2.681)
+     - -391.2
+     - +4.4 (sign-off +3.081)
+     - 0
+     - 0
+     - 7,409
+     - :doc:`eco-r1`

@@ -104,8 +104,11 @@ its own targets. `make signoff` builds and signs off release 1.1 and then the
 ECO, and `make handoff` writes the ECO's views as `build/handoff/acl_top_eco/`.
 
 The run record *ECO eco-r1* gives the first run: 279 cells added, 245 removed,
-0 released cells moved, 0 router violations, the merge registers at +22.5 ps at
-SS. Release 1.1's testbench fails on the ECO's netlist on the merge order alone,
+0 released cells moved, 1,294 nets rerouted, 0 router violations, the merge
+registers at +22.5 ps at SS. Its whole sign-off run passed every check but the
+record (30 passed, with the frozen table and the ECO's goals), which failed
+only because `runs/signoff.csv` had no rows for the ECO's top yet; they now
+hold that run's figures. Release 1.1's testbench fails on the ECO's netlist on the merge order alone,
 and the patched testbench passes on it; the ECO's netlist is proved equal to
 the patched RTL. The flat check of the ECO's top fails one item, listed as
 `eco_flat_res_setup`: its session takes another register at the mean clock
