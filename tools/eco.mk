@@ -120,3 +120,15 @@ $(ECO_DIR)/stamps/gds.done: $(ECO_DIR)/stamps/eco.done
 	$(call orfs,acl_top_eco,do-gds) > $(ECO_DIR)/logs/gds.out 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.out; exit 1; } && \
 	ls -l $(ECO_DIR)/results/6_final.gds && \
 	$(call stage_end,acl_top_eco,gds) && touch $@
+
+# Picture of the ECO's routed top, drawn by OpenROAD from its DEF as the top's is
+.PHONY: top-eco-picture
+
+top-eco-picture: $(ECO_DIR)/stamps/picture_route.done
+
+$(ECO_DIR)/stamps/picture_route.done: $(ECO_DIR)/stamps/eco.done
+	@echo "acl_top_eco: picture of the routed layout" && \
+	PICTURE_LEF_FILES="$(call asap7_lefs,$(call vts,acl_top)) $(acl_top_MACRO_LEFS)" \
+	PICTURE_DEF=$(ECO_DIR)/results/6_final.def PICTURE_PNG=$(ECO_DIR)/acl_top_eco_route.png QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_splash -gui -exit $(acl_top_PICTURE_SCRIPT) > $(ECO_DIR)/logs/picture_route.log 2>&1 && \
+	ls -l $(ECO_DIR)/acl_top_eco_route.png && touch $@
