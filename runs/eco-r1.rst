@@ -107,6 +107,10 @@ common with ``u_output``. Its data arrival is release 1.1's, and against release
 picks its own reference and passes (below). The flat check picks a third one
 and fails, which ``signoff/pending`` lists as ``eco_flat_res_setup``.
 
+``runs/acl_top_eco_route.png`` is the routed ECO's top, drawn from its DEF by
+``make top-eco-picture``. It looks as release 1.1's does, since the 279 new
+cells sit among the spine's cells beside the counter block.
+
 Checks of the ECO's netlist
 ---------------------------
 
