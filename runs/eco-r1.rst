@@ -108,8 +108,8 @@ picks its own reference and passes (below). The flat check picks a third one
 and fails, which ``signoff/pending`` lists as ``eco_flat_res_setup``.
 
 ``runs/acl_top_eco_route.png`` is the routed ECO's top, drawn from its DEF by
-``make top-eco-picture``. It looks as release 1.1's does, since the 279 new
-cells sit among the spine's cells beside the counter block.
+``make top-eco-picture``. At this scale it looks as release 1.1's does, since
+279 new cells among 53,317 do not show.
 
 Checks of the ECO's netlist
 ---------------------------
