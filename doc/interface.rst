@@ -142,7 +142,7 @@ in which ``res_valid`` is 0.
    * - ``res_hit[g]``
      - 1 when some slice had a hit in group g (g = 0 to 3)
    * - ``res_action[31:0]``
-     - Action of the winner of the first group, in the order 0, 1, 2, 3, whose
+     - Action of the winner of the first group, in the order 3, 0, 1, 2, whose
        ``res_hit`` bit is set, or 0 when no group hit
    * - ``res_action[63:32]``
      - Action of the winner of the next group in that order whose ``res_hit``
@@ -153,8 +153,9 @@ in which ``res_valid`` is 0.
      - OR of the parity-fail flags of every way that every slice read for this
        key
 
-For example ``res_hit`` = 1010 (binary) gives the action of group 1 in the low
-lane and that of group 3 in the high lane. A lane of a group whose winner has
+For example ``res_hit`` = 1010 (binary) gives the action of group 3 in the low
+lane and that of group 1 in the high lane, while ``res_hit`` = 0011 gives group 0
+in the low lane and group 1 in the high lane. A lane of a group whose winner has
 action 0 is 0 as well, so use ``res_hit`` to tell a miss from an action of 0.
 
 
@@ -902,96 +903,3 @@ reject the rule set.
 
 The loader does not always place a full tuple of 1,024 random rules. The
 placement rate it reaches is given in the plan, section Rule placement.
-
-
-Action merge of the group 3 ECO
--------------------------------
-
-The functional ECO "group 3 first" changes the order in which the group
-winners fill the two lanes of ``res_action``. Group 3 leads, followed by groups
-0, 1 and 2. ``res_action[31:0]`` carries the action of the winner of the first
-group in that order whose ``res_hit`` bit is set, and ``res_action[63:32]`` the
-action of the next one. A lane that no group fills is 0. ``res_hit``,
-``res_tag``, ``res_error``, the latency of 17 cycles and the counters are the
-same as in release 1.1.
-
-The ECO changes the lanes only when group 3 and at least one other group hit.
-The following table gives the group whose winner fills each lane, for every
-value of ``res_hit``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 25 25 30
-
-   * - ``res_hit``
-     - ``res_action[31:0]``
-     - ``res_action[63:32]``
-     - Release 1.1 lanes (low, high)
-   * - 0000
-     - 0
-     - 0
-     - same
-   * - 0001
-     - group 0
-     - 0
-     - same
-   * - 0010
-     - group 1
-     - 0
-     - same
-   * - 0011
-     - group 0
-     - group 1
-     - same
-   * - 0100
-     - group 2
-     - 0
-     - same
-   * - 0101
-     - group 0
-     - group 2
-     - same
-   * - 0110
-     - group 1
-     - group 2
-     - same
-   * - 0111
-     - group 0
-     - group 1
-     - same
-   * - 1000
-     - group 3
-     - 0
-     - same
-   * - 1001
-     - group 3
-     - group 0
-     - group 0, group 3
-   * - 1010
-     - group 3
-     - group 1
-     - group 1, group 3
-   * - 1011
-     - group 3
-     - group 0
-     - group 0, group 1
-   * - 1100
-     - group 3
-     - group 2
-     - group 2, group 3
-   * - 1101
-     - group 3
-     - group 0
-     - group 0, group 2
-   * - 1110
-     - group 3
-     - group 1
-     - group 1, group 2
-   * - 1111
-     - group 3
-     - group 0
-     - group 0, group 1
-
-The ECO's sources are those of release 1.1 with the patches in ``eco/``
-applied. ``make eco-source`` writes them to ``build/acl_top_eco/src`` and
-writes ``build/acl_top_eco/design.json``, which names the patched files.

@@ -263,8 +263,12 @@ package acl_tb_model;
         end
       end
     end
+
+    // Fill the lanes in the order 3, 0, 1, 2
     lane = 0;
-    for (int g = 0; g < NUM_GROUPS; g++) begin
+    for (int k = 0; k < NUM_GROUPS; k++) begin
+      int g;
+      g = (k + NUM_GROUPS - 1) % NUM_GROUPS;
       if (found[g]) begin
         result.hit[g] = 1'b1;
         if (lane < 2) begin

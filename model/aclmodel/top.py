@@ -44,9 +44,13 @@ def reduce_groups(slice_candidates):
     return winners
 
 
+# Group 3 leads the merge, then groups 0 to 2
+MERGE_ORDER = (3, 0, 1, 2)
+
+
 def merge_actions(winners):
-    """Return res_action: first and second hitting group in order 0..3."""
-    lanes = [w.action for w in winners if w is not None][:2]
+    """Return res_action: first and second hitting group in the order 3, 0, 1, 2."""
+    lanes = [winners[g].action for g in MERGE_ORDER if winners[g] is not None][:2]
     lanes += [0] * (2 - len(lanes))
     return lanes[0] | (lanes[1] << 32)
 
