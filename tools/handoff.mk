@@ -1,8 +1,8 @@
-# Hand-off views of both levels and of the ECO's top
+# Hand-off views of both levels
 
 HANDOFF_DIR = build/handoff
 HANDOFF_CASE_DIR = build/handoff_case
-HANDOFF_LEVELS = acl_slice acl_top acl_top_eco
+HANDOFF_LEVELS = acl_slice acl_top
 HANDOFF_THREADS ?= 4
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 STA ?= sta
@@ -12,10 +12,7 @@ RUN_NAME ?= unnamed
 HANDOFF_COMMIT ?= $(shell git rev-parse HEAD 2>/dev/null)$\
     $(if $(shell git status --porcelain 2>/dev/null | head -1),-dirty)
 
-# Cell inside a level's views
-# The ECO's views carry its level's name, and the cell inside them stays acl_top, so that it can replace release
-# 1.1's top.
-acl_top_eco_HANDOFF_CELL = acl_top
+# Cell inside a level's views, where it is not the level's name
 handoff_cells = $(foreach level,$(HANDOFF_LEVELS),$(if $($(level)_HANDOFF_CELL),$(level)=$($(level)_HANDOFF_CELL)))
 
 # Views of one level, as named in build/handoff/LEVEL
@@ -30,8 +27,6 @@ handoff_inputs = build/$(1)/results/6_final.def build/$(1)/results/6_final.spef 
     $(filter-out $(PLATFORM_DIR)/%,$($(1)_MACRO_LEFS) $($(1)_SLOW_MACRO_LIBS) $($(1)_FAST_MACRO_LIBS))
 
 # Stage stamp of the level's final stage: when it ran and the first digits of its input sum
-# The ECO's top ends in its own layout stage.
-acl_top_eco_HANDOFF_STAGE = eco
 handoff_stage = $(or $($(1)_HANDOFF_STAGE),final)
 handoff_stamp_files = $(and $(wildcard build/$(1)/stamps/$(handoff_stage).done),$(wildcard build/$(1)/stamps/$(handoff_stage).sum))
 handoff_stamp = $(if $(handoff_stamp_files),$(handoff_stage) $(shell date -r build/$(1)/stamps/$(handoff_stage).done '+%Y-%m-%d %H:%M') \
@@ -107,14 +102,11 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 acl_slice_HANDOFF_PORTS = in_valid out_cand[0]
 acl_top_HANDOFF_PORTS = key_valid res_valid
 acl_top_HANDOFF_BLOCKS = acl_slice=8
-acl_top_eco_HANDOFF_PORTS = $(acl_top_HANDOFF_PORTS)
-acl_top_eco_HANDOFF_BLOCKS = $(acl_top_HANDOFF_BLOCKS)
 
 # Libraries of a level's netlist at one corner
 # The top's netlist links against the hand-off's own slice views.
 acl_slice_HANDOFF_MACRO_LIBS = $(acl_slice_MACRO_LIBS)
 acl_top_HANDOFF_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(1)/acl_slice/acl_slice_$(2).lib
-acl_top_eco_HANDOFF_MACRO_LIBS = $(acl_top_HANDOFF_MACRO_LIBS)
 handoff_check_libs = $(call asap7_libs,$(call corner_kit,$(3)),$(call vts,$(2))) \
     $(call $(2)_HANDOFF_MACRO_LIBS,$(1),$(3))
 
@@ -136,21 +128,16 @@ handoff-check:
 # Planted faults of the bad case, the failure that each must give, and the count of failed views of each level
 # The counts hold the check to the planted faults alone, so that it can't pass the case by failing every view.
 HANDOFF_CASE_FAULTS = "FAIL  acl_slice/acl_slice.lef: " "FAIL  acl_top/acl_top_fast.spef: empty" \
-    "FAIL  acl_top/acl_top_shift.sdc: missing" "FAIL  acl_top_eco/acl_top_eco.lef: no macro named acl_top" \
-    "handoff-check acl_slice: FAIL, 1 of 9 views failed" "handoff-check acl_top: FAIL, 2 of 9 views failed" \
-    "handoff-check acl_top_eco: FAIL, 1 of 9 views failed"
+    "FAIL  acl_top/acl_top_shift.sdc: missing" \
+    "handoff-check acl_slice: FAIL, 1 of 9 views failed" "handoff-check acl_top: FAIL, 2 of 9 views failed"
 
-# The check must fail on a copy of the hand-off with a cut abstract, an empty SPEF, a missing SDC and an ECO
-# abstract whose macro carries the level's name instead of the cell's
+# The check must fail on a copy of the hand-off with a cut abstract, an empty SPEF and a missing SDC
 handoff-check-case:
 	@rm -rf $(HANDOFF_CASE_DIR) && mkdir -p $(HANDOFF_CASE_DIR) && \
 	cp -as $(abspath $(HANDOFF_DIR))/. $(HANDOFF_CASE_DIR)/ && rm -rf $(HANDOFF_CASE_DIR)/check && \
 	cp --remove-destination tests/cases/handoff_bad/acl_slice.lef $(HANDOFF_CASE_DIR)/acl_slice/acl_slice.lef && \
 	rm $(HANDOFF_CASE_DIR)/acl_top/acl_top_fast.spef && touch $(HANDOFF_CASE_DIR)/acl_top/acl_top_fast.spef && \
 	rm $(HANDOFF_CASE_DIR)/acl_top/acl_top_shift.sdc && \
-	rm $(HANDOFF_CASE_DIR)/acl_top_eco/acl_top_eco.lef && \
-	sed -E 's/^(MACRO|  FOREIGN|END) acl_top\b/\1 acl_top_eco/' $(HANDOFF_DIR)/acl_top_eco/acl_top_eco.lef \
-	    > $(HANDOFF_CASE_DIR)/acl_top_eco/acl_top_eco.lef && \
 	echo "handoff-check-case: must fail" && \
 	{ ( $(call handoff_check,$(HANDOFF_CASE_DIR)) ) > $(HANDOFF_CASE_DIR)/check.log 2>&1; status=$$?; \
 	  cat $(HANDOFF_CASE_DIR)/check.log; test $$status -eq 1; } || \
