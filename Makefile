@@ -137,6 +137,3 @@ include tools/flat.mk
 include tools/equiv.mk
 include ci.mk
 include tools/handoff.mk
-include eco/source.mk
-include tools/eco.mk
-include tools/eco_checks.mk

@@ -25,11 +25,11 @@ ci:
 
 ci-steps: ci-lane-function ci-lane-equiv ci-lane-sim ci-lane-early
 
-ci-lane-function: ci-function .WAIT ci-eco-function
+ci-lane-function: ci-function
 
-ci-lane-equiv: ci-top-route .WAIT ci-top-equiv .WAIT ci-slice-equiv .WAIT ci-eco-route .WAIT ci-eco-equiv
+ci-lane-equiv: ci-top-route .WAIT ci-top-equiv .WAIT ci-slice-equiv
 
-ci-lane-sim: ci-top-route .WAIT ci-rtl-sim .WAIT ci-top-sim .WAIT ci-slice-sim .WAIT ci-eco-sim
+ci-lane-sim: ci-top-route .WAIT ci-rtl-sim .WAIT ci-top-sim .WAIT ci-slice-sim
 
 ci-lane-early: ci-model .WAIT ci-cases .WAIT ci-slice-gate .WAIT ci-slice-checks .WAIT ci-top-checks .WAIT ci-top-gate
 
@@ -58,7 +58,6 @@ ci_placed = -o build/$(1)/stamps/place.done
 ci-model:
 	@$(ci_begin)
 	@$(call ci_run,$(CI_PYTHON) -m pytest -q model/tests)
-	+@$(call ci_run,$(call ci_make,eco-source))
 	@$(ci_end)
 
 # Bad cases that need no layout
@@ -154,41 +153,13 @@ ci-top-sim: ci-top-route ci-rtl-sim
 	+@$(call ci_run,$(call ci_make,scan-sim-top xcheck-sim-netlist))
 	@$(ci_end)
 
-# ECO of the top: patched sources and model, layout on the released routed top, its checks and bad cases
-# The ECO's layout runs in the equivalence lane at that lane's 4 threads, once the release's netlists are proved.
-# The early lane copies and patches the sources first, so that the lanes after it only read them.
-.PHONY: ci-eco-function ci-eco-route ci-eco-equiv ci-eco-sim
-
-ci-eco-function: ci-model
-	@$(ci_begin)
-	+@$(call ci_run,$(call ci_make,eco-source eco-model-test))
-	@$(call ci_run,$(SIGNOFF) run signoff/acl_top_eco.toml --only design,bench --out $(CI_DIR)/function_eco \
-	    -j $(CI_CHECK_CORES))
-	@$(ci_end)
-
-ci-eco-route: ci-top-route ci-model
-	@$(ci_begin)
-	+@$(call ci_run,$(call ci_make,top-eco-gds top-eco-cones-case eco-frozen eco-frozen-case NUM_CORES=$(CI_CHECK_CORES)))
-	@$(ci_end)
-
-ci-eco-equiv: ci-eco-route
-	@$(ci_begin)
-	+@$(call ci_run,$(call ci_make,eco-equiv eco-equiv-case))
-	@$(ci_end)
-
-ci-eco-sim: ci-eco-route ci-rtl-sim
-	@$(ci_begin)
-	+@$(call ci_run,$(call ci_make,eco-bench-old eco-bench-new eco-bench-case eco-scan-sim eco-xcheck-sim))
-	@$(ci_end)
-
-# Full sign-off of both levels and of the ECO's top, outside CI
+# Full sign-off of both levels, outside CI
 # Run it as make -k signoff: each level's command runs whole even when another fails, then the project's own
 # scripts for the targets that the command does not measure. The make exits non-zero if any of them failed.
-# Release 1.1's top is built and signed off first, and the ECO patches its routed database.
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff signoff-slice signoff-top signoff-scripts signoff-eco signoff-eco-scripts
+.PHONY: signoff signoff-slice signoff-top signoff-scripts
 
-signoff: signoff-slice signoff-top signoff-scripts signoff-eco signoff-eco-scripts
+signoff: signoff-slice signoff-top signoff-scripts
 
 signoff-slice: slice-gds slice-abstract
 	$(SIGNOFF) run signoff/acl_slice.toml -j $(SIGNOFF_JOBS)
@@ -199,9 +170,3 @@ signoff-top: top-gds
 signoff-scripts: top-gds
 	$(MAKE) -k own-checks flat-timing flat-check scan-sim xcheck-sim write-report-sim equiv \
 	    CHECK_SLICE_REPORT=build/signoff/acl_slice/report.json CHECK_TOP_REPORT=build/signoff/acl_top/report.json
-
-signoff-eco: top-eco-gds
-	$(SIGNOFF) run signoff/acl_top_eco.toml -j $(SIGNOFF_JOBS)
-
-signoff-eco-scripts: top-eco-gds
-	$(MAKE) -k eco-checks eco-frozen
