@@ -21,3 +21,18 @@ $(CHECK_CONGESTION_REPORT): $(CHECK_TOP_GRT_ODB) flow/top/congestion.tcl flow/to
 	$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit flow/top/congestion.tcl > $(CHECKS_DIR)/acl_top_congestion.log 2>&1 || \
 	    { tail -5 $(CHECKS_DIR)/acl_top_congestion.log; exit 1; } && \
 	grep "^congestion:" $(CHECKS_DIR)/acl_top_congestion.log && mv $@.part $@
+
+# Setup slack of the counter groups' add and bypass paths, on sign-off's extracted wires at SS
+COUNTER_PATHS_REPORT = $(CHECKS_DIR)/counter_paths.txt
+COUNTER_PATHS_SPEF ?= build/signoff/acl_top/parasitics/SS.spef
+
+.PHONY: counter-paths
+
+counter-paths: build/acl_top/stamps/final.done
+	@test -s $(COUNTER_PATHS_SPEF) || { echo "counter-paths: FAIL no extracted wires in $(COUNTER_PATHS_SPEF)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR) && rm -f $(COUNTER_PATHS_REPORT) && \
+	COUNTER_ODB=build/acl_top/results/6_final.odb COUNTER_SPEF=$(COUNTER_PATHS_SPEF) COUNTER_SDC=$(acl_top_SDC) \
+	COUNTER_CORNER=slow COUNTER_LIB_FILES="$(call asap7_libs,SS,$(call vts,acl_top)) $(acl_top_SLOW_MACRO_LIBS)" \
+	$(LAYPNR) -no_splash -threads $(NUM_CORES) -exit flow/top/counter_paths.tcl > $(COUNTER_PATHS_REPORT).part 2>&1 || \
+	    { tail -5 $(COUNTER_PATHS_REPORT).part; exit 1; } && \
+	mv $(COUNTER_PATHS_REPORT).part $(COUNTER_PATHS_REPORT) && grep "^counter path" $(COUNTER_PATHS_REPORT)
