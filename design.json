@@ -76,7 +76,9 @@
    "+test=errors +seed=9",
    "+test=sweep +seed=10",
    "+test=ways +seed=11",
-   "+test=races +seed=12"
+   "+test=races +seed=12",
+   "+test=held_round +seed=13",
+   "+test=held_reset +seed=14"
   ]
  },
  "spec": "doc/interface.rst",

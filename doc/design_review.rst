@@ -6,7 +6,8 @@ as the only inputs. Each finding below was shown by working a concrete case
 through the plan, and the plan was fixed before the specification was written.
 A second review then checked the fixed plan in the same way, and its four cases
 (R2-1 to R2-4) were checked against the design as the specification now fixes
-it. The testbench runs of bench-r1 cover DR-1 to DR-7 and R2-2 to R2-4. DR-8 to
+it. The testbench runs of bench-r1 cover DR-1 to DR-7, R2-2 and R2-3, and those
+of counter-r1 cover R2-4. DR-8 to
 DR-10 were run on the routed top of record (top-r8 over slice-r3) with ``make
 flat-timing flat-check`` and the congestion check (``make
 check-counter-congestion``).
@@ -210,18 +211,21 @@ check-counter-congestion``).
      - A counter read starving at full key rate. When every key's winner in
        the group uses the same memory as the command but another counter, the
        command never finds a free read slot and busy never falls.
-     - Fixed for one command. After four waiting cycles the command takes the
-       slot and the key's increment goes into the group's side register, which
-       drains later. Checked: the wait is bounded while the side register is
-       empty. A residue remains: a second command on the same memory while the
-       side register is still full waits until a key misses, uses another
-       memory or names one of the two counters, because the side register
-       drains only by a swap under that traffic. The interface specification
-       states this bound.
-     - Testbench: counter reads and clears during full-rate traffic whose
-       winners use one memory, completing and matching the model. Testbench:
-       two commands in a row under that traffic, to measure the residue.
-     - bounded case passed in the testbench run counters (commands took 33 to 40 cycles); the residue with two commands is not measured and stays open
+     - Fixed. After four waiting cycles the command takes the slot once the
+       group's side register is empty or holds its counter, and the key's
+       increment goes into the side register. The side register keeps it until
+       a key or a command names its counter or a cycle leaves its memory free,
+       so a later command on that memory runs once a key names the held
+       counter, within N + 1 cycles under round robin over N counters. A core
+       reset writes the held increment to its counter. The interface
+       specification states the one case left: keys that use the memory in
+       every cycle and never name either counter.
+     - Testbench: four commands in a row under round robin over 126 and over
+       8 counters of one memory, one hot counter and random traffic, each
+       required to finish within that bound while the keys go on, with every
+       count exact afterwards. Testbench: a core reset at 12 ages of a held
+       increment and two reset lengths, with every count exact.
+     - passed in the testbench runs held_round and held_reset (counter-r1), which fail on the counter group before the change
 
 Slice hold budget and write completion
 --------------------------------------

@@ -702,11 +702,11 @@ Test mode).
 Known limitations
 -----------------
 
-* A counter command can wait without bound. While a group holds a set-aside
-  increment, the next counter command on the same memory runs only at a key
-  that misses, uses another memory or names its own counter. Under sustained
-  traffic whose winners all use that memory it keeps waiting, and busy stays 1
-  (interface specification, section Requests that meet).
+* A counter command waits, and busy stays 1, for as long as every key's winner
+  in its group uses the command's memory and names neither the command's
+  counter nor the one whose increment the group holds aside. Any key that names
+  either counter, misses or uses another memory ends the wait (interface
+  specification, section Requests that meet).
 * The rule loader does not always place a full tuple. Of 1,024 random rules it
   places 99.07% on average over seeds 1 to 10 (1,006 to 1,022 per seed). You
   must place the rules that it reports as unplaced in another slice with a

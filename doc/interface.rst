@@ -611,15 +611,21 @@ window of a command runs from its ``CMD`` write to busy falling.
        counts it returns. Which keys whose results come out within the window
        fall before the command is free.
    * - Counter command and hits on other counters of the same memory
-     - The command waits. After four such cycles it takes the memory, and the
-       increment of that cycle's key is set aside and added later. Every key is
-       still counted and no result is delayed. A group sets aside one increment
-       at a time. While one waits on the same memory, the next counter command
-       of the group runs only at a key that misses, uses another memory or names
-       its own counter, or once the set-aside increment has been added and the
-       command has then waited four more cycles. The set-aside increment itself
-       is added only in a cycle whose key leaves that memory free, so under
-       sustained traffic on that memory the next command waits without bound.
+     - The command waits. After four such cycles it takes the memory in the
+       first cycle in which the group holds no set-aside increment, or holds
+       one of the command's own counter, and the increment of that cycle's key
+       is set aside. A group holds one set-aside increment at a time and adds
+       it with the next key or command that names its counter, or in the first
+       cycle whose key leaves its memory free. Every key is still counted and
+       no result is delayed. A command therefore runs no later than the fifth
+       cycle after it reaches its group or the cycle after the first key that
+       names the held counter, whichever is later. Under round robin over N
+       counters of one memory, at any key rate, that is within N + 1 cycles.
+       The one case that never lets a command run is traffic in which, from
+       the command on, every key's winner in the group uses the memory of the
+       held increment and of the command and names neither counter: the
+       memory's single read port then serves each cycle's key, and the group
+       has no room to set that key's increment aside.
    * - Counter clear and updates of other counters of the same group in the
        same cycles
      - Each counter ends with exactly its own counts. A clear is never undone
@@ -697,11 +703,10 @@ flip-flop samples ``rst_n`` low, and edge m the first at which it samples
 
 ``res_valid`` is 0 from edge n+2 until the first new result arrives.
 
-Keys whose results are registered at edge n or earlier are counted. The key
-whose result is registered at edge n+1 may or may not be counted, and no later
-key is. When a counter command has just set a key's increment aside (see
-Requests that meet), the reset may drop that increment, which loses at most one
-count per group. Sticky parity flags are cleared.
+Keys whose results are registered at edge n or earlier are counted, set-aside
+increments included (see Requests that meet). The reset may drop only the
+increment of the key whose result is registered at edge n+1, and counts no
+later key. Sticky parity flags are cleared.
 
 A core reset alone keeps masks, displacement tables, entries and counters. A
 write in flight when it starts is either done whole or dropped. It clears the

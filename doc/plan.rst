@@ -187,12 +187,16 @@ uses another memory or names the same counter. On the same counter the two
 merge, the command returns the value before the key's increment, and a clear
 writes back only that increment. While the winner uses the same memory but
 another counter, the command waits. After four such cycles, if the group's side
-register is empty, it takes the slot and the key's increment goes into the side
-register. That increment drains through lane O, merges with a later hit on the
-same counter, or after four waiting cycles swaps with a key's increment. A
-command on the counter held in the side register includes that increment. A
-second command on the same memory therefore waits while the side register is
-full, which the interface specification states as a limit of the design.
+register is empty or holds the command's counter, it takes the slot and the
+key's increment goes into the side register. The side register keeps that
+increment until a key on the same counter takes it into lane K, a command on
+that counter includes it, or a cycle leaves its memory free and lane O drains
+it. A second command on the same memory therefore runs once a key has named
+the held counter. The lanes drop every update decided in the two cycles before
+the first cycle of a core reset, so the group keeps its side register as it
+stood two edges back, and the reset's first cycle writes that increment
+through lane O. The write passes the reset's hold on the memory writes, and
+its read takes the memory alone, since no update in the lanes is then valid.
 
 
 Management

@@ -38,7 +38,15 @@ module acl_counter_group (
   logic        side_valid;
   logic [8:0]  side_counter;
   logic [15:0] side_length;
-  logic [2:0]  side_wait;
+
+  // Side register as it stood one and two edges back, which a core reset writes to its counter
+  logic        side_back_valid;
+  logic [8:0]  side_back_counter;
+  logic [15:0] side_back_length;
+  logic        flush_valid;
+  logic [8:0]  flush_counter;
+  logic [15:0] flush_length;
+  logic        flush_start;
 
   // Decisions of the read cycle
   logic cmd_take;
@@ -56,7 +64,6 @@ module acl_counter_group (
   logic side_into_key;
   logic side_left;
   logic side_drain;
-  logic side_swap;
   logic side_load;
 
   // Increments
@@ -95,6 +102,7 @@ module acl_counter_group (
 
   // Lane O pipeline
   logic        o_read_valid;
+  logic        o_read_flush;
   logic [8:0]  o_read_counter;
   logic        o_read_return;
   logic [1:0]  o_read_packets;
@@ -106,6 +114,7 @@ module acl_counter_group (
   logic [SELECT_COPIES-1:0][3:0] o_read_kept_macro;
   logic [SELECT_COPIES-1:0][3:0] o_read_kept_source;
   logic        o_write_valid;
+  logic        o_write_flush;
   logic [8:0]  o_write_counter;
   logic [63:0] o_write_data;
   logic [63:0] o_written_data;
@@ -131,6 +140,8 @@ module acl_counter_group (
   logic [3:0]       o_reads;
   logic [3:0]       k_writes;
   logic [3:0]       o_writes;
+  logic [3:0]       k_source_live;
+  logic [3:0]       o_source_live;
   logic [3:0]       read_enable;
   logic [3:0][6:0]  read_address;
   logic [3:0][63:0] read_data;
@@ -167,21 +178,22 @@ module acl_counter_group (
 
   // Schedule the command
   // A command blocked by keys on its macro takes the slot after four cycles, once the side register can hold the key.
+  // No lane starts during a core reset but the write of the side register that the reset leaves.
   assign cmd_merge = cmd_valid & key_hit & key_cmd_same;
   assign cmd_blocked = cmd_valid & key_hit & key_cmd_same_macro & ~key_cmd_same;
   assign cmd_force = cmd_blocked & (cmd_wait == WAIT_LIMIT) & (~side_valid | cmd_side_same);
-  assign cmd_run = (cmd_valid & ~cmd_blocked) | cmd_force;
+  assign cmd_run = ((cmd_valid & ~cmd_blocked) | cmd_force) & ~core_rst;
 
   // Schedule the key and the side register
-  assign key_on_lane = key_hit & ~cmd_merge & ~cmd_force;
+  // The side register keeps its increment until a key or a command names its counter or a cycle leaves its macro free.
+  assign key_on_lane = key_hit & ~cmd_merge & ~cmd_force & ~core_rst;
   assign side_into_cmd = cmd_run & side_valid & cmd_side_same;
   assign side_into_key = key_on_lane & side_valid & key_side_same;
   assign side_left = side_valid & ~side_into_cmd & ~side_into_key;
-  assign side_drain = side_left & ~cmd_run & ~(key_on_lane & key_side_same_macro);
-  assign side_swap = side_left & ~cmd_run & key_on_lane & key_side_same_macro & (side_wait == WAIT_LIMIT);
-  assign side_load = cmd_force | side_swap;
+  assign side_drain = side_left & ~cmd_run & ~(key_on_lane & key_side_same_macro) & ~core_rst;
+  assign side_load = cmd_force & ~core_rst;
 
-  // Count the cycles that the command and the side register wait
+  // Count the cycles that the command waits
   always_ff @(posedge clk) begin
     if (core_rst || !cmd_valid || cmd_run) begin
       cmd_wait <= '0;
@@ -193,15 +205,10 @@ module acl_counter_group (
   always_ff @(posedge clk) begin
     if (core_rst) begin
       side_valid <= 1'b0;
-      side_wait <= '0;
     end else if (side_load) begin
       side_valid <= 1'b1;
-      side_wait <= '0;
     end else if (!side_left || side_drain) begin
       side_valid <= 1'b0;
-      side_wait <= '0;
-    end else if (side_wait != WAIT_LIMIT) begin
-      side_wait <= side_wait + 3'd1;
     end
   end
 
@@ -212,69 +219,98 @@ module acl_counter_group (
     end
   end
 
-  // Add the two increments ahead of the decisions, which then only select
-  assign both_bytes = {1'b0, key_length} + {1'b0, side_length};
-
-  // Lane K carries the key, merged with the side register, or the side register on a swap
-  assign k_start = key_on_lane | side_swap;
-  assign k_counter = side_swap ? side_counter : key_counter;
-  assign k_packets = side_into_key ? 2'd2 : 2'd1;
-
-  always_comb begin
-    if (side_into_key) begin
-      k_bytes = both_bytes;
-    end else if (side_swap) begin
-      k_bytes = {1'b0, side_length};
+  // Keep the side register of two edges back for a core reset
+  // The lanes drop every update decided in the two cycles before the first cycle of a core reset, so the increment
+  // that the side register held as those cycles began is the one that no write has counted. The reset's first cycle
+  // writes it through lane O, and the flush valid falls at the next edge, so that the increment is written once.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      side_back_valid <= 1'b0;
+      flush_valid <= 1'b0;
     end else begin
-      k_bytes = {1'b0, key_length};
+      side_back_valid <= side_valid;
+      flush_valid <= side_back_valid;
     end
   end
 
-  // Lane O carries the command, with the merged key and side register, or drains the side register
+  always_ff @(posedge clk) begin
+    side_back_counter <= side_counter;
+    side_back_length <= side_length;
+    flush_counter <= side_back_counter;
+    flush_length <= side_back_length;
+  end
+
+  assign flush_start = core_rst & flush_valid;
+
+  // Add the two increments ahead of the decisions, which then only select
+  assign both_bytes = {1'b0, key_length} + {1'b0, side_length};
+
+  // Lane K carries the key, merged with the side register
+  assign k_start = key_on_lane;
+  assign k_counter = key_counter;
+  assign k_packets = side_into_key ? 2'd2 : 2'd1;
+  assign k_bytes = side_into_key ? both_bytes : {1'b0, key_length};
+
+  // Lane O carries the command, with the merged key and side register, drains the side register, or writes the
+  // side register that a core reset leaves
   // A clear writes back only the increments of the same cycle that come after it (the merged key).
-  assign o_start = cmd_run | side_drain;
-  assign o_counter = cmd_run ? cmd_counter : side_counter;
+  assign o_start = cmd_run | side_drain | flush_start;
+  assign o_counter = core_rst ? flush_counter : cmd_run ? cmd_counter : side_counter;
   assign o_keep = ~(cmd_run & cmd_clear);
-  assign o_key_part = cmd_merge;
+  assign o_key_part = cmd_merge & ~core_rst;
   assign o_side_part = side_drain | (side_into_cmd & ~cmd_clear);
-  assign o_packets = {1'b0, o_key_part} + {1'b0, o_side_part};
+  assign o_packets = {1'b0, o_key_part} + {1'b0, o_side_part | core_rst};
 
   always_comb begin
-    case ({o_key_part, o_side_part})
-      2'b11: o_bytes = both_bytes;
-      2'b10: o_bytes = {1'b0, key_length};
-      2'b01: o_bytes = {1'b0, side_length};
-      default: o_bytes = '0;
-    endcase
+    if (core_rst) begin
+      o_bytes = {1'b0, flush_length};
+    end else begin
+      case ({o_key_part, o_side_part})
+        2'b11: o_bytes = both_bytes;
+        2'b10: o_bytes = {1'b0, key_length};
+        2'b01: o_bytes = {1'b0, side_length};
+        default: o_bytes = '0;
+      endcase
+    end
   end
 
   assign o_return_part = side_into_cmd;
   assign o_return_bytes = side_into_cmd ? side_length : 16'd0;
 
   // Select the bypass sources one cycle ahead
-  assign k_source[FROM_K_WRITE] = k_read_valid & (k_read_counter == k_counter);
-  assign k_source[FROM_O_WRITE] = o_read_valid & (o_read_counter == k_counter);
-  assign k_source[FROM_K_WRITTEN] = ~k_source[FROM_K_WRITE] & ~k_source[FROM_O_WRITE]
-                                  & k_write_valid & (k_write_counter == k_counter);
-  assign k_source[FROM_O_WRITTEN] = ~k_source[FROM_K_WRITE] & ~k_source[FROM_O_WRITE]
-                                  & o_write_valid & (o_write_counter == k_counter);
+  // During a core reset the updates still in the lanes are dropped, so the reset's write reads the memory alone.
+  assign k_source_live[FROM_K_WRITE] = k_read_valid & ~core_rst;
+  assign k_source_live[FROM_O_WRITE] = o_read_valid & ~core_rst;
+  assign k_source_live[FROM_K_WRITTEN] = k_write_valid & ~core_rst;
+  assign k_source_live[FROM_O_WRITTEN] = o_write_valid & ~core_rst;
+  assign o_source_live = k_source_live;
 
-  assign o_source[FROM_K_WRITE] = k_read_valid & (k_read_counter == o_counter);
-  assign o_source[FROM_O_WRITE] = o_read_valid & (o_read_counter == o_counter);
+  assign k_source[FROM_K_WRITE] = k_source_live[FROM_K_WRITE] & (k_read_counter == k_counter);
+  assign k_source[FROM_O_WRITE] = k_source_live[FROM_O_WRITE] & (o_read_counter == k_counter);
+  assign k_source[FROM_K_WRITTEN] = ~k_source[FROM_K_WRITE] & ~k_source[FROM_O_WRITE]
+                                  & k_source_live[FROM_K_WRITTEN] & (k_write_counter == k_counter);
+  assign k_source[FROM_O_WRITTEN] = ~k_source[FROM_K_WRITE] & ~k_source[FROM_O_WRITE]
+                                  & k_source_live[FROM_O_WRITTEN] & (o_write_counter == k_counter);
+
+  assign o_source[FROM_K_WRITE] = o_source_live[FROM_K_WRITE] & (k_read_counter == o_counter);
+  assign o_source[FROM_O_WRITE] = o_source_live[FROM_O_WRITE] & (o_read_counter == o_counter);
   assign o_source[FROM_K_WRITTEN] = ~o_source[FROM_K_WRITE] & ~o_source[FROM_O_WRITE]
-                                  & k_write_valid & (k_write_counter == o_counter);
+                                  & o_source_live[FROM_K_WRITTEN] & (k_write_counter == o_counter);
   assign o_source[FROM_O_WRITTEN] = ~o_source[FROM_K_WRITE] & ~o_source[FROM_O_WRITE]
-                                  & o_write_valid & (o_write_counter == o_counter);
+                                  & o_source_live[FROM_O_WRITTEN] & (o_write_counter == o_counter);
 
   // Read stage
+  // A core reset clears both lanes but the write of the side register that it leaves
   always_ff @(posedge clk) begin
     if (core_rst) begin
       k_read_valid <= 1'b0;
-      o_read_valid <= 1'b0;
+      o_read_valid <= flush_start;
+      o_read_flush <= flush_start;
       o_read_return <= 1'b0;
     end else begin
       k_read_valid <= k_start;
       o_read_valid <= o_start;
+      o_read_flush <= 1'b0;
       o_read_return <= cmd_run;
     end
   end
@@ -372,11 +408,13 @@ module acl_counter_group (
   always_ff @(posedge clk) begin
     if (core_rst) begin
       k_write_valid <= 1'b0;
-      o_write_valid <= 1'b0;
+      o_write_valid <= o_read_flush;
+      o_write_flush <= o_read_flush;
       result_valid <= 1'b0;
     end else begin
       k_write_valid <= k_read_valid;
       o_write_valid <= o_read_valid;
+      o_write_flush <= o_read_flush;
       result_valid <= o_read_valid & o_read_return;
     end
   end
@@ -400,12 +438,12 @@ module acl_counter_group (
   end
 
   // Drive the macro write ports
-  // Writes are held off in scan mode and during core reset to keep the counters.
+  // Writes are held off in scan mode, and during core reset but for the side register's write, to keep the counters.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       k_writes[m] = k_write_valid & (k_write_counter[8:7] == m[1:0]);
       o_writes[m] = o_write_valid & (o_write_counter[8:7] == m[1:0]);
-      write_enable[m] = (k_writes[m] | o_writes[m]) & ~scan_mode & ~core_rst;
+      write_enable[m] = ((k_writes[m] & ~core_rst) | (o_writes[m] & (~core_rst | o_write_flush))) & ~scan_mode;
       write_address[m] = k_writes[m] ? k_write_counter[6:0] : o_write_counter[6:0];
       write_data[m] = k_writes[m] ? k_write_data : o_write_data;
     end

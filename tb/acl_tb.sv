@@ -2933,10 +2933,9 @@ module acl_tb;
   int side_rule [8];
   int side_spare;
 
-  // Find an hclk delay that is a whole number of clk cycles, within 40 ps, in a given residue mod 5.
-  // A command written that much later crosses to clk at the same phase and reaches the counters exactly
-  // that many clk cycles later.
-  function automatic int phase_delay(int least, int residue, output int cycles);
+  // Find an hclk delay that is a whole number of clk cycles, within 40 ps. A command written that much later
+  // crosses to clk at the same phase and reaches the counters exactly that many clk cycles later.
+  function automatic int phase_delay(int least, output int cycles);
     int period_ps;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     for (int d = least; d < least + 4000; d++) begin
@@ -2944,7 +2943,7 @@ module acl_tb;
       int error_ps;
       n = (HCLK_PS * d + period_ps / 2) / period_ps;
       error_ps = HCLK_PS * d - n * period_ps;
-      if (error_ps >= -40 && error_ps <= 40 && n % 5 == residue) begin
+      if (error_ps >= -40 && error_ps <= 40) begin
         cycles = n;
         return d;
       end
@@ -2962,6 +2961,23 @@ module acl_tb;
         @(posedge hclk);
       end
     end
+  endtask
+
+  // Wait for an hclk edge in the second half of the clk cycle, clear of the next clk edge by more than the 40 ps
+  // of the delays, so that a command written from it crosses to clk at a known phase
+  task automatic phase_reference(output bit found);
+    int period_ps;
+    int phase_ps;
+    int tries;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    phase_ps = 0;
+    tries = 0;
+    while ((phase_ps * 16 < period_ps * 9 || phase_ps * 16 >= period_ps * 12) && tries < 1000) begin
+      @(posedge hclk);
+      phase_ps = $rtoi(($realtime - clk_rise_ns) * 1000.0 + 0.5);
+      tries++;
+    end
+    found = tries < 1000;
   endtask
 
   // Plan eight rules of group g on one counter memory of slice 0, and a spare counter there
@@ -2996,10 +3012,10 @@ module acl_tb;
     end
   endtask
 
-  // Run three reads on one group while its memory is hit in every cycle. The first read is forced in after
-  // four blocked cycles, and its set-aside increment then swaps with a key every five cycles. The second
-  // read, of another memory, arrives when the increment waits its last cycle. The third arrives just after
-  // the increment swapped onto its counter.
+  // Run three reads on one group while its memory is hit in every cycle. The first read, of a counter no key
+  // names, is forced in after four blocked cycles, and the increment of that cycle's key is set aside until
+  // the next key on its counter, at most seven keys later. The second read, of another memory, runs at once
+  // at a fixed phase. The third is aimed at eight hits on its own counter, so as to run beside one of them.
   task automatic side_trial(int offset, int other_index);
     logic [63:0] value;
     logic [31:0] status;
@@ -3008,29 +3024,24 @@ module acl_tb;
     bit late;
     int polls;
     int g;
-    int period_ps;
-    int phase_ps;
-    int tries;
-    int hold_delay;
-    int hold_cycles;
+    bit found;
+    int other_delay;
+    int other_cycles;
     int merge_delay;
     int merge_cycles;
     int first;
     realtime reference;
     g = rules[side_rule[0]].group;
-    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
 
-    // Place the second read at 4 mod 5 cycles after the first and the third at 1 mod 5, since the hold
-    // moves the swaps by a cycle
-    hold_delay = phase_delay(60, 4, hold_cycles);
-    merge_delay = phase_delay(hold_delay + 60, 1, merge_cycles);
-    if (hold_delay < 0 || merge_delay < 0) begin
-      $display("  side register trial %0d skipped: no hclk delay fits the clk period", offset);
+    // Place the second and third reads at whole clk cycles after the first
+    other_delay = phase_delay(60, other_cycles);
+    merge_delay = phase_delay(other_delay + 60, merge_cycles);
+    if (other_delay < 0 || merge_delay < 0) begin
+      mismatch($sformatf("bench: side register trial %0d: no hclk delay fits the clk period", offset));
       return;
     end
 
-    // Queue hits on seven counters in turn, so that a set-aside increment never meets its own counter,
-    // even when it waits a cycle longer beside a command
+    // Queue hits on seven counters in turn, so that a key on the held counter comes within seven cycles
     for (int k = 0; k < merge_cycles + 160; k++) begin
       push_key(values_with(0, rules[side_rule[k % 7]].key), rand_length());
     end
@@ -3038,18 +3049,11 @@ module acl_tb;
     // Let the hits reach the counters first
     repeat (LATENCY + 8) @(negedge clk);
 
-    // Take as reference an hclk edge in the second half of the clk cycle, clear of the next clk edge by more
-    // than the 40 ps of the delays. The key at queue position i is then sampled i + 2 clk edges later.
-    phase_ps = 0;
-    tries = 0;
-    while ((phase_ps * 16 < period_ps * 9 || phase_ps * 16 >= period_ps * 12) && tries < 1000) begin
-      @(posedge hclk);
-      phase_ps = $rtoi(($realtime - clk_rise_ns) * 1000.0 + 0.5);
-      tries++;
-    end
+    // Take the reference edge. The key at queue position i is then sampled i + 2 clk edges later.
+    phase_reference(found);
     first = COMMAND_CYCLES + merge_cycles - 3 + offset - KEY_CYCLES - 2;
-    if (tries == 1000 || drive_queue.size() < first + 8) begin
-      $display("  side register trial %0d skipped: no hclk edge at the phase wanted", offset);
+    if (!found || drive_queue.size() < first + 8) begin
+      mismatch($sformatf("bench: side register trial %0d: no hclk edge at the phase wanted", offset));
       drain();
       return;
     end
@@ -3069,8 +3073,8 @@ module acl_tb;
     wait_not_busy(status, polls);
     command_finish(status, value, aborted);
 
-    // Hold the increment
-    wait_hclk_edge(reference + HCLK_PS * hold_delay / 1000.0, late);
+    // Read a counter of another memory
+    wait_hclk_edge(reference + HCLK_PS * other_delay / 1000.0, late);
     if (late) begin
       mismatch("bench: the first side-register read finished too late");
     end
@@ -3079,7 +3083,7 @@ module acl_tb;
     wait_not_busy(status, polls);
     command_finish(status, value, aborted);
 
-    // Merge the read with a key and the increment
+    // Merge the read with a key on its own counter
     wait_hclk_edge(reference + HCLK_PS * merge_delay / 1000.0, late);
     if (late) begin
       mismatch("bench: the second side-register read finished too late");
@@ -3090,7 +3094,7 @@ module acl_tb;
     command_finish(status, value, aborted);
     drain();
     $display("  side register trial %0d: reads %0d and %0d hclk cycles (%0d and %0d clk cycles) after the first",
-             offset, hold_delay, merge_delay, hold_cycles, merge_cycles);
+             offset, other_delay, merge_delay, other_cycles, merge_cycles);
   endtask
 
   // Hit two counters of one memory in a fixed order with gaps of idle cycles or misses
@@ -4827,7 +4831,8 @@ module acl_tb;
     drive_queue[position].key = (drive_queue[position].key & ~slice_mask[2 * g]) | slice_miss_value[2 * g][0];
   endfunction
 
-  // Poll busy, and let the group miss now and then, because a command may wait without bound under sustained hits
+  // Poll busy, and let the group miss now and then, because a command waits while every hit uses its memory and
+  // names neither its own counter nor the held one
   task automatic race_wait(int g, output logic [31:0] status);
     int polls;
     polls = 0;
@@ -4985,6 +4990,472 @@ module acl_tb;
     check_status_quiet("after the counter races");
   endtask
 
+  // Set-aside increments under sustained traffic on one counter memory
+  // Slice 0 masks key bits 6:0 and holds 128 rules of one group, rule v on masked key v and counter 128M + v of
+  // memory M. The other slices have an empty mask and miss. The keys name the memory's counters in a given
+  // order, so each command on another counter of the memory is forced in and sets an increment aside.
+
+  localparam int HELD_SPARE = 126;
+
+  // Allowance over the slowest idle command: one STATUS poll of two hclk cycles and the crossings' jitter
+  localparam int HELD_SLACK = 10;
+
+  int     held_group = 0;
+  int     held_memory = 0;
+  int     held_first = 0;
+  int     held_span = 1;
+  bit     held_random = 1'b0;
+  bit     held_feed_on = 1'b0;
+  longint held_index = 0;
+  bit     held_named [128];
+  int     held_idle_least = 0;
+  int     held_idle_most = 0;
+
+  // Keep a few keys queued while the traffic is on, so that key_valid stays 1 in every cycle
+  function automatic void held_feed();
+    while (held_feed_on && drive_queue.size() < 8) begin
+      int v;
+      v = held_random ? rand_below(128) : held_first + int'(held_index % longint'(held_span));
+      held_index++;
+      held_named[v] = 1'b1;
+      drive_queue.push_back(make_slot(key_t'(v), rand_length()));
+    end
+  endfunction
+
+  always @(negedge clk) held_feed();
+
+  task automatic held_start(int first, int span, bit random, longint start);
+    held_first = first;
+    held_span = span;
+    held_random = random;
+    held_index = start;
+    for (int v = 0; v < 128; v++) begin
+      held_named[v] = 1'b0;
+    end
+    held_feed_on = 1'b1;
+    held_feed();
+  endtask
+
+  function automatic void held_stop();
+    held_feed_on = 1'b0;
+    drive_queue.delete();
+  endfunction
+
+  function automatic int held_counter(int v);
+    return 128 * held_memory + v;
+  endfunction
+
+  // Plan and load the 128 rules, four to a bucket, and clear every counter of the memory
+  task automatic held_setup();
+    int base;
+    held_group = rand_below(NUM_GROUPS);
+    held_memory = rand_below(4);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      slice_mask[s] = '0;
+    end
+    slice_mask[0][6:0] = '1;
+    mask_union = slice_mask[0];
+    base = rand_below(BUCKETS);
+    for (int v = 0; v < 128; v++) begin
+      if (plan_rule_on(0, held_group, 12'(rand64()), held_counter(v), key_t'(v), (base + v / 4) % BUCKETS) < 0) begin
+        mismatch($sformatf("bench: no way left for the rule on masked key %0d", v));
+      end
+    end
+    $display("  group %0d, counter memory %0d (counters %0d to %0d)", held_group, held_memory, held_counter(0),
+             held_counter(127));
+    load_plan();
+  endtask
+
+  // Poll STATUS until busy falls or limit clk cycles have passed since the CMD write
+  task automatic held_wait(int limit, output logic [31:0] status, output longint took);
+    longint start;
+    start = clk_cycle;
+    status = '1;
+    while (status[0] !== 1'b0 && clk_cycle - start <= limit) begin
+      read_status(status);
+    end
+    took = clk_cycle - start;
+  endtask
+
+  // Run one counter command on the memory and give its time from the CMD write to busy low, or -1 when it did
+  // not finish within limit cycles. A command that hangs is reported, then the keys stop so that it can finish.
+  task automatic held_command(string where, logic [2:0] op, int c, int limit, output longint took);
+    logic [63:0] value;
+    logic [31:0] status;
+    logic resp;
+    bit aborted;
+    int polls;
+    string name;
+    name = $sformatf("READ_COUNTER of counter %0d.%0d", held_group, c);
+    if (op == OP_READ_CLEAR) begin
+      name = $sformatf("READ_CLEAR_COUNTER of counter %0d.%0d", held_group, c);
+    end
+    ahb_list.delete();
+    command_start(make_cmd(op, 0, 0, 0, held_group, c, 1'b0), resp);
+    if (resp === 1'b1) begin
+      mismatch($sformatf("%s: %s got ERROR", where, name));
+      took = -1;
+      return;
+    end
+    held_wait(limit, status, took);
+    if (status[0] !== 1'b0) begin
+      mismatch($sformatf("%s: %s still busy %0d clk cycles after its CMD write, with %0d keys queued", where, name,
+                         took, drive_queue.size()));
+      took = -1;
+      held_stop();
+      wait_not_busy(status, polls);
+      $display("  %s: %s finished once the keys stopped", where, name);
+    end
+    command_finish(status, value, aborted);
+    if (aborted) begin
+      mismatch($sformatf("%s: %s aborted with no core reset", where, name));
+    end
+  endtask
+
+  // Report a wrong count, as a mismatch unless the read's own check has just flagged it
+  function automatic void held_report(int errors, string message);
+    if (error_count == errors) begin
+      mismatch(message);
+    end else begin
+      $display("  %s", message);
+    end
+  endfunction
+
+  // Read every counter of the memory with no keys flowing and compare it with the model
+  task automatic held_check_memory(string where);
+    logic [63:0] value;
+    logic [63:0] expected;
+    int hits;
+    int wrong;
+    int errors;
+    hits = 0;
+    wrong = 0;
+    for (int v = 0; v < 128; v++) begin
+      int c;
+      c = held_counter(v);
+      expected = counter[held_group][c];
+      if (counter_state[held_group][c] != STATE_EXACT || counter_unc[held_group][c] != '0) begin
+        mismatch($sformatf("bench: %s: counter %0d.%0d is not known exactly", where, held_group, c));
+      end
+      errors = error_count;
+      read_counter(held_group, c, 1'b0, value);
+      if (value !== expected) begin
+        held_report(errors, $sformatf("%s: counter %0d.%0d reads %h, expected %h", where, held_group, c, value,
+                                      expected));
+        wrong++;
+      end
+      hits += counter_key_hits[held_group][c];
+    end
+    $display("  %s: %0d counters of memory %0d.%0d read, %0d wrong, %0d hits in all so far", where, 128, held_group,
+             held_memory, wrong, hits);
+  endtask
+
+  // Time commands with no keys, which run as soon as they reach the group
+  task automatic held_idle_times();
+    longint took;
+    held_idle_least = 1 << 30;
+    held_idle_most = 0;
+    for (int k = 0; k < 12; k++) begin
+      repeat (rand_below(8)) @(negedge clk);
+      held_command("idle", k % 2 == 0 ? OP_READ_COUNTER : OP_READ_CLEAR, held_counter(HELD_SPARE + k % 2), 400, took);
+      if (took >= 0) begin
+        held_idle_least = int'(took) < held_idle_least ? int'(took) : held_idle_least;
+        held_idle_most = int'(took) > held_idle_most ? int'(took) : held_idle_most;
+      end
+    end
+    $display("  idle commands: %0d to %0d clk cycles from the CMD write to busy low", held_idle_least,
+             held_idle_most);
+  endtask
+
+  // Four counter commands in a row under one traffic pattern, each required to finish while the keys go on.
+  // Under round robin over span counters a command runs within span + 1 cycles of reaching the group, and never
+  // later than its fifth cycle there when the held increment is taken sooner.
+  task automatic held_round_run(string where, int first, int span, bit random);
+    int group_bound;
+    int allowed;
+    int limit;
+    longint took;
+    longint times [4];
+    string line;
+    string op_name;
+    group_bound = span + 1 > 5 ? span + 1 : 5;
+    allowed = held_idle_most + group_bound + HELD_SLACK;
+    limit = random ? 4000 : allowed + 400;
+    $display("  %s: keys in every cycle, commands from 40 cycles on", where);
+    held_start(first, span, random, 0);
+    repeat (40) @(negedge clk);
+    for (int k = 0; k < 4; k++) begin
+      logic [2:0] op;
+      int v;
+      if (!held_feed_on) begin
+        held_feed_on = 1'b1;
+        held_feed();
+        repeat (40) @(negedge clk);
+      end
+      op = k < 2 ? OP_READ_COUNTER : OP_READ_CLEAR;
+      v = HELD_SPARE + k % 2;
+      if (random) begin
+        op = rand_below(2) == 0 ? OP_READ_COUNTER : OP_READ_CLEAR;
+        v = rand_below(128);
+      end
+      held_command(where, op, held_counter(v), limit, took);
+      times[k] = took;
+      op_name = "READ_COUNTER";
+      if (op == OP_READ_CLEAR) begin
+        op_name = "READ_CLEAR_COUNTER";
+      end
+      if (took >= 0) begin
+        $display("  %s: command %0d, %s of counter %0d, took %0d clk cycles, %0d more than the quickest idle command",
+                 where, k + 1, op_name, held_counter(v), took, took - held_idle_least);
+        if (!random && took > allowed) begin
+          mismatch($sformatf("%s: command %0d on counter %0d.%0d took %0d clk cycles, over %0d = %0d idle + %0d %s",
+                             where, k + 1, held_group, held_counter(v), took, allowed, held_idle_most, group_bound,
+                             $sformatf("at the group + %0d slack", HELD_SLACK)));
+        end
+      end
+    end
+    if (!held_feed_on) begin
+      mismatch($sformatf("%s: the keys had to stop for a command to finish", where));
+    end
+    held_stop();
+    drain();
+    line = "";
+    for (int k = 0; k < 4; k++) begin
+      line = {line, $sformatf(" %0d", times[k])};
+    end
+    $display("  %s: %0d keys, command times%s", where, held_index, line);
+    held_check_memory(where);
+  endtask
+
+  task automatic test_held_round();
+    watchdog_ns = 300000.0;
+    held_setup();
+    held_idle_times();
+    held_round_run("round robin over 126 counters", 0, 126, 1'b0);
+    held_round_run("round robin over 8 counters", 0, 8, 1'b0);
+    held_round_run("one hot counter", rand_below(HELD_SPARE), 1, 1'b0);
+    held_round_run("random over 128 counters", 0, 128, 1'b1);
+    check_status_quiet("after the set-aside rounds");
+  endtask
+
+  // Time a read of a counter that every key names, from a reference edge. It runs at the first key it meets at
+  // the group and returns the count before that key, which gives the key's offset from the reference.
+  task automatic held_calibrate(int v, output int arrival);
+    logic [63:0] value;
+    logic [31:0] status;
+    logic resp;
+    bit aborted;
+    bit found;
+    int polls;
+    longint keys_before;
+    longint reference_keys;
+    read_counter(held_group, held_counter(v), 1'b1, value);
+    keys_before = keys_driven;
+    held_start(v, 1, 1'b0, 0);
+    repeat (10) @(negedge clk);
+    phase_reference(found);
+    reference_keys = keys_driven;
+    ahb_list.delete();
+    command_start(make_cmd(OP_READ_COUNTER, 0, 0, 0, held_group, held_counter(v), 1'b0), resp);
+    wait_not_busy(status, polls);
+    command_finish(status, value, aborted);
+    held_stop();
+    drain();
+    arrival = int'(keys_before + longint'(value[63:40]) + 1 - reference_keys);
+    if (!found || aborted || resp === 1'b1) begin
+      mismatch("bench: the calibration read did not run");
+    end
+  endtask
+
+  // Force a read in under round robin over span counters, and reset the core with rst_n sampled low from
+  // edge n = set + offset, where set is the result edge of the key whose increment the read sets aside. The
+  // counts must then hold every key whose result came at edge n or earlier. When resume is set the keys go on
+  // through the reset, and a second read is forced in after it.
+  task automatic held_reset_trial(int first, int span, int offset, int edges, bit clear, bit resume, int arrival,
+                                  inout int uncertain_counted, inout int uncertain_dropped);
+    logic [63:0] value;
+    logic [31:0] status;
+    logic resp;
+    bit aborted;
+    bit found;
+    bit late;
+    int polls;
+    int read_count;
+    int errors;
+    bit exact;
+    longint reference_cycle;
+    longint reference_keys;
+    longint set_edge;
+    longint n;
+    longint took;
+    string where;
+    string uncertain;
+    where = $sformatf("span %0d, reset at set %s%0d for %0d edges", span, offset < 0 ? "- " : "+ ",
+                      offset < 0 ? -offset : offset, edges);
+    held_start(first, span, 1'b0, rand_below(span));
+    repeat (10) @(negedge clk);
+    phase_reference(found);
+    reference_cycle = clk_cycle;
+    reference_keys = keys_driven;
+    set_edge = reference_cycle + 1 + arrival + 4 + LATENCY_EDGES;
+    n = set_edge + offset;
+    if (!found || n < reference_cycle + 12) begin
+      mismatch($sformatf("bench: %s: no reference edge, or edge n %0d too close to it at %0d", where, n,
+                         reference_cycle));
+      held_stop();
+      drain();
+      return;
+    end
+
+    // Write the read at the reference and reset the core at edge n
+    late = 1'b0;
+    fork
+      begin
+        ahb_list.delete();
+        command_start(make_cmd(clear ? OP_READ_CLEAR : OP_READ_COUNTER, 0, 0, 0, held_group,
+                               held_counter(HELD_SPARE), 1'b0), resp);
+        wait_not_busy(status, polls);
+        command_finish(status, value, aborted);
+      end
+      begin
+        @(negedge clk);
+        while (clk_cycle < n - 2) begin
+          @(negedge clk);
+        end
+        late = clk_cycle != n - 2;
+        core_reset_assert();
+        if (!resume) begin
+          held_stop();
+        end
+        repeat (edges - 1) @(negedge clk);
+        core_reset_release();
+      end
+    join
+    if (late || reset_n_cycle != n) begin
+      mismatch($sformatf("bench: %s: rst_n sampled low from edge %0d, wanted %0d", where, reset_n_cycle, n));
+    end
+
+    // Wait for core_in_reset to fall, or to come and go when the read ended first. An aborted read shows that the
+    // flag has already risen.
+    if (status[2] === 1'b1 || aborted) begin
+      polls = 0;
+      while (status[2] !== 1'b0 && polls < POLL_LIMIT) begin
+        read_status(status);
+        polls++;
+      end
+      if (status[2] !== 1'b0) begin
+        mismatch($sformatf("%s: core_in_reset still set after %0d polls", where, polls));
+      end
+    end else begin
+      wait_core_reset_seen(where);
+    end
+
+    // Force a second read in while the keys go on
+    if (resume) begin
+      repeat (40) @(negedge clk);
+      held_command(where, OP_READ_COUNTER, held_counter(HELD_SPARE + 1),
+                   held_idle_most + (span + 1 > 5 ? span + 1 : 5) + HELD_SLACK, took);
+      $display("  %s: read forced in after the reset took %0d clk cycles", where, took);
+      held_stop();
+    end
+    drain();
+
+    // Read back the counters the keys named, each exactly or with the key whose result came at edge n + 1
+    read_count = 0;
+    uncertain = "no key at edge n + 1";
+    for (int v = 0; v < 128; v++) begin
+      int c;
+      logic [63:0] low;
+      logic [63:0] high;
+      logic [63:0] spread;
+      if (!held_named[v] && v < HELD_SPARE) begin
+        continue;
+      end
+      c = held_counter(v);
+      low = counter[held_group][c];
+      spread = counter_unc[held_group][c];
+      high = counter_add(low, spread[63:40], spread[39:0]);
+      exact = counter_state[held_group][c] == STATE_EXACT;
+      errors = error_count;
+      read_counter(held_group, c, 1'b0, value);
+      read_count++;
+      if (!exact) begin
+        continue;
+      end
+      if (value !== low && !(spread != '0 && value === high)) begin
+        if (spread != '0) begin
+          held_report(errors, $sformatf("%s: counter %0d.%0d reads %h, expected %h, or %h with the key at edge n + 1",
+                                        where, held_group, c, value, low, high));
+        end else begin
+          held_report(errors, $sformatf("%s: counter %0d.%0d reads %h, expected %h", where, held_group, c, value,
+                                        low));
+        end
+      end else if (spread != '0) begin
+        uncertain = $sformatf("key at edge n + 1 on counter %0d %s", c, value === high ? "counted" : "not counted");
+        if (value === high) begin
+          uncertain_counted++;
+        end else begin
+          uncertain_dropped++;
+        end
+      end
+    end
+    $display("  %s: edge n %0d, set %0d, read %s, %s, %0d counters read", where, n, set_edge,
+             aborted ? "aborted" : "completed", uncertain, read_count);
+  endtask
+
+  task automatic test_held_reset();
+    int arrival;
+    int again;
+    int counted;
+    int dropped;
+    int short_offsets [12];
+    int long_offsets [7];
+    watchdog_ns = 400000.0;
+    held_setup();
+    held_idle_times();
+
+    // Find the key a read written at the reference meets at the group, twice
+    held_calibrate(HELD_SPARE - 1, arrival);
+    held_calibrate(HELD_SPARE - 1, again);
+    $display("  a read written at the reference meets the key sampled %0d edges after it, then %0d", arrival + 1,
+             again + 1);
+    if (again != arrival) begin
+      mismatch($sformatf("bench: the read met the key at offset %0d, then %0d", arrival, again));
+    end
+    counted = 0;
+    dropped = 0;
+
+    // Round robin over 126 counters holds the increment until the reset
+    short_offsets = '{-4, -3, -2, -1, 0, 1, 2, 3, 5, 10, 20, 40};
+    long_offsets = '{-2, -1, 0, 1, 3, 10, 40};
+    $display("  round robin over 126 counters");
+    foreach (short_offsets[i]) begin
+      held_reset_trial(0, 126, short_offsets[i], 2, i % 2 == 1, 1'b0, arrival, counted, dropped);
+    end
+    foreach (long_offsets[i]) begin
+      held_reset_trial(0, 126, long_offsets[i], 11, i % 2 == 0, 1'b0, arrival, counted, dropped);
+    end
+
+    // Round robin over 8 counters and one hot counter take the increment back into lane K near the reset
+    $display("  round robin over 8 counters and one hot counter");
+    for (int offset = -2; offset <= 10; offset++) begin
+      held_reset_trial(0, 8, offset, 2, offset % 2 != 0, 1'b0, arrival, counted, dropped);
+    end
+    for (int offset = -2; offset <= 3; offset++) begin
+      held_reset_trial(rand_below(HELD_SPARE), 1, offset, 2, 1'b0, 1'b0, arrival, counted, dropped);
+    end
+
+    // Keys on through the reset, and a read forced in after it
+    $display("  keys through the reset");
+    held_reset_trial(0, 126, 3, 2, 1'b0, 1'b1, arrival, counted, dropped);
+    held_reset_trial(0, 126, 10, 11, 1'b0, 1'b1, arrival, counted, dropped);
+    held_reset_trial(0, 8, 1, 2, 1'b0, 1'b1, arrival, counted, dropped);
+
+    $display("  keys at edge n + 1: %0d counted, %0d not", counted, dropped);
+    held_check_memory("after the reset trials");
+    check_status_quiet("after the reset trials");
+  endtask
+
   // Run
 
   initial begin : main
@@ -5010,6 +5481,8 @@ module acl_tb;
       "sweep":      test_sweep();
       "ways":       test_ways();
       "races":      test_races();
+      "held_round": test_held_round();
+      "held_reset": test_held_reset();
       default:      mismatch($sformatf("unknown test %s", test_name));
     endcase
     drain();

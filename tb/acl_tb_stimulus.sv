@@ -10,7 +10,7 @@ package acl_tb_stimulus;
   localparam logic [1:0] TRANS_BUSY   = 2'b01;
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
   localparam logic [1:0] TRANS_SEQ    = 2'b11;
-  localparam int MAX_VALUES = 48;
+  localparam int MAX_VALUES = 128;
 
   typedef struct packed {
     logic        valid;
@@ -296,6 +296,47 @@ package acl_tb_stimulus;
     rule.index = 9'(index);
     plan_used[s][b]++;
     slice_rule_value[s][slice_rule_count[s]] = value;
+    slice_rule_count[s]++;
+    rules.push_back(rule);
+    return rules.size() - 1;
+  endfunction
+
+  // Plan a rule on a given value, pointing its displacement entry at bucket target while no rule or miss value
+  // of the slice has fixed that entry. Returns -1 when the bucket it reaches is full.
+  function automatic int plan_rule_on(int s, int g, logic [11:0] priority_value, int index, key_t value, int target);
+    key_t masked;
+    logic [7:0] h1;
+    logic [7:0] h2;
+    bit fixed;
+    int b;
+    rule_t rule;
+    masked = value & slice_mask[s];
+    h1 = hash(masked, 0);
+    h2 = hash(masked, 1);
+    fixed = 1'b0;
+    for (int i = 0; i < slice_rule_count[s]; i++) begin
+      fixed |= hash(slice_rule_value[s][i], 1) == h2;
+    end
+    for (int i = 0; i < slice_miss_count[s]; i++) begin
+      fixed |= hash(slice_miss_value[s][i], 1) == h2;
+    end
+    if (!fixed) begin
+      plan_disp[s][h2] = h1 ^ 8'(target);
+    end
+    b = int'(h1 ^ plan_disp[s][h2]);
+    if (plan_used[s][b] >= WAYS || value_taken(s, masked) || slice_rule_count[s] >= MAX_VALUES) begin
+      return -1;
+    end
+    rule.slice = 3'(s);
+    rule.bucket = 8'(b);
+    rule.way = 2'(plan_used[s][b]);
+    rule.key = masked;
+    rule.action = 32'(rand64());
+    rule.priority_value = priority_value;
+    rule.group = 2'(g);
+    rule.index = 9'(index);
+    plan_used[s][b]++;
+    slice_rule_value[s][slice_rule_count[s]] = masked;
     slice_rule_count[s]++;
     rules.push_back(rule);
     return rules.size() - 1;
