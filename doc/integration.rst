@@ -149,9 +149,8 @@ your router sees the block as one blockage.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels and of the ECO's top (level
-``acl_top_eco``) from the routed databases into ``build/handoff/``, one folder
-per level. None of them is committed. Pass the name of the run, for example
+``make handoff`` builds the views of both levels from the routed databases
+into ``build/handoff/``, one folder per level. None of them is committed. Pass the name of the run, for example
 ``make handoff RUN_NAME=top-r18``, so that the manifest records it.
 
 .. list-table::
@@ -163,7 +162,7 @@ per level. None of them is committed. Pass the name of the run, for example
      - Content
    * - Layout
      - ``LEVEL.gds``
-     - Routed layout. The tops' files have the eight slices merged in.
+     - Routed layout. The top's file has the eight slices merged in.
    * - Abstract
      - ``LEVEL.lef``
      - Pins, routing blockages and supply pins. The slice's supply pins are
@@ -181,15 +180,6 @@ per level. None of them is committed. Pass the name of the run, for example
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - The level's constraint set in each mode, the slice's being the frozen
        set described under Slice constraints
-
-The files in ``build/handoff/acl_top/`` are release 1.1's top, which merges the
-groups' actions in the order 0, 1, 2, 3, and those in
-``build/handoff/acl_top_eco/`` (``acl_top_eco.gds``, ``acl_top_eco.lef``,
-``acl_top_eco_slow.lib`` and so on) are the ECO's top, which merges them in the
-order 3, 0, 1, 2. The cell inside both sets is ``acl_top`` (GDS top cell, LEF
-macro, Liberty cell and netlist module), so you can swap the ECO's files in for
-release 1.1's without renaming anything, and only the Liberty library names
-(``acl_top_eco_slow``, ``acl_top_eco_fast``) carry the ECO's name.
 
 The timing models are written one corner a session, with that corner's
 libraries alone, without port drivers and with no source latency at ``clk``.
@@ -219,8 +209,7 @@ rest on both.
 ``build/handoff/MANIFEST.tsv`` lists every file with its level, view, corner or
 mode, size and SHA-256, the commit it was built from (marked ``-dirty`` when the
 working tree had changes), the run name, the stamp of the level's last layout
-stage (``final``, or ``eco`` for the ECO's top) and its source. The notes of the
-ECO's rows name the cell ``acl_top``.
+stage (``final``) and its source.
 
 ``make handoff-check`` reads every view back with open tools and prints one
 line per view. It fails when a view is missing, empty or unreadable, or when its
@@ -246,18 +235,16 @@ content falls short:
        left without wires, each mode's constraints read with every reference
        pin found in the netlist
    * - GDS
-     - Read in KLayout. It must hold one top cell, named after the level or
-       ``acl_top`` for the ECO's top, and both tops' files must hold eight
-       slice instances with content.
+     - Read in KLayout. It must hold one top cell, named after the level, and
+       the top's file must hold eight slice instances with content.
    * - Manifest
      - Every row matches its file
 
 The pin counts of the abstract and the timing models must also equal the
 netlist's ports. The abstract, timing models and netlist are looked up by the
 same cell name as the GDS. ``make handoff-check-case`` shows the check failing
-on a copy of the hand-off with a cut abstract, an empty SPEF, a missing
-constraint file and an ECO abstract whose macro is named ``acl_top_eco``
-instead of ``acl_top``. The rules are in ``tools/handoff.mk``, and the scripts
+on a copy of the hand-off with a cut abstract, an empty SPEF and a missing
+constraint file. The rules are in ``tools/handoff.mk``, and the scripts
 in ``flow/handoff/`` and ``scripts/handoff_*.py``.
 
 
