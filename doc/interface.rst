@@ -312,9 +312,10 @@ The management port is an AHB-Lite subordinate on ``hclk``. It takes a
 transfer when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are all 1
 (NONSEQ or SEQ). IDLE and BUSY transfers get OKAY and have no effect. Registers
 are 32-bit words decoded from ``ahb_haddr[11:2]``. A read returns the whole
-addressed word on ``ahb_hrdata`` whatever ``ahb_hsize`` is. A read in the
-transfer right after a write sees the written value, and a ``STATUS`` read right
-after a command write sees busy = 1.
+addressed word on ``ahb_hrdata`` whatever ``ahb_hsize`` is. A read returns the
+values that the registers hold after the ``hclk`` edge that ends its address
+phase, so a read in the transfer right after a write sees the written value,
+and a ``STATUS`` read right after a command write sees busy = 1.
 
 Register map
 ~~~~~~~~~~~~
@@ -416,7 +417,7 @@ Commands
      - Effect
    * - 0
      - none
-     - Nothing starts and busy stays 0
+     - Nothing starts. Busy and aborted keep their values.
    * - 1
      - ``WRITE_MASK``
      - The mask of the slice becomes ``MASK_9`` .. ``MASK_0``
@@ -637,8 +638,9 @@ window of a command runs from its ``CMD`` write to busy falling.
      - ERROR and no effect. The staged data of a command in flight never
        changes.
    * - ``CLEAR_PARITY`` and keys that find parity errors
-     - The order within the window is free. A key sampled after busy falls sets
-       its slice's flag again.
+     - A key whose result comes out after the ``CMD`` write, or that is sampled
+       before busy falls, may set its slice's flag again, also after busy has
+       fallen. A key sampled after busy falls sets it again.
    * - Command and a fabric reset
      - The command completes as it would without the reset. Busy stays 1 until
        it does.
@@ -656,15 +658,17 @@ window of a command runs from its ``CMD`` write to busy falling.
        and before core_in_reset rises
      - OKAY, then the command ends aborted without taking effect
    * - ``CNT_LO`` or ``CNT_HI`` read while a command runs
-     - Returns the word of the previous counter command
+     - Returns the word of the previous counter command until the new word is
+       loaded, shortly before busy falls.
 
 
 Parity errors
 -------------
 
 A way that fails parity never hits, sets ``res_error`` for the key that read
-it, and sets its slice's sticky bit in ``STATUS`` (bit 8+k). The sticky bit is
-visible no later than three ``hclk`` cycles after the key's result. It stays set
+it, and sets its slice's sticky bit in ``STATUS`` (bit 8+k). The sticky bit shows
+in every ``STATUS`` read whose address phase ends at or after the third
+``hclk`` edge that follows the ``clk`` edge registering the key's result. It stays set
 until ``CLEAR_PARITY`` runs or the core is reset. Keys that give no result set
 nothing. To recover, you rewrite the entry. To test the path, you write an entry
 with ``parity_invert`` = 1 and look up its key.
@@ -723,7 +727,7 @@ core's pipeline and its management unit, and it reaches the management port as
   the fourth ``clk`` edge that follows both edge m and the rise of
   core_in_reset.
 * A command written in the first cycle after core_in_reset reads 0 is taken and
-  runs normally.
+  runs normally, unless another core reset has passed its edge n+2 by then.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -734,7 +738,8 @@ transfer whose address phase is in the first cycle after ``hresetn`` rises is
 taken normally. The staging registers, ``CMD``, busy, ``CNT_LO``, ``CNT_HI``,
 the command in flight and, unless core_in_reset reads 1, aborted are kept: the command completes and busy
 stays 1 until it does. The core side never sees a fabric reset, and keys and
-results go on.
+results go on. A write whose data phase ends at an edge at which ``hresetn`` is
+sampled low has no effect.
 
 Both resets and power-up
 ~~~~~~~~~~~~~~~~~~~~~~~~

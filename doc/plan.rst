@@ -417,7 +417,9 @@ are stitched by location after global placement. Each slice has two chains. The
 top has ten: chain k (k = 0 to 7) runs through slice k's two chains and then a
 share of the top's ``clk`` flip-flops, chain 8 holds the rest of them, and chain
 9 holds every ``hclk`` flip-flop. Synchronizer first stages never end a chain.
-``scan_mode`` holds every memory write enable low during capture.
+``scan_mode`` holds the counter memories' write enables and the slices' write
+enables low during capture. Inside the slices only ``scan_en`` holds the entry
+memories, so a capture edge can write them.
 
 Clock gates are the ``ICGx1_ASAP7_75t_R`` cell behind the wrapper
 ``acl_clock_gate``, with the test enable on ``scan_en``. They gate the key and
