@@ -76,9 +76,7 @@
    "+test=errors +seed=9",
    "+test=sweep +seed=10",
    "+test=ways +seed=11",
-   "+test=races +seed=12",
-   "+test=held_round +seed=13",
-   "+test=held_reset +seed=14"
+   "+test=races +seed=12"
   ]
  },
  "spec": "doc/interface.rst",

@@ -225,7 +225,7 @@ check-counter-congestion``).
        required to finish within that bound while the keys go on, with every
        count exact afterwards. Testbench: a core reset at 12 ages of a held
        increment and two reset lengths, with every count exact.
-     - passed in the testbench runs held_round and held_reset (counter-r1), which fail on the counter group before the change
+     - passed in the testbench run counters (counter-r1), whose parts held_round and held_reset fail on the counter group before the change
 
 Slice hold budget and write completion
 --------------------------------------

@@ -5474,7 +5474,15 @@ module acl_tb;
       "handshake":  test_handshake();
       "gating":     test_gating();
       "parity":     test_parity();
-      "counters":   test_counters();
+      "counters": begin
+        test_counters();
+        drain();
+        power_up();
+        test_held_round();
+        drain();
+        power_up();
+        test_held_reset();
+      end
       "ties":       test_ties();
       "full_slice": test_full_slice();
       "errors":     test_errors();
