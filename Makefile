@@ -89,8 +89,8 @@ acl_top_ROUTE_INPUTS = flow/top/route.mk flow/top/key_inputs.tcl flow/top/slice_
 acl_top_FINAL_INPUTS = flow/top/route.mk flow/top/supply_rc.tcl $(acl_top_ECO_SCRIPT) flow/top/mesh.tcl \
     flow/top/clock_means.tcl flow/top/slice_budgets.tcl $(REPORT_SLICE_TIMING)
 acl_top_ECO_SCRIPT = flow/top/eco.tcl
-acl_top_ECO_ARGS = ECO_SETUP_MARGIN=1 ECO_HOLD_MARGIN=4 ECO_MESH_PITCH=7.2 ECO_MESH_SPINE_MARGIN=10 \
-    ECO_PORT_CLOCK_PATTERN='u_input.stage_*' ECO_PORT_SETUP_MARGIN=10 ECO_PORT_HOLD_MARGIN=6 \
+acl_top_ECO_ARGS = ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=4 ECO_MESH_PITCH=7.2 ECO_MESH_SPINE_MARGIN=10 \
+    ECO_PORT_CLOCK_PATTERN='u_input.stage_*' ECO_PORT_SETUP_MARGIN=10 ECO_PORT_HOLD_MARGIN=4 \
     ECO_SLICE_INPUTS='in_valid in_key* in_wr_* rst_n scan_in*' ECO_SLICE_HOLD_MARGIN=1 ECO_SLICE_SETUP_BUDGET=480 ECO_SLICE_SETUP_MARGIN=10
 acl_top_REPORT_SCRIPT = flow/top/report.tcl
 acl_top_PICTURE_SCRIPT = flow/top/picture.tcl
