@@ -61,14 +61,13 @@ changed during the run:
 
 ## ECOs
 
-A change asked for after a release is made as an ECO of that release, so that
-its sources, scripts and databases stay as they were built. Put every change of
-the RTL, the model, the testbench or the specification into a patch in `eco/`
-(a unified diff from the repository root, made with `diff -u`). `make
-eco-source` applies the patches exactly, with no offset or fuzz, to a copy in
-`build/acl_top_eco/src`, and refuses a patch that no longer fits the release.
-`make top-eco` then patches the release's routed top, and
-`signoff/acl_top_eco.toml` signs it off against that start. When the ECO
-removes other cells, `make eco-frozen` fails until you write the frozen table
-again with `scripts/eco_frozen.py`, as its target does, and commit it.
-
+A change asked for after a release can be made as an ECO of that release, so
+that its sources, scripts and databases stay as they were built, or as a new
+layout of the changed sources at full size. The one ECO made so far, group 3
+first in the action merge, ran on release 1.1's routed top at commit 93cdc56:
+`eco/` holds its patches (unified diffs from the repository root), and
+`eco/source.mk`, `eco/frozen.mk`, `tools/eco.mk`, `tools/eco_checks.mk`,
+`flow/eco/`, `scripts/eco_*.py` and `signoff/acl_top_eco*.toml` its build,
+layout, checks and sign-off. The change now stands in the sources, which were
+laid out again at full size with the counter groups' side register change, so
+the build and CI no longer include those files. To run them, check out 93cdc56.
