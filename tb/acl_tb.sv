@@ -5001,6 +5001,7 @@ module acl_tb;
   localparam int HELD_SLACK = 10;
 
   int     held_group = 0;
+  int     held_group_wanted = -1;
   int     held_memory = 0;
   int     held_first = 0;
   int     held_span = 1;
@@ -5048,7 +5049,7 @@ module acl_tb;
   // Plan and load the 128 rules, four to a bucket, and clear every counter of the memory
   task automatic held_setup();
     int base;
-    held_group = rand_below(NUM_GROUPS);
+    held_group = held_group_wanted >= 0 ? held_group_wanted : rand_below(NUM_GROUPS);
     held_memory = rand_below(4);
     for (int s = 0; s < NUM_SLICES; s++) begin
       slice_mask[s] = '0;
@@ -5476,11 +5477,15 @@ module acl_tb;
       "parity":     test_parity();
       "counters": begin
         test_counters();
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          drain();
+          power_up();
+          held_group_wanted = g;
+          test_held_round();
+        end
         drain();
         power_up();
-        test_held_round();
-        drain();
-        power_up();
+        held_group_wanted = -1;
         test_held_reset();
       end
       "ties":       test_ties();
