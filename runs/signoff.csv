@@ -15,7 +15,7 @@ acl_slice,timed_endpoints,29490
 acl_slice,wire_length_um,305699
 acl_top,bench_latency_cycles,17
 acl_top,bench_lookups_per_cycle,1
-acl_top,cell_area_um2,7406.49
+acl_top,cell_area_um2,7645.68
 acl_top,core_area_um2,359744
 acl_top,die_area_um2,359744
 acl_top,excepted_endpoints,1952
@@ -25,21 +25,6 @@ acl_top,max_delays_ns,5.709
 acl_top,period_ns,0.709
 acl_top,power_mw,795.674
 acl_top,setup_slack_ns,0.002722
-acl_top,synth_cells,29861
+acl_top,synth_cells,30277
 acl_top,timed_endpoints,46122
-acl_top,wire_length_um,1.09661e+06
-acl_top_eco,bench_latency_cycles,17
-acl_top_eco,bench_lookups_per_cycle,1
-acl_top_eco,cell_area_um2,7409.45
-acl_top_eco,core_area_um2,359744
-acl_top_eco,die_area_um2,359744
-acl_top_eco,excepted_endpoints,1952
-acl_top_eco,exceptions,9
-acl_top_eco,hold_slack_ns,0.003081
-acl_top_eco,max_delays_ns,5.709
-acl_top_eco,period_ns,0.709
-acl_top_eco,power_mw,795.681
-acl_top_eco,setup_slack_ns,0.002681
-acl_top_eco,synth_cells,30075
-acl_top_eco,timed_endpoints,46122
-acl_top_eco,wire_length_um,1.09887e+06
+acl_top,wire_length_um,1.07342e+06
