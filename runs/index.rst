@@ -8,8 +8,8 @@ sign-off command writes ``signoff.csv`` here with ``signoff run --record``; it
 holds the main figures of the last recorded run of each level, against which
 the command's record check compares later runs. The figures of the release runs
 were copied into it from their reports, since ``make signoff`` does not record.
-It now holds the figures of the release 1.1 run at both levels, and those of
-the ECO's top from eco-r1.
+It holds the figures of the release 1.1 run at the slice, and at the top those
+of top-r41 for area, synthesized cells and wire length (see :doc:`counter-r1`).
 
 The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
 
@@ -547,3 +547,43 @@ The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
      - 0
      - 7,409
      - :doc:`eco-r1`
+   * - top-r39
+     - acl_top
+     - GDS, sign-off slack and electrical
+     - -1.2 (sign-off -2.729)
+     - -3.8
+     - +7.9 (sign-off +5.145)
+     - 12
+     - 0
+     - 7,646
+     - :doc:`counter-r1`
+   * - top-r40
+     - acl_top
+     - GDS (final ECO again), sign-off slack in func
+     - +4.0 (sign-off -2.3)
+     - 0
+     - +4.5 (sign-off +5.1)
+     - 12
+     - 0
+     - 7,646
+     - :doc:`counter-r1`
+   * - top-r41
+     - acl_top
+     - GDS (final ECO again), sign-off size, placement, routing and power with the record
+     - +4.0
+     - 0
+     - +4.5
+     - 12
+     - 0
+     - 7,646
+     - :doc:`counter-r1`
+   * - counter-r1
+     - acl_top
+     - testbench on the RTL before and after the side register change, sign-off function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`counter-r1`
