@@ -316,11 +316,11 @@ and reports every port group of every instance: the external delay that the top
 leaves the group, its margin against the budget and the flat slack through the
 group's pins. The groups are the key, write, reset and scan inputs and the
 candidate and scan outputs. The table gives the worst group of each instance in
-the release 1.1 run (commit ``b67346a``). Setup is at SS, and hold is the worst
+the release 1.2 run (commit ``2746863``). Setup is at SS, and hold is the worst
 of both modes at SS, typical and FF. The run record *Slice constraint revision*
 gives the figures before the budgets were revised.
 
-.. list-table:: Slice port budgets in the flat check, release 1.1 (ps)
+.. list-table:: Slice port budgets in the flat check, release 1.2 (ps)
    :header-rows: 1
 
    * - Instance
@@ -330,60 +330,63 @@ gives the figures before the budgets were revised.
      - Hold margin
      - Hold slack
    * - ``g_slice[0].u_slice``
-     - 130.5
-     - 174.0
-     - 4,465.0
-     - 9.3
-     - 40.4
+     - 101.7
+     - 141.7
+     - 4,432.7
+     - 8.5
+     - 55.9
    * - ``g_slice[1].u_slice``
-     - 113.2
-     - 169.7
-     - 4,460.7
-     - 7.9
-     - 62.4
+     - 81.1
+     - 142.0
+     - 4,433.0
+     - 12.6
+     - 61.3
    * - ``g_slice[2].u_slice``
-     - 37.7
-     - 79.9
-     - 4,370.9
-     - 4.9
-     - 35.1
+     - 30.9
+     - 80.0
+     - 4,371.0
+     - 3.0
+     - 38.2
    * - ``g_slice[3].u_slice``
-     - 40.2
-     - 86.0
-     - 4,377.0
-     - 3.6
-     - 35.2
+     - 37.2
+     - 85.7
+     - 4,376.7
+     - 9.9
+     - 52.5
    * - ``g_slice[4].u_slice``
-     - 39.6
-     - 69.4
-     - 4,360.4
-     - 6.9
-     - 35.2
+     - 71.4
+     - 102.8
+     - 4,393.8
+     - -4.6
+     - 37.6
    * - ``g_slice[5].u_slice``
-     - 48.0
-     - 78.5
-     - 4,369.5
-     - 9.5
-     - 51.3
+     - 63.9
+     - 95.1
+     - 4,386.1
+     - 13.6
+     - 60.6
    * - ``g_slice[6].u_slice``
-     - 3.3
-     - 63.5
-     - 4,354.5
-     - 10.4
-     - 40.9
+     - 55.5
+     - 96.0
+     - 4,387.0
+     - 4.0
+     - 46.3
    * - ``g_slice[7].u_slice``
-     - 37.8
-     - 80.3
-     - 4,371.3
-     - 13.9
-     - 57.3
+     - 34.2
+     - 81.1
+     - 4,372.1
+     - 9.2
+     - 61.8
 
-Every margin is positive, and in ``shift`` every group keeps at least 537.4 ps
-of its 1,000 ps. The smallest setup margin is slice 6's candidate outputs, 3.3
-ps of their 300 ps (``out_cand[7]``), and the smallest hold margin slice 3's
-candidate outputs, 3.6 ps at SS (``out_cand[57]``). The hold budget is 0 ps.
-Each slice's ``scan_in[0]`` is launched by a head register of the spine (see
-*Scan test*), so it uses 206.0 to 251.7 ps of its 1,000 ps in ``shift``.
+Every margin is positive but one, and in ``shift`` every group keeps at least
+550.9 ps of its 1,000 ps. The smallest setup margin is slice 2's key inputs,
+30.9 ps of their 480 ps (``in_key[297]``). Slice 4's ``scan_in[0]`` uses -4.6
+ps of its 0 ps hold budget at FF, in both modes, while the flat hold slack
+through it is +58.1 ps. The item is listed in ``signoff/pending``. The next
+smallest hold margin is slice 2's candidate outputs, 3.0 ps at SS
+(``out_cand[212]``). Each slice's ``scan_in[0]`` is launched by a head
+register of the spine (see *Scan test*), and the scan inputs use at most 361.6
+ps of their 1,000 ps in ``shift``.
 
 
 Clock
@@ -398,8 +401,8 @@ of its spine registers, which buffers hold at the slices' register mean.
 The block needs the following from the pin to its registers, over every
 register of both levels. Insertion is taken at SS with derates and the port's
 driving cell, and skew as the timer measures it (derates applied, common path
-removed). The figures come from the flat timing of the release 1.1 run
-(``make flat-timing flat-check``, commit ``b67346a``).
+removed). The figures come from the flat timing of the release 1.2 run
+(``make flat-timing flat-check``, commit ``2746863``).
 
 .. list-table::
    :header-rows: 1
@@ -407,33 +410,33 @@ removed). The figures come from the flat timing of the release 1.1 run
 
    * - Item
      - Limit
-     - Measured, release 1.1
+     - Measured, release 1.2
    * - Insertion, registers
      - at most 650 ps
-     - 449.5 to 607.9 ps at SS, 354.8 to 483.1 ps at FF
+     - 458.1 to 617.9 ps at SS, 354.4 to 486.7 ps at FF
    * - Skew, registers
      - at most 120 ps
-     - 95.6 ps at SS, 83.0 ps at FF
+     - 109.9 ps at SS, 87.3 ps at FF
    * - Insertion, memory clock pins
      -
-     - 389.1 to 516.8 ps at SS, 310.1 to 424.9 ps at FF
+     - 402.9 to 530.2 ps at SS, 326.0 to 425.2 ps at FF
    * - Skew, every sink with the memory clock pins
      -
-     - 201.6 ps at SS, 145.0 ps at FF
+     - 233.3 ps at SS, 164.2 ps at FF
 
 The limits count registers, as the clock plan budgets them. The 16 counter
 memories are clocked on purpose through their own clock gates, hung on level
 3's tap ahead of the registers, which gives their inputs hold time and their
 read data more of the cycle. The 96 entry memories likewise take the clock
 ahead of their slice's registers. Setup and hold are timed at every memory pin
-instead, and the worst hold at a counter memory input is 56.7 ps at FF.
+instead, and the worst hold at a counter memory input is 54.5 ps at FF.
 
 The budgets on ``key_*`` and ``res_*`` count from the mean clock arrival at the
 block's registers, which is how the sign-off timer measures them. The parser
 must launch ``key_*`` and the admission stage must capture ``res_*`` from the
 shared tap, with an insertion delay that matches the block's mean arrival within
 the skew budget. The table gives the arrival that the sign-off timer takes as
-that mean in the release 1.1 run, from the ``clk`` pin.
+that mean in the release 1.2 run, from the ``clk`` pin.
 
 .. list-table::
    :header-rows: 1
@@ -442,16 +445,16 @@ that mean in the release 1.1 run, from the ``clk`` pin.
    * - Corner
      - Mean ``clk`` arrival at the block's registers (ns)
    * - SS, 0.63 V, 100 C
-     - 0.532
+     - 0.546
    * - Typical
-     - 0.455
+     - 0.466
    * - FF (fast corner)
-     - 0.420
+     - 0.431
 
 The earliest and latest arrival at the key input registers
 (``u_input.stage_*``) and at the result registers (``u_output.*``) are not
 published by group. The range over every register of both levels bounds them:
-0.451 to 0.617 ns at SS and 0.357 to 0.488 ns at FF, with derates, in the same
+0.458 to 0.618 ns at SS and 0.354 to 0.487 ns at FF, with derates, in the same
 run.
 
 The port budgets of the top in ``func`` are given below. Every input is driven
@@ -552,7 +555,7 @@ Power and IR drop
 -----------------
 
 Power is taken from the sustained workload of the testbench (seed 1) at the
-typical corner, in the release 1.1 run (commit ``b67346a``).
+typical corner, in the release 1.2 run (commit ``2746863``).
 
 .. list-table::
    :header-rows: 1
@@ -563,16 +566,16 @@ typical corner, in the release 1.1 run (commit ``b67346a``).
      - Run
    * - Whole block
      - 795.7 mW
-     - release 1.1, sign-off of ``acl_top``
+     - release 1.2, sign-off of ``acl_top``
    * - Of it, in macros
      - 775.7 mW
-     - release 1.1, sign-off of ``acl_top``
+     - release 1.2, sign-off of ``acl_top``
    * - One slice
      - 92.58 mW
-     - release 1.1, sign-off of ``acl_slice``
+     - release 1.2, sign-off of ``acl_slice``
    * - Of it, in the entry SRAMs
      - 83.08 mW
-     - release 1.1, sign-off of ``acl_slice``
+     - release 1.2, sign-off of ``acl_slice``
 
 The top counts each slice at the 92.58 mW of its own run. The power of the
 counter SRAMs is only what their Liberty view and the estimate of 2 mW per
@@ -599,15 +602,15 @@ and the slice at its M6 supply pins.
      - 0.324%
      - 1.0%
    * - Top, fed from the bumps
-     - 1.161%
+     - 1.198%
      - 1.635%
      - 2.0%
    * - Sum (``make check-ir-sum``)
-     - 1.527%
+     - 1.564%
      - 1.959%
      - 3.0%
 
-All are met in the release 1.1 run, where the top's worst drop is 8.13 mV on
+All are met in the release 1.2 run, where the top's worst drop is 8.39 mV on
 VDD and 11.4 mV on VSS. Each counter SRAM port is clocked only in the cycles that
 use it, which keeps the counter block's own drop low. The run records
 *top-r18*, *top-r21* and *top-r23 to top-r27* give the earlier grids, from
@@ -636,7 +639,7 @@ chains do not invert, so a bit shifted into ``scan_in[k]`` appears unchanged at
 ``scan_out[k]`` after as many cycles as the chain has flip-flops. Every
 ``scan_out`` reads 0 while ``scan_mode`` is 0.
 
-.. list-table:: Scan chains of the routed top, release 1.1
+.. list-table:: Scan chains of the routed top, release 1.2
    :header-rows: 1
    :widths: 14 56 15 15
 
@@ -646,12 +649,12 @@ chains do not invert, so a bit shifted into ``scan_in[k]`` appears unchanged at
      - Clock
    * - 0 to 7
      - head register ``g_slice[k].scan_head``, slice k's chains 0 and 1
-       (6,434 flip-flops), then 242 flip-flops of the top beside slice k
-     - 6,677
+       (6,434 flip-flops), then 265 flip-flops of the top beside slice k
+     - 6,700
      - ``clk``
    * - 8
      - flip-flops of the top, bottom edge to top edge
-     - 6,680
+     - 6,700
      - ``clk``
    * - 9
      - flip-flops of the management unit's fabric side

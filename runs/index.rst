@@ -8,8 +8,7 @@ sign-off command writes ``signoff.csv`` here with ``signoff run --record``; it
 holds the main figures of the last recorded run of each level, against which
 the command's record check compares later runs. The figures of the release runs
 were copied into it from their reports, since ``make signoff`` does not record.
-It holds the figures of the release 1.1 run at the slice, and at the top those
-of top-r41 for area, synthesized cells and wire length (see :doc:`counter-r1`).
+It holds the figures of the release 1.2 run at both levels.
 
 The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
 
@@ -587,3 +586,23 @@ The whole sign-off runs of slice-r3 and top-r8 are in :doc:`signoff-r8`.
      - n/a
      - n/a
      - :doc:`counter-r1`
+   * - release-1.2 slice
+     - acl_slice
+     - GDS from a clean clone of ``2746863``, whole sign-off run (PASS)
+     - +0.6 (sign-off +2.992)
+     - 0
+     - +11.9 (sign-off +11.626)
+     - 0
+     - 0
+     - 4,294
+     - :doc:`release-1.2`
+   * - release-1.2 top
+     - acl_top
+     - GDS from a clean clone of ``2746863``, whole sign-off run (PASS), own scripts
+     - +4.0 (flat +5.1, sign-off +1.480)
+     - 0
+     - +4.5 (flat +4.0, sign-off +5.147)
+     - 12
+     - 0
+     - 7,646
+     - :doc:`release-1.2`

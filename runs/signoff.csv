@@ -20,11 +20,11 @@ acl_top,core_area_um2,359744
 acl_top,die_area_um2,359744
 acl_top,excepted_endpoints,1952
 acl_top,exceptions,9
-acl_top,hold_slack_ns,0.003081
+acl_top,hold_slack_ns,0.005147
 acl_top,max_delays_ns,5.709
 acl_top,period_ns,0.709
-acl_top,power_mw,795.674
-acl_top,setup_slack_ns,0.002722
+acl_top,power_mw,795.723
+acl_top,setup_slack_ns,0.00148
 acl_top,synth_cells,30277
-acl_top,timed_endpoints,46122
+acl_top,timed_endpoints,46938
 acl_top,wire_length_um,1.07342e+06
