@@ -211,3 +211,11 @@ Not run
 - DRC on the windows that the sign-off command did not draw.
 - The continuous integration run of the record commit is not part of the
   release run.
+
+The records were added in commit ``98f5feb``, tagged ``v1.2``, and its design
+files are those of the run:
+
+.. code-block:: text
+
+   $ git diff 2746863 98f5feb -- rtl constraints flow tools tb signoff/*.toml
+   $

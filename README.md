@@ -72,7 +72,7 @@ counter memory input is 54.5 ps at FF).
 
 | Release | Run commit | Record commit | Run record | Verdicts |
 |---|---|---|---|---|
-| 1.2 | `2746863` | see below | *Release 1.2* | SIGNOFF PASS at both levels; `check-counter-congestion` (DR-10) and one slice hold budget of the flat check fail (listed) |
+| 1.2 | `2746863` | `98f5feb` | *Release 1.2* | SIGNOFF PASS at both levels; `check-counter-congestion` (DR-10) and one slice hold budget of the flat check fail (listed) |
 | 1.1 | `b67346a` | `b7a2e5f` | *Release 1.1* | SIGNOFF PASS at both levels; `check-counter-congestion` fails (DR-10, listed) |
 | 1.0 | `6b72337` | `d8fbead` | *Release 1.0* | SIGNOFF PASS at both levels; the counter check and slice 6's key hold budget in the flat check fail (listed) |
 
@@ -80,9 +80,7 @@ A release is one run of `make -k signoff SIGNOFF_JOBS=14` on a clean clone,
 followed by `make handoff` and `make handoff-check` in the same clone, which
 build and read back nine views a level. The release 1.2 run took 2 h 1 min and
 its hand-off 2 min. The tags `v1.0`, `v1.1` and `v1.2` name the commits that
-add the records, whose design files are those of the run commits. The record
-commit of release 1.2 is the commit that adds its run record, the first after
-`2746863` to touch `runs/release-1.2.rst`. A clone of main
+add the records, whose design files are those of the run commits. A clone of main
 carries no tags, so the table names both commits.
 
 Release 1.1 adds to release 1.0 a core head register in front of each slice's
