@@ -216,7 +216,7 @@ check-counter-congestion``).
        increment goes into the side register. The side register keeps it until
        a key or a command names its counter or a cycle leaves its memory free,
        so a later command on that memory runs once a key names the held
-       counter, within N + 1 cycles under round robin over N counters. A core
+       counter, within max(5, N + 1) cycles under round robin over N counters. A core
        reset writes the held increment to its counter. The interface
        specification states the one case left: keys that use the memory in
        every cycle and never name either counter.

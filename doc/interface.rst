@@ -621,7 +621,7 @@ window of a command runs from its ``CMD`` write to busy falling.
        no result is delayed. A command therefore runs no later than the fifth
        cycle after it reaches its group or the cycle after the first key that
        names the held counter, whichever is later. Under round robin over N
-       counters of one memory, at any key rate, that is within N + 1 cycles.
+       counters of one memory, at any key rate, that is within max(5, N + 1) cycles.
        The one case that never lets a command run is traffic in which, from
        the command on, every key's winner in the group uses the memory of the
        held increment and of the command and names neither counter: the

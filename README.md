@@ -104,7 +104,7 @@ Release 1.2 carries two changes of function, laid out again at full size:
   keeps a set-aside increment until a key or a command names its counter or a
   cycle leaves its memory free, so a command runs at the latest in the cycle
   after the first key that names the held counter, once it has waited four
-  cycles (within N + 1 cycles under round robin over N counters of one
+  cycles (within max(5, N + 1) cycles under round robin over N counters of one
   memory), and a core reset writes the held increment to its counter. Only
   keys that use the command's memory in every cycle and never name either
   counter keep a command waiting (interface specification, section Requests
